@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it and reported only faults that could be shown. A second reading of
+the plan, against the requirements, found six more cases (R1 to R6). Every
+finding is below with its failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are runs of the
+top-level testbench (``+test=NAME``).
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Every column needs at least one beat and the histogram takes one a clock, so at small ``S * L`` the lanes cannot reach their rate (at most 0.125 at S = 1, L = 1), while the first points figure counted those held cycles.
+     - high
+     - A column takes ``max(S * L / LANES, B)`` clocks (interface, Rates). The points figure counts only cycles in which the point FIFO had room.
+     - ``rates``: drawing cycles at S = 1 L = 1, S = 16 L = 1 and S = 4 L = 8 against the model's formula
+   * - O2
+     - At L = 1 the single-port record buffer cannot feed the lanes across segment changes (a header read and a part-filled last word each segment).
+     - medium
+     - A segment takes at least ``1 + ceil((COUNT * S + 8) / 8)`` reads; from L = 2 the reader reads the next header and first words ahead.
+     - ``rates``: S = 16 L = 1 count 32 takes 67 reads a segment; one-column segments at L = 2 show no gap
+   * - O3
+     - The first beat figure always read 1.0, because the histogram never refuses a beat outside flush.
+     - medium
+     - ``beats_per_cycle`` counts beats over the cycles in which the beat generator holds a span with beats still to issue, flush and clear excluded (``PERF_SPAN_CYCLES``).
+     - ``workload`` and ``rates`` on full-height spans
+   * - O4
+     - Alternating channels batch by batch forces a 2048-clock flush per batch.
+     - medium
+     - The interface states that a channel's batches for a tile come back to back with ``FLUSH`` on the last, and gives the cost of alternating.
+     - ``rates``: channels rotated every batch, sustained rate against the formula with flush
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A core reset at record beat 121 made ingest decode samples as a batch header, and a reset at flush beat 1000 ran two tiles into one packet.
+     - high
+     - ``s_axis_rec_tuser`` marks the batch header and ingest drops beats after a core reset until the next one. ``m_axis_flush_tuser[0]`` marks a tile's first beat.
+     - ``core_reset``: reset at record beat 121 and at flush beat 1000, protocol checks on both streams
+   * - L2
+     - The active coefficient set was undefined after core reset, a write landing during a load could be lost, and a write waiting at core reset never got a response.
+     - high
+     - A valid bit cleared by core reset, a written bit per set set at commit and cleared at load start, the load owns the port for its 32 reads, and a write waiting at core reset answers ``SLVERR``.
+     - ``core_reset`` (set-0 batch after reset, write pending at reset), ``coef`` (writes across a load)
+   * - L3
+     - Header values inside their ranges could address outside the tile or the batch (start 31 with count 32; truncation at 512 words; fewer segments than the header says).
+     - medium
+     - ``START + COUNT`` at most 32; 512 stored beats after the header; ingest counts complete segments and only complete, legal segments are drawn, with STATUS bits.
+     - ``malformed``: 512 and 513 beats, ``tlast`` on the header and mid-segment, too few and too many segments, start 31 with count 32
+   * - L4
+     - Flush triggers misbehaved at their edges: an empty tile flushed again after a channel change, a register flush split a batch, a flush command during core reset was lost with OKAY, DECAY changed mid-flush after an AXI4-Lite reset.
+     - medium
+     - A *holds data* flag gates the channel-change flush, a register flush acts at a batch boundary, a command during core reset answers ``SLVERR``, and DECAY is captured at flush start.
+     - ``flush`` and ``lite_reset``
+   * - L5
+     - One-cycle events between ``clk`` and ``clk_lite`` could be lost or doubled.
+     - medium
+     - Core events set sticky STATUS bits through a pending flop held until an AXI4-Lite edge; register commands become exactly one core cycle.
+     - ``lite_reset``: an error event and a flush command at both core-cycle parities
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - With balanced clocks and no delay cells, hold buffering of about 640 macro inputs would take 2.3% of cell area, over the 2% limit; a later macro clock made it 3.0%.
+     - high
+     - Each macro's clock pin arrives 0.3 to 0.45 ns before its driving and capturing flops, within the 0.6 ns skew target; unused macro inputs are tied.
+     - hold-buffer share script at slow and fast after hold repair, with the macro clock-pin latency report (open until the clock tree is built)
+   * - B2
+     - The west of the floorplan started at about 74% density against 22% in the east.
+     - medium
+     - One lane in each band above and below the bank array, with a register stage on its inputs.
+     - floorplan check script: placed density per region after global placement
+   * - B3
+     - A netlist of 180,000 cells would pass the size check and then exceed what the sign-off command fits at 130 nm.
+     - medium
+     - ``LANES`` must also keep the synthesized netlist within 150,000 cells. The cell ceiling stays at twice the estimate; clock latency and skew stay out of the locked limits and are measured by the project's own script over every sink.
+     - first synthesis run record: cell counts at ``LANES`` 8 and 4
+   * - B4
+     - A two-beat flush skid dropped the third beat in flight after its word had been cleared.
+     - medium
+     - The skid holds four beats, and a read is issued only with room for it and every read ahead of it.
+     - ``flush``: ``m_axis_flush_tready`` low for 1 to 8 cycles at random, every beat compared
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At S = 1, L = 1 a record stepping from 10 in column 31 to 200 in column 0 of the next tile drew only row 200 there, leaving a gap at every 32nd column, because a segment had no sample before its first point to compute the join.
+     - high
+     - A segment carries ``COUNT * S + 8`` samples from four before its first point. Point -1 is computed and used only to join the first column, unless the segment header's ``RECORD_START`` is set.
+     - ``interp``: a steep edge across a tile boundary drawn without a gap
+   * - R2
+     - The linear fallback tested only the two samples bracketing a point, so points next to an edge still rang (about 38 and 162 for a 50 to 150 step at L = 2, step 40).
+     - medium
+     - A point is linear where any two adjacent samples among its eight taps differ by more than the step. The window reader computes the 14 pair flags once for all lanes.
+     - ``interp``: the 50/150 step with a windowed sinc set, no point outside 50 to 150
+   * - R3
+     - An asynchronous reset assertion could change a coefficient macro's address inside its hold window and corrupt another word, and disturbed flops read by the live domain.
+     - medium
+     - Each reset is synchronized on assertion as well as release in its own domain and used synchronously through the flops' D inputs, so every reset-induced change is timed.
+     - timing sign-off of the reset paths; ``core_reset`` with a coefficient write under way
+   * - R4
+     - Ingest and the window reader could parse one buffered batch with different values of S when software changed S, or reset the registers, between acceptance and drawing.
+     - medium
+     - Every channel setting is captured at batch-header acceptance and travels with the batch.
+     - ``lite_reset``: settings changed and registers reset between a batch's acceptance and its drawing
+   * - R5
+     - Flush decisions ignored beats still in the lanes and FIFOs, so two short batches of different tiles could mix.
+     - high
+     - Start and end markers travel with the points through the lanes and FIFOs, and the histogram takes the flush decisions in batch order as the markers reach it.
+     - ``flush``: two short batches of different tiles, no mixing
+   * - R6
+     - Both throughput figures passed with a span generator running at half rate, since each excludes the cycles the other stalls.
+     - medium
+     - A third figure, ``draw_rate``, divides the predicted drawing clocks (sum over columns of ``max(S * L / LANES, B)``) by the measured ``PERF_DRAW_CYCLES``, and must be at least 0.98 on long segments.
+     - ``workload`` (``FIGURE draw_rate``)

@@ -1,0 +1,210 @@
+Maracas-WFR specification
+=========================
+
+Maracas-WFR is the waveform rasterizer of a digital-phosphor oscilloscope
+ASIC. It takes the four channels' records in turn, interpolates them 1x to
+16x with polyphase sin(x)/x lanes, reduces each screen column to one vertical
+span and counts the spans into a 32-column by 256-row tile of 16-bit
+saturating counts, which a flush streams to the display memory block. What is
+seen at the ports and registers is in the interface specification. This note
+gives the units, the pipeline, the floorplan and the clocking.
+
+The block is one level, ``maracas_wfr``, closed flat in IHP SG13G2 at
+127.5 MHz (7.84 ns) on the fab's yield-approved cell list.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+     - storage
+   * - ``u_clock_reset``
+     - ``wfr_clock_reset``
+     - AXI4-Lite clock gate, reset synchronizers, test bypass
+     - 
+   * - ``u_regs``
+     - ``wfr_regs``
+     - AXI4-Lite slave, channel settings, coefficient window, status, counters
+     - 
+   * - ``u_ingest``
+     - ``wfr_ingest``
+     - stream handshake, batch and segment header decode, buffer fill
+     - two 512x64 single-port
+   * - ``u_window``
+     - ``wfr_window``
+     - reads the drawing buffer, builds the 15-sample window, lane positions and step flags
+     - 
+   * - ``u_coef``
+     - ``wfr_coef``
+     - macro access, active set of 1536 flops, per-lane phase select, linear weights
+     - one 256x48 single-port
+   * - ``gen_lane[i].u_lane``
+     - ``wfr_lane``
+     - 8-tap filter, linear fallback, one point a clock
+     - 
+   * - ``u_span``
+     - ``wfr_span``
+     - column minimum and maximum, join, 16-row beats
+     - point and beat FIFOs in flops
+   * - ``u_hist``
+     - ``wfr_hist``, ``wfr_hist_bank`` x 8
+     - beat distribution, read-modify-write with forwarding, clear pass, flush decisions
+     - eight 512x32 two-port
+   * - ``u_flush``
+     - ``wfr_flush``
+     - tile read-out, decay, clear, output stream
+     - 
+
+SRAMs, the clock gate and the synchronizers sit behind wrappers:
+``wfr_sram_1p512x64``, ``wfr_sram_1p256x48``, ``wfr_sram_2p512x32``,
+``wfr_clock_gate`` and ``wfr_sync``. Each SRAM wrapper registers nothing. It
+ties ``*_DLY`` to 1, ``*_BIST_EN`` and every BIST input to 0, and the bit
+masks to all ones. The macro instance in each wrapper is ``u_mem``. Shared
+types and the lane latency are in ``wfr_pkg``.
+
+Design rules
+~~~~~~~~~~~~
+
+- Every flop is a rising-edge flop of ``clk`` or ``clk_lite``.
+- Resets are synchronous. A flop that needs a reset takes the synchronized
+  reset of its domain through its D input, and datapath flops have none.
+- Every live SRAM input is driven straight from a flop, and every SRAM output
+  goes straight into a flop, with no logic between. A macro read formed in
+  cycle ``t`` is registered into the macro's input flops at the end of ``t``,
+  sampled by the macro at the end of ``t + 1`` and captured at the end of
+  ``t + 2``, so its data can be used in cycle ``t + 3``.
+- A value that crosses between ``clk`` and ``clk_lite`` is a flop output on
+  both sides. The crossings are timed as ordinary synchronous paths.
+
+Internal streams
+----------------
+
+Groups
+~~~~~~
+
+The window reader issues at most one *group* a clock. A group is either eight
+(``LANES``) points of one segment, or a marker: ``KIND_START`` before a batch's
+first points and ``KIND_END`` after its last. A batch with no segment still
+sends both markers. Markers carry the batch's ``batch_t``.
+
+For a point group the window reader gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``win_data``
+     - 15 x 8
+     - samples ``x[b0 - 3]`` to ``x[b0 + 11]``, where ``b0`` is lane 0's sample
+   * - ``win_pair``
+     - 14
+     - bit ``j`` is ``|win_data[j + 1] - win_data[j]| > STEP``
+   * - ``lane_offset``
+     - LANES x 3
+     - lane ``i``'s sample less ``b0``; its taps are ``win_data[offset + k]``, k = 0..7
+   * - ``lane_phase``
+     - LANES x 4
+     - lane ``i``'s phase
+   * - ``lane_valid``
+     - LANES
+     - lane ``i`` holds a point; only the last group of a segment has gaps, at its top lanes
+   * - ``col_end``
+     - LANES
+     - lane ``i``'s point is the last of its column
+   * - ``join_point``
+     - 1
+     - lane 0 holds point -1, which only joins the first column
+   * - ``seg_first``
+     - 1
+     - first group of a segment
+   * - ``start_col``
+     - 5
+     - the segment's ``START``
+
+Lane ``i`` with linear fallback uses step flags ``win_pair[offset + k]`` for
+k = 0..6.
+
+The window reader drives ``lane_phase`` and ``l_minus1`` to the coefficient
+store in stage W, and every other group signal to the lanes and the span
+generator one clock later, in stage W+1, when the coefficient store's per-lane
+outputs (``lane_coef`` 8 x 12 bits and ``lane_weight`` 11 bits for each lane)
+are also registered. A lane registers its point ``wfr_pkg::LANE_LATENCY``
+clocks after stage W+1. The span generator delays the group's side signals by
+the same amount.
+
+The window reader issues a group only while the span generator's
+``span_room`` is high. ``span_room`` guarantees space in the point FIFO for
+every group that can be in flight, so the lanes never stall.
+
+Beats
+~~~~~
+
+The span generator sends the histogram a stream of beats with a
+``beat_valid``/``beat_ready`` handshake. A beat is ``KIND_POINTS`` (column 5
+bits, row group 4 bits, row mask 16 bits, bit ``r`` for row ``16 * group + r``)
+or a marker, in the order of the groups. The span generator issues one beat a
+clock and no bubble between spans.
+
+Coefficient store
+-----------------
+
+At a ``KIND_START`` the window reader asks the coefficient store for the
+batch's set (``load_req``, ``load_set``) and waits for ``coef_ready`` before
+its first point group. The store loads the set in 32 reads unless the active
+set is valid, holds that set and the set's written bit is clear. A write
+request from the registers commits to the macro when the port is free, sets
+the written bit of its set (address bits 7:5) and raises ``coef_done`` until
+the request falls. A load clears the set's written bit when it starts and owns
+the port for its 32 reads. Lane ``i``'s linear weight is
+``floor(lane_phase[i] * 1024 / L)``.
+
+Histogram bank pipeline
+-----------------------
+
+Bank ``b`` holds rows ``16g + 2b`` (bits 15:0) and ``16g + 2b + 1`` (bits 31:16)
+at address ``{g, column}``. Counted in clock edges from the beat's acceptance
+(edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 1
+     - distribution register in the bank's channel, which drives port A
+   * - 2
+     - port A samples the read
+   * - 3
+     - read data captured in flops at the macro pins
+   * - 4
+     - update registered: forward, saturating add; this register drives port B
+   * - 5
+     - port B samples the write (commit)
+
+The update stage compares the beat's address with the write register and two
+history registers (the three beats ahead of it, whose writes the read did not
+see) and takes the newest match in place of the read data. A beat whose mask
+is empty for the bank is a bubble there and matches nothing. The loop from the
+write register through compare, bypass mux and saturating add back to the
+write register is one clock, so hits on one word never stall.
+
+A flush starts once every bank pipeline is empty. It reads bank pairs
+(0, 1), (2, 3), (4, 5), (6, 7) at each address through port A, one pair a
+clock, and writes zero to that word through port B on the next clock. Three
+reads are in flight between the flush's address flops and its output
+register, so the output skid holds four beats and a read is issued only when
+the skid has room for it and every read ahead of it.
+
+Counters
+--------
+
+The ``PERF_*`` counters sit in ``wfr_regs`` on ``clk``. The units give them
+count pulses: points from the lanes (0 to ``LANES`` a clock), room cycles from
+the window reader, beats and draw-marker events from the histogram, and span
+cycles from the span generator.
