@@ -1,0 +1,22 @@
+// Chain of plain flops that brings a level into the clock domain of clk.
+module wfr_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  // The chain has no reset pin, so a reset that passes through it is synchronized on assertion as well as release.
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
