@@ -25,22 +25,22 @@ Ordinary operation
      - Every column needs at least one beat and the histogram takes one a clock, so at small ``S * L`` the lanes cannot reach their rate (at most 0.125 at S = 1, L = 1), while the first points figure counted those held cycles.
      - high
      - A column takes ``max(S * L / LANES, B)`` clocks (interface, Rates). The points figure counts only cycles in which the point FIFO had room.
-     - ``rates``: drawing cycles at S = 1 L = 1, S = 16 L = 1 and S = 4 L = 8 against the model's formula
+     - ``sweep``: clocks per segment at S = 1 L = 1, S = 16 L = 1 and S = 4 L = 8 against the model's formula
    * - O2
      - At L = 1 the single-port record buffer cannot feed the lanes across segment changes (a header read and a part-filled last word each segment).
      - medium
      - A segment takes at least ``1 + ceil((COUNT * S + 8) / 8)`` reads; from L = 2 the reader reads the next header and first words ahead.
-     - ``rates``: S = 16 L = 1 count 32 takes 67 reads a segment; one-column segments at L = 2 show no gap
+     - ``sweep``: S = 16 L = 1 count 32 takes 66 clocks a segment; one-column segments at L = 2 show no gap
    * - O3
      - The first beat figure always read 1.0, because the histogram never refuses a beat outside flush.
      - medium
      - ``beats_per_cycle`` counts beats over the cycles in which the beat generator holds a span with beats still to issue, flush and clear excluded (``PERF_SPAN_CYCLES``).
-     - ``workload`` and ``rates`` on full-height spans
+     - ``workload``, and ``flush`` on full-height spans
    * - O4
      - Alternating channels batch by batch forces a 2048-clock flush per batch.
      - medium
      - The interface states that a channel's batches for a tile come back to back with ``FLUSH`` on the last, and gives the cost of alternating.
-     - ``rates``: channels rotated every batch, sustained rate against the formula with flush
+     - ``flush``: channels rotated every batch, sustained rate against the formula with flush
 
 Limits, errors and mode changes
 -------------------------------
@@ -63,7 +63,7 @@ Limits, errors and mode changes
      - The active coefficient set was undefined after core reset, a write landing during a load could be lost, and a write waiting at core reset never got a response.
      - high
      - A valid bit cleared by core reset, a written bit per set set at commit and cleared at load start, the load owns the port for its 32 reads, and a write waiting at core reset answers ``SLVERR``.
-     - ``core_reset`` (set-0 batch after reset, write pending at reset), ``coef`` (writes across a load)
+     - ``core_reset`` (set-0 batch after reset, write waiting at reset), ``coef`` (a write at each load cycle)
    * - L3
      - Header values inside their ranges could address outside the tile or the batch (start 31 with count 32; truncation at 512 words; fewer segments than the header says).
      - medium
@@ -73,12 +73,12 @@ Limits, errors and mode changes
      - Flush triggers misbehaved at their edges: an empty tile flushed again after a channel change, a register flush split a batch, a flush command during core reset was lost with OKAY, DECAY changed mid-flush after an AXI4-Lite reset.
      - medium
      - A *holds data* flag gates the channel-change flush, a register flush acts at a batch boundary, a command during core reset answers ``SLVERR``, and DECAY is captured at flush start.
-     - ``flush`` and ``lite_reset``
+     - ``flush`` (flagged batch then another channel, command mid-batch), ``core_reset`` (another channel and a command after and during reset), ``lite_reset`` (reset mid-flush)
    * - L5
      - One-cycle events between ``clk`` and ``clk_lite`` could be lost or doubled.
      - medium
      - Core events set sticky STATUS bits through a pending flop held until an AXI4-Lite edge; register commands become exactly one core cycle.
-     - ``lite_reset``: an error event and a flush command at both core-cycle parities
+     - ``malformed``: an error event and a flush command at both core-cycle parities
 
 Budgets
 -------
@@ -110,7 +110,7 @@ Budgets
    * - B4
      - A two-beat flush skid dropped the third beat in flight after its word had been cleared.
      - medium
-     - The skid holds four beats, and a read is issued only with room for it and every read ahead of it.
+     - The output buffer holds one beat more than the reads in flight (six, with the decay multiply in its own stage), and a read is issued only with room for it and every read ahead of it.
      - ``flush``: ``m_axis_flush_tready`` low for 1 to 8 cycles at random, every beat compared
 
 Second reading
@@ -129,12 +129,12 @@ Second reading
      - At S = 1, L = 1 a record stepping from 10 in column 31 to 200 in column 0 of the next tile drew only row 200 there, leaving a gap at every 32nd column, because a segment had no sample before its first point to compute the join.
      - high
      - A segment carries ``COUNT * S + 8`` samples from four before its first point. Point -1 is computed and used only to join the first column, unless the segment header's ``RECORD_START`` is set.
-     - ``interp``: a steep edge across a tile boundary drawn without a gap
+     - ``sweep``: a steep edge across a tile boundary drawn without a gap
    * - R2
      - The linear fallback tested only the two samples bracketing a point, so points next to an edge still rang (about 38 and 162 for a 50 to 150 step at L = 2, step 40).
      - medium
      - A point is linear where any two adjacent samples among its eight taps differ by more than the step. The window reader computes the 14 pair flags once for all lanes.
-     - ``interp``: the 50/150 step with a windowed sinc set, no point outside 50 to 150
+     - ``sweep``: the 50/150 step with a windowed sinc set, no point outside 50 to 150
    * - R3
      - An asynchronous reset assertion could change a coefficient macro's address inside its hold window and corrupt another word, and disturbed flops read by the live domain.
      - medium
@@ -149,7 +149,7 @@ Second reading
      - Flush decisions ignored beats still in the lanes and FIFOs, so two short batches of different tiles could mix.
      - high
      - Start and end markers travel with the points through the lanes and FIFOs, and the histogram takes the flush decisions in batch order as the markers reach it.
-     - ``flush``: two short batches of different tiles, no mixing
+     - ``sweep``: two short batches of different tiles, no mixing
    * - R6
      - Both throughput figures passed with a span generator running at half rate, since each excludes the cycles the other stalls.
      - medium

@@ -303,9 +303,12 @@ clock, where a span covering rows ``lo`` to ``hi`` makes
 
 - A column takes ``max(S * L / LANES, B)`` clocks.
 - A segment takes at least ``1 + ceil((COUNT * S + 8) / 8)`` buffer reads, and
-  at ``L = 1`` the single-port record buffer bounds the lanes. From ``L = 2``
-  the next segment's header and first words are read ahead, so a segment change
+  at ``L = 1`` the single-port record buffer bounds the lanes, so a segment
+  takes the greater of that and the sum over its columns. From ``L = 2`` the
+  next segment's header and first words are read ahead, so a segment change
   costs no lane cycle.
+- Each batch adds a fixed pipeline time of about a dozen clocks, which the
+  formulas leave out.
 - A segment's last clock of points may leave lanes idle, and the point -1
   takes one lane slot.
 - A tile costs 2048 clocks of flush, and each batch up to 40 clocks of
@@ -372,7 +375,7 @@ read 0.
      - ``STATUS``
      - RW1C, RO
      - 0
-     - sticky, write 1 to clear: bit 0 ``OVERFLOW``, 1 ``SHORT``, 2 ``LONG``, 3 ``ILLEGAL``, 4 ``FRAMING``, 8 ``FLUSH_DONE``; read only: bit 16 ``CORE_READY``, bit 17 ``COEF_BUSY``, bit 18 ``FLUSH_PENDING``
+     - sticky, write 1 to clear: bit 0 ``OVERFLOW``, 1 ``SHORT``, 2 ``LONG``, 3 ``ILLEGAL``, 4 ``FRAMING``, 8 ``FLUSH_DONE``; read only: bit 16 ``CORE_READY`` (core out of reset and clear pass ended), bit 17 ``COEF_BUSY`` (a coefficient write waits for its commit), bit 18 ``FLUSH_PENDING`` (a flush is pending or running)
    * - 0x00C
      - ``DECAY``
      - RW
@@ -422,7 +425,7 @@ read 0.
      - ``PERF_DRAW_CYCLES``
      - RO
      - 0
-     - cycles from the start of a batch's drawing, after its coefficient load, until its end is counted by the histogram, flush and clear excluded
+     - cycles from the start of a batch's drawing, after its coefficient load, until its end is counted by the histogram, flush and clear excluded; a cycle counts once, however many batches are under way
 
 Write behaviour
 ~~~~~~~~~~~~~~~
@@ -442,7 +445,9 @@ counters wrap at 2^32.
 A coefficient commit or a flush command while ``STATUS.CORE_READY`` is 0
 answers ``SLVERR`` and has no effect (``COEF_ADDR`` does not increment). A
 coefficient write whose commit is still waiting when core reset is asserted
-also answers ``SLVERR``.
+also answers ``SLVERR``, is never committed, and leaves ``COEF_ADDR`` as it
+was. A read of ``CONTROL`` returns 0. Writes to read-only registers, and
+writes with no strobe set, answer ``OKAY`` and change nothing.
 
 Ordering
 ~~~~~~~~
@@ -473,14 +478,16 @@ Core reset alone (``rst_n``):
 - ``s_axis_rec_tready`` and ``m_axis_flush_tvalid`` go low and stay low until
   the histogram's clear pass, which writes zero to all 256 x 32 counts in 512
   cycles, has ended. ``STATUS.CORE_READY`` is 0 over the same time.
-- A flush under way ends without ``tlast``. The display memory block resumes
-  at the next beat with ``tuser[0]`` set.
+- A flush under way ends without ``tlast`` and without ``FLUSH_DONE``. The
+  display memory block resumes at the next beat with ``tuser[0]`` set. A flush
+  command still pending in the core is dropped.
 - The block then drops record beats up to the next batch header.
 - The registers keep their values. The ``PERF_*`` counters return to 0.
 
 AXI4-Lite reset alone (``s_axil_aresetn``):
 
-- The registers return to their reset values, sticky STATUS bits included.
+- The registers return to their reset values, sticky STATUS bits and the
+  ``PERF_*`` counters included.
   The AXI4-Lite handshakes are held off (``awready``, ``wready``, ``arready``,
   ``bvalid`` and ``rvalid`` low) until the reset is released.
 - The core goes on. A batch already accepted is drawn with the settings it

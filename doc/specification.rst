@@ -196,10 +196,13 @@ write register is one clock, so hits on one word never stall.
 
 A flush starts once every bank pipeline is empty. It reads bank pairs
 (0, 1), (2, 3), (4, 5), (6, 7) at each address through port A, one pair a
-clock, and writes zero to that word through port B on the next clock. Three
-reads are in flight between the flush's address flops and its output
-register, so the output skid holds four beats and a read is issued only when
-the skid has room for it and every read ahead of it.
+clock, and writes zero to that word through port B on the next clock. The
+decay multiply has a stage of its own, so five reads are in flight between the
+flush's address flops and its output buffer. The buffer holds six beats, and a
+read is issued only when the buffer has room for it and every read ahead of
+it, so a ``tready`` drop never loses a beat whose word was already cleared.
+The last beat of a batch commits one edge before a following flush's first
+read samples, so the flush needs no separate wait for the bank pipelines.
 
 Counters
 --------
@@ -208,3 +211,126 @@ The ``PERF_*`` counters sit in ``wfr_regs`` on ``clk``. The units give them
 count pulses: points from the lanes (0 to ``LANES`` a clock), room cycles from
 the window reader, beats and draw-marker events from the histogram, and span
 cycles from the span generator.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - clock to DOUT, slow
+     - use
+   * - ``u_ingest/u_buf0``, ``u_ingest/u_buf1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6.42 ns
+     - ping-pong record buffers
+   * - ``u_coef/u_coef_ram``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 5.26 ns
+     - eight coefficient sets
+   * - ``u_hist/gen_bank[b].u_bank/u_ram``, b = 0..7
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 6.56 ns
+     - histogram banks, port A read, port B write
+
+The eleven macros cover 1.58 mm2. A read path leaves
+``7.84 - 0.24 - 1.05 * 6.62 = 0.65 ns`` (at a 0.2 ns clock slew, with the 5%
+derate) for the DOUT net, the capture flop's setup and any skew, which is why
+DOUT goes straight into a flop at the macro's pin edge.
+
+Macro input hold is about 1.05 ns at the slow corner and 0.40 ns at the fast
+one, because the macro samples well after its clock pin. With balanced clocks
+each of the about 640 live inputs would need about 0.8 ns of buffering at
+slow, and the list has no delay cells, so about ten ``sg13g2_buf_1`` an input:
+2.3% of the cell area, over the 2% limit for hold buffers before any other
+repair. Each macro's clock pin is therefore clocked 0.3 to 0.45 ns ahead of
+the flops that drive it and capture its DOUT. That halves the buffering and
+adds to the read paths' slack. The macro inputs' setup, whose requirement is
+negative, absorbs the loss, and the offset stays inside the 0.6 ns skew
+target.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``clk``
+     - port ``clk``, mid-south
+     - 7.84 ns (func), 40 ns (shift)
+     - core clock
+   * - ``clk_lite``
+     - output of the AXI4-Lite clock gate, every other ``clk`` pulse
+     - 15.68 ns
+     - defined in func only
+
+``clk_lite`` is ``clk`` with every other pulse removed by a
+``sg13g2_slgcp_1`` whose enable is ``lite_phase``, so it shares the core
+clock's tree and its edges fall on ``clk`` edges. Paths between the two
+clocks are ordinary synchronous paths, timed with no exception.
+
+``rst_n`` and ``s_axil_aresetn`` each pass a two-flop synchronizer in their
+own domain, on assertion as well as release, and every flop that needs a reset
+takes it through its D input. A reset therefore never changes a flop between
+clock edges, and a macro input never moves inside its hold window because of
+a reset. In test mode both synchronizers are bypassed to the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``clk`` 7.84 ns, ``clk_lite`` 15.68 ns
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1, ``s_axil_aresetn`` 1
+     - ``clk`` 40 ns, every clock gate open
+
+Timing budget
+~~~~~~~~~~~~~
+
+- Setup uncertainty 0.24 ns and hold uncertainty 0.05 ns in every mode, with
+  a 5% derate early and late on cells and nets.
+- The core clock's insertion delay is budgeted at 3.0 ns at the slow corner:
+  1.4 ns of trunk from the pin to each region, 0.5 ns through a clock gate,
+  0.8 ns of leaf levels and 0.3 ns of margin. Skew stays within 0.6 ns over
+  every sink, the SRAM clock pins included. The Liberty's fanout limit of 8
+  holds on every clock net.
+- The window and the coefficient selects are registered again at each lane's
+  input, and the span beats once more at each bank's distribution register, so
+  no broadcast crosses the die in one cycle.
+- Long arithmetic is pipelined so that placed slack at the slow corner, with
+  scan flops, clock gates, 5% OCV and uncertainty in, is within 5% of the
+  period (-0.39 ns) before layout work starts.
+
+Design for test
+---------------
+
+Full scan with 8 chains, stitched by location after global placement and
+shifted at 25 MHz. All flops are rising-edge flops of one clock tree, and the
+yield-approved list has no lockup latch, so chains never cross a clock edge,
+and shift hold is repaired with buffers. Clock gates are ``sg13g2_slgcp_1``
+with ``SCE`` on ``scan_en``. No chain ends on a synchronizer's first stage.
+
+Cell list
+---------
+
+The yield-approved list removes 4-input NAND and NOR, 4:1 mux, tri-state
+cells, latches other than the clock gates, delay cells, and the smallest drive
+of every combinational cell with three or more inputs. A script reads the
+kit's Liberty at build time and writes the don't-use set. Synthesis,
+placement, the clock tree, hold repair and ECOs all run with it, and a
+cell-usage report of the netlist counts every cell type and fails on any
+removed one.
