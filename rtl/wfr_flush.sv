@@ -30,6 +30,10 @@ module wfr_flush (
   logic [DEPTH-1:0][63:0]  entry;
   logic [10:0]             sent;           // beats sent in this tile
   logic                    send;
+  logic                    first;          // sent is 0
+  logic                    last;           // sent is 2047
+  logic [1:0]              channel;
+  logic [7:0]              tile;
 
   assign send = occupied[0] && m_axis_flush_tready;
 
@@ -130,12 +134,16 @@ module wfr_flush (
     if (!rst_n) begin
       occupied <= '0;
       sent <= '0;
+      first <= 1'b1;
+      last <= 1'b0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         occupied[i] <= shifted[i + 1] || (valid_4 && shifted[i]);
       end
       if (send) begin
         sent <= sent + 11'd1;
+        first <= &sent;
+        last <= sent == 11'd2046;
       end
     end
   end
@@ -154,13 +162,21 @@ module wfr_flush (
   end
 
   always_ff @(posedge clk) begin
-    flush_end <= send && m_axis_flush_tlast;
+    flush_end <= send && last;
   end
 
   // STREAM
+  // The tile and channel are copied every clock to give the port its own flops. The copy lags the
+  // histogram by one clock, which is never seen on a beat, because they hold still from the flush
+  // request until two clocks after the last beat.
+  always_ff @(posedge clk) begin
+    channel <= flush_channel;
+    tile <= flush_tile;
+  end
+
   assign m_axis_flush_tvalid = occupied[0];
   assign m_axis_flush_tdata = entry[0];
-  assign m_axis_flush_tlast = &sent;
-  assign m_axis_flush_tuser = {flush_tile, flush_channel, sent == 11'd0};
+  assign m_axis_flush_tlast = last;
+  assign m_axis_flush_tuser = {tile, channel, first};
 
 endmodule

@@ -18,23 +18,23 @@ module wfr_lane
 
   logic window_valid;
   logic tap_valid;
-  logic product_valid;
-  logic sum_valid;
+  logic part_valid;
+  logic pair_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
       tap_valid <= 1'b0;
-      product_valid <= 1'b0;
-      sum_valid <= 1'b0;
+      part_valid <= 1'b0;
+      pair_valid <= 1'b0;
       point_valid <= 1'b0;
     end
     else begin
       window_valid <= valid;
       tap_valid <= window_valid;
-      product_valid <= tap_valid;
-      sum_valid <= product_valid;
-      point_valid <= sum_valid;
+      part_valid <= tap_valid;
+      pair_valid <= part_valid;
+      point_valid <= pair_valid;
     end
   end
 
@@ -100,47 +100,55 @@ module wfr_lane
     end
   end
 
-  // PRODUCTS
+  // PARTIAL PRODUCTS
 
-  logic [7:0][19:0] product;
+  // Each product is split at coefficient bit 6 and finished in the pair sums, so the multiplier
+  // array is half as deep as a whole 8 x 12 product.
+  logic [7:0][13:0] low_part;              // tap x coefficient bits 5:0
+  logic [7:0][13:0] high_part;             // tap x coefficient bits 11:6, signed
 
   always_ff @(posedge clk) begin
     if (tap_valid) begin
-      for (int k = 0; k < TAPS; k++)
-        product[k] <= 20'($signed({1'b0, tap[k]})) * 20'($signed(tap_coefficient[k]));
+      for (int k = 0; k < TAPS; k++) begin
+        low_part[k] <= 14'(tap[k]) * 14'(tap_coefficient[k][5:0]);
+        high_part[k] <= 14'($signed({1'b0, tap[k]})) * 14'($signed(tap_coefficient[k][11:6]));
+      end
     end
   end
 
-  // SUM AND ROUNDING
+  // PAIR SUMS
+
+  logic [3:0][20:0] pair_sum;
+
+  always_ff @(posedge clk) begin
+    if (part_valid) begin
+      for (int j = 0; j < TAPS / 2; j++) begin
+        pair_sum[j] <= 21'($signed({high_part[2 * j], 6'd0})) + 21'(low_part[2 * j])
+                       + 21'($signed({high_part[2 * j + 1], 6'd0})) + 21'(low_part[2 * j + 1]);
+      end
+    end
+  end
+
+  // SUM, ROUNDING AND CLAMP TO 0..255
 
   logic signed [22:0] total;
   logic signed [12:0] rounded;
+  logic               sum_negative;
+  logic               sum_over;
 
   always_comb begin
     total = 23'sd512;
-    for (int k = 0; k < TAPS; k++)
-      total = total + 23'($signed(product[k]));
+    for (int j = 0; j < TAPS / 2; j++)
+      total = total + 23'($signed(pair_sum[j]));
   end
 
   assign rounded = 13'(total >>> 10);
-
-  logic       sum_negative;
-  logic       sum_over;
-  logic [7:0] sum_low;
+  assign sum_negative = rounded[12];
+  assign sum_over = |rounded[11:8];
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_negative <= rounded[12];
-      sum_over <= |rounded[11:8];
-      sum_low <= rounded[7:0];
-    end
-  end
-
-  // CLAMP TO 0..255
-
-  always_ff @(posedge clk) begin
-    if (sum_valid)
-      point <= (sum_low | {8{sum_over}}) & {8{~sum_negative}};
+    if (pair_valid)
+      point <= (rounded[7:0] | {8{sum_over}}) & {8{~sum_negative}};
   end
 
 endmodule
