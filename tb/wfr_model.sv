@@ -212,10 +212,10 @@ package wfr_model;
       bound = 0.0;
       low_value = 255;
       high_value = 0;
-      // SHORT, LONG and ILLEGAL beside an overflow are not specified.
+      // SHORT and LONG beside an overflow are not specified, nor ILLEGAL for a segment past the 512th word.
       if (total > BATCH_WORDS) begin
         status |= ST_OVERFLOW;
-        unsure |= ST_SHORT | ST_LONG | ST_ILLEGAL;
+        unsure |= ST_SHORT | ST_LONG;
       end
       while (segment < segment_field) begin
         logic [63:0] head;
@@ -239,7 +239,7 @@ package wfr_model;
         if (position + 1 + length <= BATCH_WORDS) begin
           if (count == 0 || count > 32 || start + count > 32) status |= ST_ILLEGAL;
           else draw_segment(position + 1, start, count, head[16], lanes);
-        end
+        end else if (count == 0 || count > 32 || start + count > 32) unsure |= ST_ILLEGAL;
         position += 1 + length;
         segment++;
       end
@@ -672,7 +672,6 @@ package wfr_model;
       mode = PARSE_DROP;
       active_valid = 1'b0;
       quiet_boundary = 0;
-      unsure |= ST_FLUSH_DONE;
       clear_perf();
     endfunction
 

@@ -120,7 +120,7 @@ module wfr_tb;
   // RESET WINDOWS
   // A reset acts on the third edge of its clock after the pin falls. The streams must then stay idle
   // until the clear pass has had its 512 cycles after release, and the AXI4-Lite handshakes until
-  // s_axil_aresetn rises.
+  // s_axil_aresetn rises. A core reset of one clock may be released before it has acted.
   bit checks_on = 1'b0;
   longint core_assert_cycle = 0;
   longint core_release_cycle = -1;
@@ -158,7 +158,7 @@ module wfr_tb;
   function automatic void sample();
     cycle++;
     lite_edge = lite_phase;
-    core_quiet = (!rst_n && cycle >= core_assert_cycle + 4) || (rst_n && core_release_cycle >= 0 && cycle <= core_release_cycle + 512);
+    core_quiet = cycle >= core_assert_cycle + 4 && (!rst_n || (core_release_cycle >= 0 && cycle <= core_release_cycle + 512));
     sample_record();
     sample_flush();
     if (lite_edge) begin
@@ -263,6 +263,7 @@ module wfr_tb;
   int flush_trigger_beat = -1;
   bit flush_trigger_hit = 1'b0;
   bit reset_cut_ok = 1'b0;
+  longint flush_last_cycle = -100;
 
   function automatic void drive_sink();
     case (sink_mode)
@@ -323,6 +324,9 @@ module wfr_tb;
     end
     if (flush_tlast !== (flush_index == TILE_BEATS - 1)) fail($sformatf("tlast is %0d at beat %0d of a tile", flush_tlast, flush_index));
     if (lite_event_window && flush_tlast) m.unsure |= ST_FLUSH_DONE;
+    // a tile that ends while a core reset is still taking effect may lose its FLUSH_DONE
+    if (flush_tlast && cycle <= core_assert_cycle + 4) m.unsure |= ST_FLUSH_DONE;
+    if (flush_tlast) flush_last_cycle = cycle;
     m.flush_beat(flush_tdata, flush_tuser, flush_tlast, $realtime);
     flush_beats_total++;
     if (flush_trigger_beat >= 0 && flush_index == flush_trigger_beat) begin
@@ -698,6 +702,7 @@ module wfr_tb;
       #(half_ns * bus_rng.below(90) / 100.0);
       rst_n = 1'b0;
       core_assert_cycle = cycle;
+      if (cycle <= flush_last_cycle + 4) m.unsure |= ST_FLUSH_DONE;
       m.core_reset();
       reset_cut_ok = flush_open;
       cycles(4);
@@ -708,6 +713,26 @@ module wfr_tb;
       rst_n = 1'b1;
       core_release_cycle = cycle;
       rec_first_after_release = -1;
+    endtask
+
+    // rst_n low across exactly one rising edge of clk
+    task core_pulse();
+      real offset = half_ns * (10 + bus_rng.below(80)) / 100.0;
+      @(negedge clk);
+      #(offset);
+      rst_n = 1'b0;
+      core_assert_cycle = cycle;
+      if (cycle <= flush_last_cycle + 4) m.unsure |= ST_FLUSH_DONE;
+      m.core_reset();
+      reset_cut_ok = flush_open;
+      @(negedge clk);
+      #(offset);
+      rst_n = 1'b1;
+      core_release_cycle = cycle;
+      rec_first_after_release = -1;
+      cycles(4);
+      flush_open = 1'b0;
+      m.cut_tile();
     endtask
 
     task lite_reset(int hold);
@@ -889,7 +914,7 @@ module wfr_tb;
       "sweep": watchdog = 200000;
       "hazard": watchdog = 500000;
       "flush": watchdog = 160000;
-      "core_reset": watchdog = 80000;
+      "core_reset": watchdog = 140000;
       "lite_reset": watchdog = 120000;
       "malformed", "coef": watchdog = 100000;
       default: watchdog = 280000;

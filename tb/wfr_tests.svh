@@ -133,6 +133,38 @@
       note($sformatf("RATE %s: %0.2f clocks a segment, %0.2f predicted, ratio %0.4f; %0.1f clocks a batch beside its segments",
                      name, measured, predicted, predicted / measured, (real'(draw[1]) - bound[1]) / batches));
       if (predicted / measured < 0.98) fail($sformatf("%s: %0.2f clocks a segment against %0.2f predicted", name, measured, predicted));
+      // At L = 1 the rate is the greater of the read bound and the column sum, exactly.
+      if (interp == 1 && measured / predicted < 0.98)
+        fail($sformatf("%s: %0.2f clocks a segment, below the %0.2f that the reads and columns need", name, measured, predicted));
+    endtask
+
+    // Short batches overlap in the pipeline, so a counter that counted each batch would run ahead of
+    // the clock.
+    task draw_cycles_once();
+      logic [31:0] draw[2];
+      longint asked;
+      longint elapsed;
+      longint headers;
+      step = "PERF_DRAW_CYCLES under overlapping batches";
+      set_config(2, 1, 1, 0, 255);
+      rec_gap_percent = 0;
+      flush_quiet();
+      quiet();
+      clear_perf();
+      headers = rec_headers;
+      for (int b = 0; b < 80; b++) random_batch(2, 13, 1'b0, 3, 1, 1, WAVE_SLOW);
+      wait (rec_headers >= headers + 4);
+      asked = cycle;
+      read_reg(REG_PERF_DRAW, draw[0]);
+      stream_idle();
+      cycles(40);
+      read_reg(REG_PERF_DRAW, draw[1]);
+      elapsed = cycle - asked;
+      note($sformatf("RATE overlapping batches: PERF_DRAW_CYCLES grew by %0d in %0d clocks", draw[1] - draw[0], elapsed));
+      if (draw[1] == draw[0]) fail("PERF_DRAW_CYCLES stood still while batches were drawn");
+      if (longint'(draw[1] - draw[0]) > elapsed) fail($sformatf("PERF_DRAW_CYCLES grew by %0d in %0d clocks", draw[1] - draw[0], elapsed));
+      quiet();
+      check_perf(step);
     endtask
 
     task test_sweep();
@@ -162,6 +194,8 @@
       rate_run("S=4 L=8", 2, 4, 8, 3, 2, 504, 32, 30, WAVE_SLOW);
       rate_run("one-column S=16 L=2", 2, 16, 2, 1, 3, 508, 1, 0, WAVE_SLOW);
       rate_run("one-column S=8 L=2", 2, 8, 2, 1, 3, 510, 1, 0, WAVE_SLOW);
+
+      draw_cycles_once();
 
       step = "short batches of two tiles";
       rec_gap_percent = 0;
@@ -395,7 +429,9 @@
       logic [31:0] value;
       logic [1:0] resp;
       bit dropped;
-      setup(8'b0110_1001);
+      logic [31:0] high_word;
+      longint tiles;
+      setup(8'b1110_1001);
 
       step = "core reset at record beat 121";
       set_config(0, 8, 2, 3, 40);
@@ -477,9 +513,10 @@
         wait_lasts(lasts + 1);
         cycles(2 * attempt);
         wr_accept_edge = -1;
+        high_word = 32'(rng.word());
         fork
           begin
-            axi_write(REG_COEF_HI, 32'(rng.word()), 4'hF, resp, dropped);
+            axi_write(REG_COEF_HI, high_word, 4'hF, resp, dropped);
             if (dropped) fail("coefficient write dropped by a core reset");
             // OKAY where the commit came before the reset acted, SLVERR where it was still waiting
             if (resp !== OKAY && resp !== SLVERR) fail($sformatf("coefficient write answered %0d", resp));
@@ -491,10 +528,68 @@
             core_reset(6);
           end
         join
+        if (resp == OKAY) written(REG_COEF_HI, high_word, 4'hF, 1'b1);
         wait_ready();
         quiet();
         check_status("after core reset");
+        // a refused commit leaves COEF_ADDR and word 250 (set 7, phase 13) as they were
+        read_expect(REG_COEF_ADDR, resp == OKAY ? 32'd251 : 32'd250);
+        set_config(2, 1, 16, 7, 255);
+        random_batch(2, 12, 1'b1, 24, 1, 4, WAVE_MIXED);
+        quiet();
         load_word(250);
+      end
+
+      step = "flush command pending at a core reset";
+      set_config(0, 16, 4, 3, 60);
+      quiet();
+      clear_perf();
+      random_batch(0, 2, 1'b0, 460, 32, 32, WAVE_FULL);
+      stream_idle();
+      do begin
+        cycles(8);
+        read_reg(REG_PERF_BEATS, value);
+      end while (value == 0);
+      write_reg(REG_CONTROL, 32'h1, 1'b0);
+      read_expect(REG_STATUS, ST_FLUSH_PENDING, ST_FLUSH_PENDING);
+      still_drawing(m.batches_now() - 1);
+      tiles = flush_tiles_started;
+      core_reset(6);
+      wait_ready();
+      read_expect(REG_STATUS, ST_CORE_READY, ST_CORE_READY | ST_FLUSH_PENDING);
+      quiet();
+      if (flush_tiles_started != tiles) fail("a flush command pending at a core reset was carried out after it");
+      check_status("after core reset");
+      random_batch(0, 2, 1'b1, 60, 1, 32, WAVE_MIXED);
+      quiet();
+
+      // Groups still in the lanes at a short reset must not reach the histogram after it.
+      step = "one-clock core reset during drawing";
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        logic [31:0] perf[5];
+        if (attempt == 0) set_config(0, 8, 2, 3, 40);
+        else if (attempt == 1) set_config(0, 16, 4, 0, 255);
+        else set_config(0, 2, 1, 5, 30);
+        quiet();
+        clear_perf();
+        random_batch(0, 3, 1'b0, 300, 8, 32, WAVE_MIXED);
+        random_batch(0, 3, 1'b1, 100, 1, 32, WAVE_MIXED);
+        stream_idle();
+        do begin
+          cycles(4 + 8 * attempt);
+          read_reg(REG_PERF_POINTS, value);
+        end while (value == 0);
+        still_drawing(m.batches_now() - 2);
+        core_pulse();
+        wait_ready();
+        for (int i = 0; i < 5; i++) read_reg(REG_PERF_POINTS + 12'(4 * i), perf[i]);
+        note($sformatf("counters after a one-clock core reset: %0d %0d %0d %0d %0d", perf[0], perf[1], perf[2], perf[3], perf[4]));
+        quiet();
+        check_status("after a one-clock core reset");
+        clear_perf();
+        random_batch(0, 4, 1'b1, 120, 1, 32, WAVE_MIXED);
+        quiet();
+        check_perf("after a one-clock core reset");
       end
     endtask
 
@@ -670,6 +765,12 @@
       counted_batch(beats, 19, counts, starts);
       malformed("600 words", beats, ST_OVERFLOW);
 
+      counts = {0};
+      starts = {4};
+      fill(counts, starts, 16, 30);
+      counted_batch(beats, 17, counts, starts);
+      malformed("COUNT 0 inside an overflowing batch", beats, ST_OVERFLOW | ST_ILLEGAL);
+
       counts.delete(); starts.delete();
       counted_batch(beats, 3, counts, starts);
       malformed("tlast on the header", beats, ST_SHORT);
@@ -752,11 +853,10 @@
     // COEFFICIENTS AND REGISTERS
     task test_coef();
       logic [31:0] value;
-      logic [1:0] resp;
-      bit dropped;
       longint base;
       logic [11:0] bad[9] = '{12'h02C, 12'h044, 12'h048, 12'h0FC, 12'h800, 12'hFFC, 12'h011, 12'h026, 12'h003};
       longint latency[40];
+      int rewritten_sets[2] = '{4, 1};
       longint shortest;
       int waited;
       setup(8'hFF);
@@ -778,11 +878,23 @@
       end
       write_expect(12'h00D, 32'hFFFF_FFFF, 4'hF, SLVERR);
       read_expect(REG_DECAY, 32'd256);
-      axi_write(REG_ID, 32'h0, 4'hF, resp, dropped);
+      write_expect(REG_ID, 32'h0, 4'hF, OKAY);
       read_expect(REG_ID, {ID_UPPER[31:8], 8'(lanes)});
+      write_expect(REG_CONTROL, 32'hFFFF_FFFE, 4'hF, OKAY);
+      read_expect(REG_CONTROL, 32'h0);
+
+      // writes without a strobe
       write_reg(REG_COEF_ADDR, 32'd17);
-      axi_write(REG_COEF_HI, 32'hFFFF, 4'b0000, resp, dropped);
+      write_expect(REG_COEF_HI, 32'hFFFF, 4'b0000, OKAY);
       read_expect(REG_COEF_ADDR, 32'd17);
+      write_expect(REG_COEF_ADDR, 32'd99, 4'b0000, OKAY);
+      write_expect(REG_COEF_LO, 32'h1234_5678, 4'b0000, OKAY);
+      write_expect(REG_DECAY, 32'd5, 4'b0000, OKAY);
+      write_expect(REG_CONFIG + 12'h8, 32'h0102_0304, 4'b0000, OKAY);
+      read_expect(REG_COEF_ADDR, 32'd17);
+      read_expect(REG_COEF_LO, 32'hDEAD_BEEF);
+      read_expect(REG_DECAY, 32'd256);
+      read_expect(REG_CONFIG + 12'h8, CONFIG_RESET);
       write_reg(REG_COEF_ADDR, 32'd254);
       load_word(254);
       load_word(255);
@@ -812,6 +924,43 @@
       set_config(3, 3, 4, 2, 255);
       random_batch(3, 9, 1'b1, 60, 1, 32, WAVE_MIXED);
       quiet();
+
+      // The flushed tile leaves FLUSH_DONE set and the counters standing.
+      step = "writes that change nothing";
+      begin
+        logic [31:0] perf[5];
+        longint tiles = flush_tiles_started;
+        for (int i = 0; i < 5; i++) read_reg(REG_PERF_POINTS + 12'(4 * i), perf[i]);
+        for (int i = 0; i < 5; i++) write_expect(REG_PERF_POINTS + 12'(4 * i), 32'hFFFF_FFFF, 4'hF, OKAY);
+        for (int i = 0; i < 5; i++) read_expect(REG_PERF_POINTS + 12'(4 * i), perf[i]);
+        write_expect(REG_STATUS, 32'hFFFF_FEE0, 4'hF, OKAY);
+        write_expect(REG_STATUS, ST_STICKY, 4'b0000, OKAY);
+        read_expect(REG_STATUS, ST_FLUSH_DONE | ST_CORE_READY);
+        write_expect(REG_CONTROL, 32'h3, 4'b0000, OKAY);
+        quiet();
+        if (flush_tiles_started != tiles) fail("a CONTROL write without strobes started a flush");
+        for (int i = 0; i < 5; i++) read_expect(REG_PERF_POINTS + 12'(4 * i), perf[i]);
+        check_status("writes that change nothing");
+      end
+
+      // Set n is rewritten while it is the active set, with the set of n + 2 loaded since its own
+      // last write, and the next batch of set n must load the new taps.
+      step = "rewrite of the active set";
+      foreach (rewritten_sets[i]) begin
+        int coef_set = rewritten_sets[i];
+        int one[16][8];
+        set_config(1, 3, 2, coef_set + 2, 255);
+        random_batch(1, 15, 1'b0, 30, 1, 32, WAVE_MIXED);
+        set_config(1, 3, 2, coef_set, 255);
+        random_batch(1, 15, 1'b0, 30, 1, 32, WAVE_MIXED);
+        quiet();
+        one = taps[coef_set];
+        foreach (one[f, k]) one[f][k] = one[f][k] / 2;
+        taps[coef_set] = one;
+        load_set(coef_set);
+        random_batch(1, 15, 1'b1, 30, 1, 32, WAVE_MIXED);
+        quiet();
+      end
 
       step = "coefficient writes during drawing";
       set_config(0, 2, 16, 4, 255);
@@ -897,6 +1046,7 @@
       int tile = 0;
       int batches = 0;
       int resets = 0;
+      int open_resets = 0;
       bit with_resets = $test$plusargs("resets");
       setup(8'hFF);
       step = "random traffic";
@@ -958,13 +1108,18 @@
           taps[coef_set] = one;
           load_set(coef_set);
         end else if (action < 100 && with_resets && rng.chance(50)) begin
-          // A flush command still open at a core reset has no stated outcome, so none is open here.
-          if (!floating_open) begin
-            core_reset(rng.range(1, 40));
-            m.unsure |= ST_STICKY;
-            wait_ready();
-            resets++;
+          // A flush command still pending at the reset is dropped, and one that has started is cut
+          // without FLUSH_DONE. Error bits of batches not yet drawn may be lost.
+          // an open command gets a few clocks to reach the core first
+          if (floating_open) begin
+            cycles(8);
+            open_resets++;
           end
+          core_reset(rng.range(1, 40));
+          floating_open = 1'b0;
+          m.unsure |= ST_STICKY & ~ST_FLUSH_DONE;
+          wait_ready();
+          resets++;
         end else if (action < 100 && with_resets) begin
           // Any beat may be taken as a header after a core reset or a framing error, so the stream
           // stops while the settings are reset.
@@ -979,6 +1134,6 @@
         end
         wait (rec_queue.size() < 1500);
       end
-      note($sformatf("random traffic: %0d batches, %0d resets", batches, resets));
+      note($sformatf("random traffic: %0d batches, %0d resets, %0d of them with a flush command open", batches, resets, open_resets));
       sink_mode = SINK_READY;
     endtask
