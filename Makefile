@@ -5,6 +5,7 @@ all: place
 # TOOLS
 include tools/tools.mk
 include scripts/cells.mk
+include tools/check.mk
 OPENROAD ?= openroad -exit -no_splash
 
 # KIT
@@ -26,7 +27,7 @@ REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOGS_DIR := $(RESULTS_DIR)/logs
 export DESIGN NETLIST SDC DONT_USE THREADS PLATFORM_DIR SRAM_DIR RESULTS_DIR REPORTS_DIR
 
-.PHONY: all floorplan pdn place check-floorplan check-floorplan-test picture clean-flow FORCE
+.PHONY: all floorplan pdn place check-floorplan check-floorplan-test check-slack test-check-slack signoff-early ci-flow ci-bench ci picture clean-flow FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -54,13 +55,14 @@ $(RESULTS_DIR)/keys/pdn: FORCE
 	$(call stage_key,$(FLOW_COMMON) flow/pdn.tcl)
 
 $(RESULTS_DIR)/keys/place: FORCE | $(SDC)
-	$(call stage_key,$(FLOW_COMMON) flow/place.tcl flow/scan.tcl $(SDC))
+	$(call stage_key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan.tcl $(SDC))
 
 # STAGES
 define run_stage
 	@mkdir -p $(LOGS_DIR)
 	@echo "layout: $(1)"
-	@$(PNR) $(2) > $(LOGS_DIR)/$(1).log 2>&1 || { tail -40 $(LOGS_DIR)/$(1).log; exit 1; }
+	@start=$$(date +%s); $(PNR) $(2) > $(LOGS_DIR)/$(1).log 2>&1 || { tail -40 $(LOGS_DIR)/$(1).log; exit 1; }; \
+	  echo "layout: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log
 endef
 
 $(RESULTS_DIR)/1_floorplan.odb: $(RESULTS_DIR)/keys/floorplan
@@ -87,6 +89,48 @@ check-floorplan-test: $(RESULTS_DIR)/3_place.odb
 	@grep -q '^FAIL pins: s_axis_rec_' $(LOGS_DIR)/check_floorplan_test.log \
 	  || { echo "check-floorplan-test: the check failed for another reason"; tail -20 $(LOGS_DIR)/check_floorplan_test.log; exit 1; }
 	@echo "check-floorplan-test: the wrong setting was refused"
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed design, with ideal clocks.
+EARLY_DIR := $(RESULTS_DIR)/signoff_early
+
+signoff-early: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(LOGS_DIR)
+	@start=$$(date +%s); signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def --out $(EARLY_DIR) \
+	  > $(LOGS_DIR)/signoff_early.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +fail' $(LOGS_DIR)/signoff_early.log; \
+	  echo "layout: signoff-early took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log; \
+	  test $$status -eq 0 && tail -1 $(LOGS_DIR)/signoff_early.log | grep -q '^SIGNOFF PARTIAL'
+
+# PLACED SLACK
+# Negative setup slack fails unless signoff/pending lists it; the test case must be refused.
+check-slack: $(RESULTS_DIR)/3_place.odb
+	tclsh scripts/check_slack.tcl $(LOGS_DIR)/3_place.log signoff/pending
+
+test-check-slack:
+	@if tclsh scripts/check_slack.tcl tests/cases/negative_slack.log /dev/null > /dev/null; then \
+	  echo "test-check-slack: negative slack passed"; exit 1; fi
+	@echo "test-check-slack: negative slack refused"
+
+# CI
+# Synthesis, floorplan, grid and placement, then the floorplan check, its test and the early sign-off.
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan pdn place
+	$(MAKE) check-floorplan check-floorplan-test check-slack test-check-slack signoff-early
+
+# The testbench with its mutants, the list's own tests, the flow, and equivalence of the last netlist.
+BENCH_DIR := build/signoff/bench
+
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BENCH_DIR) > $(BENCH_DIR).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(BENCH_DIR).log; \
+	  test $$status -eq 0 && tail -1 $(BENCH_DIR).log | grep -q '^SIGNOFF PARTIAL'
+
+ci:
+	$(MAKE) ci-bench
+	$(MAKE) test-cell-usage
+	$(MAKE) ci-flow
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v
 
 # PICTURE
 picture: doc/layout.png

@@ -210,6 +210,12 @@ bit is set.
      - nothing; beats are dropped up to the next beat with ``tuser``
      - ``FRAMING``
 
+Each bit is set whenever its case holds, so one batch can set several: a
+batch that overflows also sets ``SHORT`` if its declared segments are not
+complete within the first 512 beats, and ``LONG`` if beats follow them.
+``ILLEGAL`` is set when the illegal segment's header is taken, even if the
+segment is later cut short.
+
 After a core reset the block drops beats until the first beat with ``tuser``
 (without setting ``FRAMING``), so a batch cut by the reset is never decoded from
 its middle.
@@ -306,7 +312,9 @@ clock, where a span covering rows ``lo`` to ``hi`` makes
   at ``L = 1`` the single-port record buffer bounds the lanes, so a segment
   takes the greater of that and the sum over its columns. From ``L = 2`` the
   next segment's header and first words are read ahead, so a segment change
-  costs no lane cycle.
+  costs no lane cycle wherever a segment has at least as many groups of
+  ``LANES`` points as buffer reads. A shorter segment (S = 1, L = 2, one
+  column, say) takes the greater of its groups and its reads.
 - Each batch adds a fixed pipeline time of about a dozen clocks, which the
   formulas leave out.
 - A segment's last clock of points may leave lanes idle, and the point -1
@@ -482,7 +490,9 @@ Core reset alone (``rst_n``):
   display memory block resumes at the next beat with ``tuser[0]`` set. A flush
   command still pending in the core is dropped.
 - The block then drops record beats up to the next batch header.
-- The registers keep their values. The ``PERF_*`` counters return to 0.
+- The registers keep their values. The ``PERF_*`` counters return to 0; a
+  reset of one or two cycles may leave the events of the cycle in which it
+  acts counted afterwards.
 
 AXI4-Lite reset alone (``s_axil_aresetn``):
 

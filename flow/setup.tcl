@@ -26,6 +26,7 @@ proc read_stage {name} {
 proc write_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
+  write_verilog $::results_dir/$name.v
 }
 
 proc apply_dont_use {} {

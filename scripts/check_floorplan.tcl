@@ -536,11 +536,20 @@ proc free_area {box} {
   return $area
 }
 
-# Placement keeps its regions' boxes in the database as properties plan_region_UNIT.
+# Placement keeps the boxes of its regions in the database as properties plan_region_UNIT.
 set areas {}
 foreach property [odb::dbProperty_getProperties $block] {
   if {[regexp {^plan_region_(.+)$} [$property getName] match unit]} {
-    dict set areas $unit [$property getValue]
+    set values [$property getValue]
+    if {[llength $values] == 0 || [llength $values] % 4 != 0} {
+      fail density "region $unit has a box list of [llength $values] numbers"
+      continue
+    }
+    set boxes {}
+    foreach {x0 y0 x1 y1} $values {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    dict set areas $unit $boxes
   }
 }
 if {[dict size $areas] == 0} {
@@ -550,8 +559,8 @@ set bank_boxes [lmap inst $macros {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} { box_of $inst } else continue
 }]
 set array_x0 [tcl::mathfunc::min {*}[lmap box $bank_boxes { lindex $box 0 }]]
-dict set areas west [list $core_x0 $core_y0 $array_x0 $core_y1]
-dict set areas east [list $array_x0 $core_y0 $core_x1 $core_y1]
+dict set areas west [list [list $core_x0 $core_y0 $array_x0 $core_y1]]
+dict set areas east [list [list $array_x0 $core_y0 $core_x1 $core_y1]]
 
 set placed {}
 foreach inst $cells {
@@ -559,16 +568,22 @@ foreach inst $cells {
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
   set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  dict for {name box} $areas {
-    lassign $box bx0 by0 bx1 by1
-    if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
-      dict set placed $name [expr {[expr {[dict exists $placed $name] ? [dict get $placed $name] : 0.0}] + $area}]
+  dict for {name boxes} $areas {
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
+        dict set placed $name [expr {([dict exists $placed $name] ? [dict get $placed $name] : 0.0) + $area}]
+        break
+      }
     }
   }
 }
 set density_faults 0
-dict for {name box} $areas {
-  set room [free_area $box]
+dict for {name boxes} $areas {
+  set room 0.0
+  foreach box $boxes {
+    set room [expr {$room + [free_area $box]}]
+  }
   set used [expr {[dict exists $placed $name] ? [dict get $placed $name] : 0.0}]
   set density [expr {$room > 0 ? $used / $room : 0.0}]
   figure density_$name [format %.3f $density]

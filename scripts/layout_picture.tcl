@@ -8,10 +8,16 @@ foreach cell {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM
 }
 read_def $::env(LAYOUT_DEF)
 
-# At 800 pixels the rails and signal wires would cover the cells, so only the TopMetal1 straps of the grid show.
+# At 800 pixels single cells, rails and wires would hide each other, so cells show as a placement density
+# map in 25 um bins, and the macros by their outlines.
+gui::set_heatmap Placement GridX 25
+gui::set_heatmap Placement GridY 25
+gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement rebuild
 save_image -width 800 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
-  -display_option {Layers/Metal1 false} \
-  -display_option {Layers/Metal5 false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $::env(LAYOUT_PNG)

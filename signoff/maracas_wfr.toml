@@ -1,6 +1,22 @@
 include = "signoff/maracas_wfr.limits.toml"
 design = "design.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The scan data pins are timed in func like the control pins beside them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.9]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -16,3 +32,27 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# BUILT FILES
+[files]
+synth = "build/synth/maracas_wfr.v"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "each reset passes a two-flop synchronizer in its own domain, on assertion and release"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "both resets are held inactive by case analysis while scan shifts"

@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``maracas_wfr``. The
+interface specification gives the behaviour at the ports and registers.
+
+Clocks
+------
+
+- ``clk`` is the only clock pin, at the middle of the south edge. The block
+  builds the AXI4-Lite clock from it with a clock gate, so the chip's
+  divide-by-two of the core clock must not be brought in. Drive ``lite_phase``
+  from a flop of the chip's divider on the core clock instead: high in the core
+  cycle that ends on a rising edge of the AXI4-Lite clock. The AXI4-Lite
+  master must be clocked by that divided clock.
+- The core clock tree inside the block is budgeted at 3.0 ns of insertion
+  delay at the slow corner, with skew within 0.6 ns over every sink, so that
+  the acquisition and display memory blocks can balance to it. The measured
+  figures come with the routed design and are not yet available.
+- Port budgets count from the mean clock arrival at the block's port
+  registers: the record and flush streams and ``lite_phase`` have 3.1 ns of
+  input delay and 3.9 ns of output delay, and the AXI4-Lite ports 7.1 ns each
+  way of their 15.68 ns period.
+
+Resets
+------
+
+``rst_n`` and ``s_axil_aresetn`` may be asserted and released at any time.
+Each is synchronized inside the block, on assertion as well as release, so
+both act within three cycles of their own clock. Hold ``rst_n`` low for at
+least one core cycle and ``s_axil_aresetn`` for at least one AXI4-Lite cycle.
+After ``rst_n`` rises the block refuses record beats for about 515 core cycles
+while it clears the histogram.
+
+Test
+----
+
+``test_mode`` high bypasses both reset synchronizers. For scan shift, hold
+``test_mode`` and ``scan_en`` high and both resets high, and clock ``clk`` at
+up to 25 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and
+their pins sit on the south edge beside the clock. In functional operation tie
+``test_mode`` and ``scan_en`` low.
+
+Floorplan and power
+-------------------
+
+- The record stream enters on the west edge, the flush stream leaves on the
+  east edge, and the AXI4-Lite pins are on the north edge.
+- Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
+  straps (``VDD``, ``VSS``), which the chip joins from TopMetal2. TopMetal2 is
+  left to the chip over the whole block.
+- The static IR-drop limit of 3% per rail is shared between the chip's grid
+  and the block's. The block's own share is reported with the routed design.
+
+Hand-off views
+--------------
+
+GDS, the routed netlist, extracted parasitics, Liberty timing models per
+corner, LEF, the mode SDCs, the list script and its cell-usage report are the
+hand-off. They are built by the Makefile from the routed design, which does
+not exist yet, so none is delivered at this stage.
