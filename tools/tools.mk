@@ -28,7 +28,18 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl scripts/clock_gate_scan.tcl $(CELL_LIST)
+SYNTH_KEY = $(SYNTH_DIR)/key
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl scripts/clock_gate_scan.tcl scripts/cell_usage.tcl
+
+# The key changes only with the content of the inputs, not their dates, so that a checkout laid anew
+# over a kept build folder synthesizes nothing.
+$(SYNTH_KEY): FORCE | $(CELL_LIST)
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS) $(CELL_LIST); \
+	   echo "top $(TOP) lanes $(LANES) threads $(THREADS)"; $(SYNTH) --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_KEY) | $(SYNTH_INPUTS)
 	rm -rf $(SYNTH_RUN) $@
 	mkdir -p $(SYNTH_RUN)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_RUN)/rtl.f
