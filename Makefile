@@ -122,6 +122,7 @@ ci-flow:
 BENCH_DIR := build/signoff/bench
 
 ci-bench:
+	@mkdir -p $(BENCH_DIR)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BENCH_DIR) > $(BENCH_DIR).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(BENCH_DIR).log; \
 	  test $$status -eq 0 && tail -1 $(BENCH_DIR).log | grep -q '^SIGNOFF PARTIAL'
