@@ -324,6 +324,91 @@ yield-approved list has no lockup latch, so chains never cross a clock edge,
 and shift hold is repaired with buffers. Clock gates are ``sg13g2_slgcp_1``
 with ``SCE`` on ``scan_en``. No chain ends on a synchronizer's first stage.
 
+Floorplan
+---------
+
+The outline follows from the synthesized netlist at a starting utilization of
+62% (synthesized cells and macros over the core) at a width of 1.5
+times the height, with core margins of 10.08 um and 11.34 um that keep the
+core on the site, row and track grids. It is fixed at RTL freeze. The first
+placements gave the following (run record Placement regions from the real
+netlist, and the CI run on the RTL of this note):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan estimate
+     - synthesized netlist, 98,746 cells
+   * - synthesized cells
+     - 1.9 mm2
+     - 1.56 mm2
+   * - macros
+     - 1.58 mm2
+     - 1.58 mm2
+   * - core
+     - 2900 x 1935 um
+     - 2756.16 x 1837.08 um
+   * - die
+     - 
+     - 2776.32 x 1859.76 um, 5.16 mm2, width over height 1.493
+
+The die stays well inside the 7 mm2 limit. The scan swap, placement and repair
+bring the utilization to about 68%.
+
+.. code-block:: text
+
+    north: AXI4-Lite (mid-north, east of the coefficient store)
+   +-------------------------------------------------------------------+
+   | [u_coef_ram R0, pins south]  registers   lane 1   lane 0          |
+   | coefficient store region               +-----------------------+ |
+   | [u_buf1 R0]                            | bank6 R0   bank7 R0   |f|
+   |   ingest and window       span  ->     | channel 1             |l|
+   | [u_buf0 MX]   ingest column  generator | bank4 MX   bank5 MX   |u|
+   |                                        | bank2 R0   bank3 R0   |s|
+   | lanes 2 to 5                           | channel 0             |h|
+   |                                        | bank0 MX   bank1 MX   | |
+   |                                        +-----------------------+ |
+   |          lanes 6 and 7, band under the array      clk            |
+   +-------------------------------------------------------------------+
+    west: record stream                          east: flush stream
+
+- Macros are R0 or MX only, so their pins stay on a horizontal edge, and
+  every pin edge faces a logic channel. Halos are 20 um, and no macro abuts
+  another.
+- The record buffers sit face to face at the middle of the west edge with a
+  250 um channel between them for ingest and the window reader. The record
+  pins enter that channel.
+- The histogram is a 2 x 4 array in the east half. Its rows face each other
+  in pairs across two 200 um channels that hold the bank pipelines, each
+  bank's read and write flops in front of its pins. A 120 um strip at the east
+  edge holds the flush merge, decay and output buffer.
+- The span generator sits at the array's west mouth and reaches into both
+  bank channels.
+- Each unit has a placement region sized from its own cell area at 65%. The
+  coefficient store (four times the plan's estimate, because each lane
+  selects its 96 coefficient bits from the 16 phases of the active set) takes
+  the north-west under its macro. Ingest and the window reader take the
+  channel between the buffers and a column east of them. Lanes 2 to 7 share
+  the area south of the lower buffer and the band under the array, and lanes
+  0 and 1 the band over it with the registers. The banks and the span
+  generator keep their regions through timing-driven placement; the other
+  regions only guide the first placement.
+- The clock pin is at the middle of the south edge, with the reset, the
+  phase input and the test pins beside it.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails run along the rows and rise in via stacks to TopMetal1 straps
+3 um wide at a 75.6 um pitch, which are the block's supply pins. The chip
+joins them from TopMetal2, which the block leaves free. Over every macro,
+Metal5 straps 2.2 um wide at a 30 um pitch cross the macro's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps. The
+plan's Metal5 straps over the cell rows are left out: the rails reach
+TopMetal1 directly, and Metal5 stays free for signals there. Static IR drop
+has not been measured yet.
+
 Cell list
 ---------
 
