@@ -11,7 +11,7 @@ module wfr_flush (
   output logic            flush_read,
   output logic [8:0]      flush_address,
   output logic [1:0]      flush_pair,
-  input  logic [7:0][31:0] flush_data,
+  input  logic [7:0][31:0] flush_data,  // zero but for the pair read three clocks earlier
   output logic            flush_end,
 
   // FLUSH STREAM
@@ -77,9 +77,6 @@ module wfr_flush (
   logic        valid_2;
   logic        valid_3;
   logic        valid_4;
-  logic [1:0]  pair_1;
-  logic [1:0]  pair_2;
-  logic [1:0]  pair_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,24 +92,14 @@ module wfr_flush (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pair_1 <= flush_pair;
-    pair_2 <= pair_1;
-    pair_3 <= pair_2;
-  end
-
-  // PAIR SELECT
+  // PAIR MERGE
+  // Only the pair that was read drives its data, so the pairs are ORed. A pair select would fan out
+  // to all 64 bits at the far end of wires that cross the bank array.
   logic [63:0] word;
 
   always_ff @(posedge clk) begin
-    if (valid_3) begin
-      case (pair_3)
-        2'd0: word <= {flush_data[1], flush_data[0]};
-        2'd1: word <= {flush_data[3], flush_data[2]};
-        2'd2: word <= {flush_data[5], flush_data[4]};
-        default: word <= {flush_data[7], flush_data[6]};
-      endcase
-    end
+    word <= {flush_data[1] | flush_data[3] | flush_data[5] | flush_data[7],
+             flush_data[0] | flush_data[2] | flush_data[4] | flush_data[6]};
   end
 
   // DECAY

@@ -160,12 +160,12 @@ module wfr_hist
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
     wfr_hist_bank u_bank (
-      .clk       (clk),
-      .address   (bank_address),
-      .mask      (take_points ? input_mask[2 * bank +: 2] : 2'b00),
-      .flush     (flush_read && flush_pair == 2'(bank / 2)),
-      .clear     (clearing),
-      .read_data (flush_data[bank])
+      .clk        (clk),
+      .address    (bank_address),
+      .mask       (take_points ? input_mask[2 * bank +: 2] : 2'b00),
+      .flush      (flush_read && flush_pair == 2'(bank / 2)),
+      .clear      (clearing),
+      .flush_data (flush_data[bank])
     );
   end
 

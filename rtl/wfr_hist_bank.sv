@@ -5,19 +5,21 @@ module wfr_hist_bank (
   input  logic [1:0]  mask,         // beat rows of this bank, zero for a bubble
   input  logic        flush,        // read the word out, then clear it
   input  logic        clear,        // clear the word
-  output logic [31:0] read_data
+  output logic [31:0] flush_data    // word of a flush read, zero in other clocks
 );
 
   // DISTRIBUTION REGISTER
   logic        read_enable;
   logic [8:0]  read_address;
   logic [1:0]  mask_1;
+  logic        flush_1;
   logic        zero_1;
 
   always_ff @(posedge clk) begin
     read_enable <= |mask || flush;
     read_address <= address;
     mask_1 <= mask;
+    flush_1 <= flush;
     zero_1 <= flush || clear;
   end
 
@@ -26,15 +28,25 @@ module wfr_hist_bank (
   logic [1:0]  mask_2;
   logic [8:0]  address_3;
   logic [1:0]  mask_3;
+  logic        flush_2;
+  logic        flush_3;             // read_data holds a flush read
   logic [31:0] memory_data;
+  logic [31:0] read_data;
 
   always_ff @(posedge clk) begin
     address_2 <= read_address;
     mask_2 <= mask_1;
+    flush_2 <= flush_1;
     address_3 <= address_2;
     mask_3 <= mask_2;
+    flush_3 <= flush_2;
     read_data <= memory_data;
   end
+
+  // FLUSH OUTPUT
+  // The flush ORs the banks' outputs with no select, so each bank gates its own word beside its
+  // flops. The gate follows the capture flops, which stay straight on DOUT.
+  assign flush_data = flush_3 ? read_data : '0;
 
   // FORWARDING
   // The write register and both history registers hold the three words whose writes the
