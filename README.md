@@ -56,7 +56,7 @@ The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the
 OpenROAD flow platform for it (`$FLOW_HOME`), OpenROAD, Verilator, KLayout and
 the machine's `signoff` command, which is the project's sign-off. Only its
 SIGNOFF PASS is signed off. The design tools, their versions and the step each
-runs are listed in [tools/README.rst](tools/README.rst).
+runs are listed in [the tools note](tools/README.rst), with log excerpts beside it.
 
 | target | what it builds |
 |---|---|
@@ -71,8 +71,8 @@ be a link to a cache folder.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): units, pipeline, memories, clocking and floorplan.
-- [doc/interface.rst](doc/interface.rst): ports, record format, drawing arithmetic, registers and resets.
-- [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
-- [doc/integration.rst](doc/integration.rst): notes for chip integration.
-- [runs/](runs/): the runs table and a record of each run that decided something.
+- [Specification](doc/specification.rst): units, pipeline, memories, clocking and floorplan.
+- [Interface](doc/interface.rst): ports, record format, drawing arithmetic, registers and resets.
+- [Design review](doc/design_review.rst): the review findings and the tests that cover them.
+- [Integration notes](doc/integration.rst): clocks, resets, test and power for the chip.
+- [Runs](runs/table.rst): the runs table, with a record of each run that decided something beside it.
