@@ -203,6 +203,9 @@ read is issued only when the buffer has room for it and every read ahead of
 it, so a ``tready`` drop never loses a beat whose word was already cleared.
 The last beat of a batch commits one edge before a following flush's first
 read samples, so the flush needs no separate wait for the bank pipelines.
+Each bank gates its read-data flops with a local flag that marks a flush
+read, and the flush ORs the eight banks' outputs, so no select signal crosses
+the bank array with the data.
 
 Counters
 --------

@@ -69,3 +69,13 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - not run
      - 1,853,099
      - Flush pair select
+   * - flush masked at the banks
+     - 98,903 cells
+     - placement
+     - +0.29
+     - 0
+     - not read
+     - 0
+     - not run
+     - 1,855,171
+     - Flush pair select
