@@ -56,3 +56,10 @@ scheme = "static"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "both resets are held inactive by case analysis while scan shifts"
+
+# THROUGHPUT
+# The drawing rate against the predicted clocks catches a slow span or beat generator that the two locked
+# figures exclude from their own denominators.
+[[goal]]
+figure = "bench_draw_rate"
+min = 0.98
