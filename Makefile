@@ -129,8 +129,9 @@ ci-bench:
 
 ci:
 	$(MAKE) ci-bench
-	$(MAKE) test-cell-usage
+	$(MAKE) test-cell-usage test-clock-gate-scan
 	$(MAKE) ci-flow
+	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v
 
 # PICTURE

@@ -334,15 +334,15 @@ The outline follows from the synthesized netlist at a starting utilization of
 62% (synthesized cells and macros over the core) at a width of 1.5
 times the height, with core margins of 10.08 um and 11.34 um that keep the
 core on the site, row and track grids. It is fixed at RTL freeze. The first
-placements gave the following (run record Placement regions from the real
-netlist, and the CI run on the RTL of this note):
+placements gave the following (the floorplan stage of the run in the run
+record Flush pair select):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - plan estimate
-     - synthesized netlist, 98,746 cells
+     - synthesized netlist, 98,903 cells
    * - synthesized cells
      - 1.9 mm2
      - 1.56 mm2
@@ -351,10 +351,10 @@ netlist, and the CI run on the RTL of this note):
      - 1.58 mm2
    * - core
      - 2900 x 1935 um
-     - 2756.16 x 1837.08 um
+     - 2757.60 x 1837.08 um
    * - die
      - 
-     - 2776.32 x 1859.76 um, 5.16 mm2, width over height 1.493
+     - 2777.76 x 1859.76 um, 5.17 mm2, width over height 1.494
 
 The die stays well inside the 7 mm2 limit. The scan swap, placement and repair
 bring the utilization to about 68%.

@@ -4,7 +4,7 @@ CELL_LIST_DIR = build/celllist
 CELL_LIST = $(CELL_LIST_DIR)/dont_use.txt
 CELL_USAGE_NETLIST ?= build/synth/maracas_wfr.v
 
-.PHONY: celllist cell-usage test-cell-usage
+.PHONY: celllist cell-usage test-cell-usage test-clock-gate-scan
 
 celllist: $(CELL_LIST)
 
@@ -23,3 +23,12 @@ test-cell-usage: $(CELL_LIST)
 	tclsh scripts/cell_usage.tcl -dont_use $(CELL_LIST) tests/cases/unparsed_netlist.v > $(CELL_LIST_DIR)/unparsed_netlist.out 2>&1; \
 	    test $$? -eq 1 && grep -q 'cannot parse' $(CELL_LIST_DIR)/unparsed_netlist.out
 	@echo "test-cell-usage: both bad netlists refused"
+
+# A clock gate whose test enable is on a net other than scan_en or a tie must be refused.
+test-clock-gate-scan:
+	@mkdir -p $(CELL_LIST_DIR)
+	@if tclsh scripts/clock_gate_scan.tcl tests/cases/clock_gate_other_net.v $(CELL_LIST_DIR)/clock_gate_other_net.v \
+	    > $(CELL_LIST_DIR)/clock_gate_other_net.out 2>&1; then \
+	  echo "test-clock-gate-scan: a gate on another net passed"; exit 1; fi
+	@grep -q 'neither scan_en nor a tie' $(CELL_LIST_DIR)/clock_gate_other_net.out
+	@echo "test-clock-gate-scan: a gate on another net was refused"

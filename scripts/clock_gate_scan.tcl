@@ -1,9 +1,3 @@
-#!/usr/bin/env tclsh
-# Usage: tclsh scripts/clock_gate_scan.tcl IN.v OUT.v
-#
-# Synthesis ties the test enable of the clock gates that it infers low. Join every such pin to scan_en, so
-# that scan shift opens every gate, and drop a tie cell that is left without loads.
-
 if {[llength $argv] != 2} { puts stderr "usage: clock_gate_scan.tcl IN.v OUT.v"; exit 2 }
 lassign $argv source target
 set gate_cell sg13g2_slgcp_1
@@ -25,6 +19,8 @@ foreach {whole instance net} [regexp -all -inline "\\m$tie_cell\\s+($name)\\s*\\
 }
 
 # rewrite each gate's test pin
+# Synthesis ties the test enable of the clock gates that it infers low. Every such pin joins scan_en, so
+# that scan shift opens every gate.
 set joined 0
 set kept 0
 set result ""

@@ -16,19 +16,19 @@ The picture is the placed design (cell density, macros outlined), not a routed o
 
 ## Status
 
-Figures come from commit `FIGURES_COMMIT` unless a row names a run.
+Figures come from the CI run of commit `9fe2c78` on a clean checkout, unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner | 7.84 ns | placed WNS PLACED_WNS ns, TNS 0 (ideal clocks) | `make place` |
-| die area | at most 7 mm2 | DIE_AREA mm2 (DIE_SIZE um) | `make check-floorplan` |
-| die width over height | 1.45 to 1.55 | DIE_ASPECT | `make check-floorplan` |
-| starting utilization | 62% | 62% of synthesized cells and macros; PLACED_UTIL% placed | `make check-floorplan` |
-| cells | about 105,000 (limit 210,000) | SYNTH_CELLS synthesized, LANES = 8 | `make synth` |
-| points per lane cycle | at least 0.98 | BENCH_POINTS | bench run `workload` |
-| beats per cycle | at least 0.98 | BENCH_BEATS | bench run `workload` |
-| drawing rate against prediction | at least 0.98 | BENCH_DRAW | bench run `workload` |
-| removed cells in the netlist | none | none (placed netlist) | `make cell-usage` |
+| clock, slow corner | 7.84 ns | placed WNS +0.29 ns, TNS 0 (ideal clocks, 5% derate) | `make place` |
+| die area | at most 7 mm2 | 5.17 mm2 (2777.76 x 1859.76 um) | `make check-floorplan` |
+| die width over height | 1.45 to 1.55 | 1.494 | `make check-floorplan` |
+| starting utilization | 62% | 62.0% synthesized; 67.7% placed with scan and repair | `make check-floorplan` |
+| cells | about 105,000 (limit 210,000) | 98,903 synthesized, LANES = 8 (59,346 at LANES = 4, first synthesis) | `make synth` |
+| points per lane cycle | at least 0.98 | 0.9974 | bench run `workload` |
+| beats per cycle | at least 0.98 | 1.0000 | bench run `workload` |
+| drawing rate against prediction | at least 0.98 | 0.9932 | bench run `workload` |
+| removed cells in the netlist | none | none in the synthesized and placed netlists | `make cell-usage` |
 | clock insertion, skew | at most 3.0 ns, 0.6 ns | not measured: no clock tree yet | |
 | hold buffers | under 2% of cell area | not measured: no hold repair yet | |
 | static IR drop | within 3% per rail | not measured | |
