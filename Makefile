@@ -74,6 +74,47 @@ $(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/1_floorplan.odb $(RESULTS_DIR)/keys/pdn
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb $(RESULTS_DIR)/keys/place
 	$(call run_stage,3_place,flow/place.tcl)
 
+# CLOCK TREE, ROUTING AND FINISH
+# Detailed routing runs on 8 threads, every other step on THREADS.
+ROUTE_THREADS := 8
+export ROUTE_THREADS
+LAYOUT_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(LAYOUT_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(LAYOUT_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+.PHONY: cts route final
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/keys/cts: FORCE | $(SDC)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/cts.tcl $(SDC))
+
+$(RESULTS_DIR)/keys/route: FORCE | $(SDC)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/route.tcl $(SDC))
+
+$(RESULTS_DIR)/keys/final: FORCE | $(SDC)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/finish.tcl $(SDC))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/keys/cts
+	$(call run_stage,4_cts,flow/cts.tcl)
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/keys/route
+	$(call run_stage,5_route,flow/route.tcl)
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/keys/final
+	$(call run_stage,6_final,flow/finish.tcl)
+
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb
+
+# The cells' and the SRAMs' own layouts are merged into the routed DEF.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb scripts/merge_gds.py
+	@start=$$(date +%s); klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS_DIR)/6_final.def \
+	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd top=$(DESIGN) -rd out=$@ > $(LOGS_DIR)/6_final_gds.log 2>&1 || { tail -5 $(LOGS_DIR)/6_final_gds.log; exit 1; }; \
+	  echo "layout: 6_final_gds took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log
+
 # CHECKS
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)
@@ -111,6 +152,45 @@ test-check-slack:
 	  echo "test-check-slack: negative slack passed"; exit 1; fi
 	@echo "test-check-slack: negative slack refused"
 
+# CLOCK AND HOLD CHECKS
+# Both read the clock tree stage by default; CHECK_STAGE=6_final reads the routed design with its parasitics.
+# Each test hands its check the placed design, which has neither a tree nor hold buffers, and must see it refused.
+CHECK_STAGE ?= 4_cts
+CHECK_SPEF = $(if $(filter 6_final,$(CHECK_STAGE)),$(RESULTS_DIR)/6_final.spef)
+
+.PHONY: clock-report clock-report-test hold-share hold-share-test
+
+clock-report: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(LOGS_DIR)
+	CLOCK_DATABASE=$< CLOCK_SPEF=$(CHECK_SPEF) $(PNR) scripts/clock_report.tcl \
+	  > $(LOGS_DIR)/clock_report_$(CHECK_STAGE).log 2>&1 \
+	  || { grep -E '^(FAIL|ERROR|Error)|^\[ERROR' $(LOGS_DIR)/clock_report_$(CHECK_STAGE).log; exit 1; }
+	@grep -E '^(PASS|FIGURE)' $(LOGS_DIR)/clock_report_$(CHECK_STAGE).log
+
+clock-report-test: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(LOGS_DIR)
+	@if CLOCK_DATABASE=$< $(PNR) scripts/clock_report.tcl > $(LOGS_DIR)/clock_report_test.log 2>&1; then \
+	  echo "clock-report-test: the check passed a design without a clock tree"; exit 1; fi
+	@grep -q '^FAIL insertion:' $(LOGS_DIR)/clock_report_test.log \
+	  || { echo "clock-report-test: the check failed for another reason"; tail -20 $(LOGS_DIR)/clock_report_test.log; exit 1; }
+	@echo "clock-report-test: the design without a clock tree was refused"
+
+hold-share: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(LOGS_DIR)
+	HOLD_DATABASE=$< HOLD_SPEF=$(CHECK_SPEF) $(PNR) scripts/hold_share.tcl \
+	  > $(LOGS_DIR)/hold_share_$(CHECK_STAGE).log 2>&1 \
+	  || { grep -E '^(FAIL|ERROR|Error)|^\[ERROR' $(LOGS_DIR)/hold_share_$(CHECK_STAGE).log; exit 1; }
+	@grep -E '^(PASS|FIGURE)' $(LOGS_DIR)/hold_share_$(CHECK_STAGE).log
+
+hold-share-test: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(LOGS_DIR)
+	@if HOLD_DATABASE=$< $(PNR) scripts/hold_share.tcl > $(LOGS_DIR)/hold_share_test.log 2>&1; then \
+	  echo "hold-share-test: the check passed a design without hold repair"; exit 1; fi
+	@grep -q '^FAIL hold: no hold buffer' $(LOGS_DIR)/hold_share_test.log \
+	  && grep -q '^FAIL hold_slow:' $(LOGS_DIR)/hold_share_test.log \
+	  || { echo "hold-share-test: the check failed for another reason"; tail -20 $(LOGS_DIR)/hold_share_test.log; exit 1; }
+	@echo "hold-share-test: the design without hold repair was refused"
+
 # CI
 # Synthesis, floorplan, grid and placement, then the floorplan check, its test and the early sign-off.
 ci-flow:
@@ -123,7 +203,7 @@ BENCH_DIR := build/signoff/bench
 
 ci-bench:
 	@mkdir -p $(BENCH_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BENCH_DIR) > $(BENCH_DIR).log 2>&1; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BENCH_DIR) > $(BENCH_DIR).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(BENCH_DIR).log; \
 	  test $$status -eq 0 && tail -1 $(BENCH_DIR).log | grep -q '^SIGNOFF PARTIAL'
 
