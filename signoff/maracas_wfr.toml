@@ -1,5 +1,6 @@
 include = "signoff/maracas_wfr.limits.toml"
 design = "design.json"
+patience = 3                        # about 100,000 cells flat
 
 # MODES
 [[mode]]
@@ -36,6 +37,13 @@ to_ns = "workload_end_ns"
 # BUILT FILES
 [files]
 synth = "build/synth/maracas_wfr.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# DECKS
+# Over 10,000 cells the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false
 
 # SCAN
 [[inserted]]
