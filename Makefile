@@ -27,7 +27,7 @@ REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOGS_DIR := $(RESULTS_DIR)/logs
 export DESIGN NETLIST SDC DONT_USE THREADS PLATFORM_DIR SRAM_DIR RESULTS_DIR REPORTS_DIR
 
-.PHONY: all floorplan pdn place check-floorplan check-floorplan-test check-slack test-check-slack signoff-early ci-flow ci-bench ci picture clean-flow FORCE
+.PHONY: all floorplan pdn place check-floorplan check-floorplan-test check-slack check-final test-check-slack signoff-early ci-flow ci-bench ci picture clean-flow FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -142,15 +142,20 @@ signoff-early: $(RESULTS_DIR)/3_place.odb
 	  echo "layout: signoff-early took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log; \
 	  test $$status -eq 0 && tail -1 $(LOGS_DIR)/signoff_early.log | grep -q '^SIGNOFF PARTIAL'
 
-# PLACED SLACK
-# Negative setup slack fails unless signoff/pending lists it; the test case must be refused.
+# STAGE SLACK AND ROUTER VIOLATIONS
+# Negative slack or router violations fail unless signoff/pending lists them; the test cases must be refused.
 check-slack: $(RESULTS_DIR)/3_place.odb
 	tclsh scripts/check_slack.tcl $(LOGS_DIR)/3_place.log signoff/pending
+
+check-final: $(RESULTS_DIR)/6_final.odb
+	tclsh scripts/check_slack.tcl $(LOGS_DIR)/6_final.log signoff/pending
 
 test-check-slack:
 	@if tclsh scripts/check_slack.tcl tests/cases/negative_slack.log /dev/null > /dev/null; then \
 	  echo "test-check-slack: negative slack passed"; exit 1; fi
-	@echo "test-check-slack: negative slack refused"
+	@if tclsh scripts/check_slack.tcl tests/cases/router_violations.log /dev/null > /dev/null; then \
+	  echo "test-check-slack: router violations passed"; exit 1; fi
+	@echo "test-check-slack: negative slack and router violations refused"
 
 # CLOCK AND HOLD CHECKS
 # Both read the clock tree stage by default; CHECK_STAGE=6_final reads the routed design with its parasitics.
@@ -192,11 +197,14 @@ hold-share-test: $(RESULTS_DIR)/3_place.odb
 	@echo "hold-share-test: the design without hold repair was refused"
 
 # CI
-# Synthesis, floorplan, grid and placement, then the floorplan check, its test and the early sign-off.
+# Synthesis, floorplan, grid and placement with the floorplan check, its test and the early sign-off, then
+# the clock tree, routing and GDS with the routed design's slack and router violations.
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) floorplan pdn place
 	$(MAKE) check-floorplan check-floorplan-test check-slack test-check-slack signoff-early
+	$(MAKE) final
+	$(MAKE) check-final
 
 # The testbench with its mutants, the list's own tests, the flow, and equivalence of the last netlist.
 BENCH_DIR := build/signoff/bench
@@ -211,8 +219,8 @@ ci:
 	$(MAKE) ci-bench
 	$(MAKE) test-cell-usage test-clock-gate-scan
 	$(MAKE) ci-flow
-	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/3_place.v
-	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v
+	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/6_final.v
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.v
 
 # PICTURE
 picture: doc/layout.png

@@ -4,37 +4,59 @@ if {$log_file eq "" || $pending_file eq ""} {
   exit 1
 }
 
-# WORST SLACK
+# STAGE FIGURES
+# A placed stage reports its worst setup slack; the finished stage reports setup and hold at both corners
+# and the router's violations.
 set channel [open $log_file]
-set worst ""
+set figures [dict create]
 while {[gets $channel line] >= 0} {
   if {[regexp {^worst slack max (-?[0-9.]+(?:e-?[0-9]+)?)\s*$} $line -> value]} {
-    set worst $value
+    dict set figures setup $value
+  }
+  if {[regexp {^FINAL setup (-?[0-9.]+) ns at slow, (-?[0-9.]+) ns at fast, hold (-?[0-9.]+) ns at slow, (-?[0-9.]+) ns at fast\s*$} \
+      $line -> setup_slow setup_fast hold_slow hold_fast]} {
+    dict set figures setup_slow $setup_slow
+    dict set figures setup_fast $setup_fast
+    dict set figures hold_slow $hold_slow
+    dict set figures hold_fast $hold_fast
+  }
+  if {[regexp {^FINAL router violations ([0-9]+),} $line -> count]} {
+    dict set figures router $count
   }
 }
 close $channel
-if {$worst eq ""} {
-  puts "FAIL slack: no 'worst slack max' line in $log_file"
+if {[dict size $figures] == 0} {
+  puts "FAIL slack: no 'worst slack max' or 'FINAL' line in $log_file"
+  exit 1
+}
+if {[dict exists $figures setup_slow] != [dict exists $figures router]} {
+  puts "FAIL slack: $log_file has only part of the finished stage's figures"
   exit 1
 }
 
 # PENDING ROWS
-set listed 0
+set listed {}
 if {[file exists $pending_file]} {
   set channel [open $pending_file]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^maracas_wfr:slack(\s|:)} $line]} {
-      set listed 1
+    if {[regexp {^maracas_wfr:(slack|routing)(\s|:)} $line -> check]} {
+      lappend listed $check
     }
   }
   close $channel
 }
 
-if {$worst >= 0} {
-  puts "PASS slack: worst setup slack $worst ns in [file tail $log_file]"
-} elseif {$listed} {
-  puts "PASS slack: worst setup slack $worst ns, listed in [file tail $pending_file]"
-} else {
-  puts "FAIL slack: worst setup slack $worst ns in [file tail $log_file], not listed in [file tail $pending_file]"
-  exit 1
+set failed 0
+dict for {name value} $figures {
+  set check [expr {$name eq "router" ? "routing" : "slack"}]
+  set bad [expr {$name eq "router" ? $value > 0 : $value < 0}]
+  if {!$bad} {
+    puts "PASS $name: $value in [file tail $log_file]"
+  } elseif {$check in $listed} {
+    puts "PASS $name: $value in [file tail $log_file], listed in [file tail $pending_file]"
+  } else {
+    puts "FAIL $name: $value in [file tail $log_file], not listed in [file tail $pending_file]"
+    set failed 1
+  }
 }
+exit $failed
