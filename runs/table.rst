@@ -14,7 +14,7 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - stage reached
      - WNS (ns)
      - TNS (ns)
-     - hold WNS (ns)
+     - hold WNS, slow / fast (ns)
      - overflow
      - DRC
      - cell area (um2)
@@ -79,3 +79,83 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - not run
      - 1,855,171
      - Flush pair select
+   * - macros balanced on the tree
+     - 99,515 cells
+     - clock tree
+     - +0.14
+     - 0
+     - +0.146 / +0.041
+     - 
+     - 
+     - 1,965,320
+     - Clock tree and early macro clocks
+   * - SRAM clock pins early
+     - 99,515 cells
+     - clock tree
+     - +0.48
+     - 0
+     - +0.108 / +0.018
+     - 
+     - 
+     - 1,946,819
+     - Clock tree and early macro clocks
+   * - routed, double-width trunk
+     - 99,515 cells
+     - routed
+     - +0.474
+     - 0
+     - +0.077 / +0.023
+     - 0
+     - 0
+     - 1,954,844
+     - Routing and finish
+   * - routed, no trunk rule
+     - 99,515 cells
+     - routed
+     - +0.507
+     - 0
+     - +0.123 / +0.029
+     - 0
+     - 0
+     - 1,989,979
+     - Routing and finish
+   * - routed, trunk rule without the layer bound
+     - 99,515 cells
+     - routed
+     - +0.490
+     - 0
+     - +0.014 / +0.006
+     - 0
+     - 0
+     - 1,983,676
+     - Routing and finish
+   * - clock tree repaired after global route
+     - 99,515 cells
+     - routed
+     - +0.379
+     - 0
+     - +0.045 / +0.017
+     - 0
+     - 0
+     - 1,939,249
+     - Routing and finish
+   * - buffer distance 160 um
+     - 99,515 cells
+     - clock tree
+     - +0.41
+     - 0
+     - +0.05
+     - 
+     - 
+     - not read (insertion 3.75 ns)
+     - Clock tree and early macro clocks
+   * - flow on the flush-fix netlist
+     - 98,903 cells
+     - routed and streamed
+     - +0.121 (sign-off: -0.144)
+     - 0
+     - +0.080 / +0.030
+     - 0
+     - 0
+     - 1,945,933
+     - Routing and finish; First whole sign-off
