@@ -12,34 +12,49 @@ macros.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed design (cell density, macros outlined), not a routed one.
+The picture is the placed design (cell density, macros outlined).
 
 ## Status
 
-Figures come from the CI run of commit `9fe2c78` on a clean checkout, unless a row names another run.
+The design is not signed off. The first whole sign-off run on the routed
+design gave SIGNOFF FAIL with 27 checks passed and two failed, slack and
+electrical, both on the coefficient selects; `signoff/pending` lists them with
+the project's own open items. Figures come from that run (commit `c37fcf7`,
+run record First whole sign-off) unless a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner | 7.84 ns | placed WNS +0.29 ns, TNS 0 (ideal clocks, 5% derate) | `make place` |
-| die area | at most 7 mm2 | 5.17 mm2 (2777.76 x 1859.76 um) | `make check-floorplan` |
-| die width over height | 1.45 to 1.55 | 1.494 | `make check-floorplan` |
-| starting utilization | 62% | 62.0% synthesized; 67.7% placed with scan and repair | `make check-floorplan` |
-| cells | about 105,000 (limit 210,000) | 98,903 synthesized, LANES = 8 (59,346 at LANES = 4, first synthesis) | `make synth` |
+| setup, slow / typ / fast | met | -0.144 / +1.445 / +1.659 ns | whole sign-off |
+| hold, slow / typ / fast | met | +0.110 / +0.058 / +0.018 ns | whole sign-off |
+| placed setup, slow | within 5% of 7.84 ns | +0.29 ns (ideal clocks) | CI run of `9fe2c78` |
+| clock insertion | at most 3.0 ns | 2.114 ns over every sink | own clock report |
+| clock skew | within 0.6 ns | 0.709 ns with SRAM pins, 0.33 ns registers only | own clock report, sign-off |
+| SRAM clock pins ahead of their flops | 0.3 to 0.45 ns | 0.277 to 0.536 ns, 2 of 11 inside | own clock report |
+| hold buffers | under 2% of cell area | 1.57% | own hold share |
+| static IR drop | within 3% per rail | 0.12% (fed over the TopMetal1 pins) | whole sign-off |
+| slew, capacitance, fanout | Liberty limits | 19 slew and 22 load misses | whole sign-off |
+| DRC, LVS, router, antennas | clean | clean | whole sign-off |
+| removed cells in the netlist | none | none in the synthesized, placed and routed netlists | `make cell-usage` |
+| die area | at most 7 mm2 | 5.17 mm2 (2777.76 x 1859.76 um) | whole sign-off |
+| die width over height | 1.45 to 1.55 | 1.494 | whole sign-off |
+| starting utilization | 62% | 62.0% synthesized, 69.5% routed | whole sign-off |
+| cells | about 105,000 (limit 210,000) | 98,892 synthesized, LANES = 8 (59,346 at LANES = 4) | whole sign-off |
 | points per lane cycle | at least 0.98 | 0.9974 | bench run `workload` |
 | beats per cycle | at least 0.98 | 1.0000 | bench run `workload` |
 | drawing rate against prediction | at least 0.98 | 0.9932 | bench run `workload` |
-| removed cells in the netlist | none | none in the synthesized and placed netlists | `make cell-usage` |
-| clock insertion, skew | at most 3.0 ns, 0.6 ns | not measured: no clock tree yet | |
-| hold buffers | under 2% of cell area | not measured: no hold repair yet | |
-| static IR drop | within 3% per rail | not measured | |
+| power, workload | | 104.1 mW at typical | whole sign-off |
 
 Closed: the specification and the review table, the RTL at full size, the
-self-checking testbench with its mutants, synthesis on the restricted list,
-the floorplan, power grid, scan insertion and placement, with equivalence of
-the placed netlist to the RTL.
+self-checking testbench with coverage and mutants, synthesis on the restricted
+list, the floorplan, power grid, scan insertion, placement, clock tree with
+early SRAM clocks, routing and GDS, equivalence of the routed netlist to the
+RTL, and a whole sign-off run.
 
-Open: the clock tree, hold repair, routing, GDS, and a whole sign-off run.
-The design is not signed off. `signoff/pending` lists what stands open.
+Open: the slack and electrical misses on the coefficient selects, the clock
+skew and SRAM clock offsets after routing, the scan shift simulation, the
+four-state reset simulation, RTL freeze, and the hand-off views. The IR drop
+is fed over every TopMetal1 pin shape, which is optimistic until the chip's
+feed points are known.
 
 ## Building and testing
 
@@ -47,10 +62,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the
-cell-usage report's own tests, synthesis, floorplan, grid and placement at full
-size, the floorplan and scan check, the placed-slack check, the early sign-off
-on the placed DEF, and equivalence of the placed netlist with the RTL.
+It runs the sign-off command's lock, design, bench, coverage and mutants
+checks, the own checks' failing cases, synthesis, floorplan, grid and
+placement at full size, the floorplan and scan check, the placed-slack check,
+the early sign-off on the placed DEF, the clock tree, routing and GDS, the
+routed design's slack and router violations, and the cell usage and
+equivalence of the routed netlist with the RTL. `make` with no target builds
+the placed design; `make final` builds the GDS.
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the
 OpenROAD flow platform for it (`$FLOW_HOME`), OpenROAD, Verilator, KLayout and
@@ -62,6 +80,8 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 |---|---|
 | `make synth` | netlist on the yield-approved list, `build/synth/maracas_wfr.v` |
 | `make floorplan pdn place` | placed database and DEF in `build/flow/` |
+| `make cts route final` | clock tree, routing, routed DEF, netlist, SPEF and GDS |
+| `make clock-report hold-share CHECK_STAGE=6_final` | the own clock and hold-buffer figures of the routed design |
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make picture` | `doc/layout.png` |
