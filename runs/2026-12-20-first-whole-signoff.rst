@@ -1,7 +1,7 @@
 First whole sign-off
 ====================
 
-The sign-off command ran once whole on the routed design of the flow as committed with the routing stages
+The sign-off command ran once whole on the routed design of commit 7de82f4
 (98,903 synthesized cells, the flush fix in, DEF and GDS from ``make final``), with the kit's extra DRC
 rules left out as at a release of over 10,000 cells. It took 29 minutes on 6 cores. The verdict was
 SIGNOFF FAIL: 27 checks passed, and slack and electrical failed::

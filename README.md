@@ -19,7 +19,7 @@ The picture is the placed design (cell density, macros outlined).
 The design is not signed off. The first whole sign-off run on the routed
 design gave SIGNOFF FAIL with 27 checks passed and two failed, slack and
 electrical, both on the coefficient selects; `signoff/pending` lists them with
-the project's own open items. Figures come from that run (commit `c37fcf7`,
+the project's own open items. Figures come from that run (commit `7de82f4`,
 run record First whole sign-off) unless a row names another.
 
 | target | specification | measured | run |
