@@ -27,7 +27,7 @@ REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOGS_DIR := $(RESULTS_DIR)/logs
 export DESIGN NETLIST SDC DONT_USE THREADS PLATFORM_DIR SRAM_DIR RESULTS_DIR REPORTS_DIR
 
-.PHONY: all floorplan pdn place check-floorplan check-floorplan-test check-slack check-final test-check-slack signoff-early ci-flow ci-bench ci picture clean-flow FORCE
+.PHONY: all floorplan pdn place check-floorplan check-floorplan-test check-slack check-final check-eco test-check-slack signoff-early ci-flow ci-bench ci picture clean-flow FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -115,6 +115,25 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb scripts/merge_gds.py
 	  -rd top=$(DESIGN) -rd out=$@ > $(LOGS_DIR)/6_final_gds.log 2>&1 || { tail -5 $(LOGS_DIR)/6_final_gds.log; exit 1; }; \
 	  echo "layout: 6_final_gds took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log
 
+# ECO
+# Slew, load and macro clock fixes on the routed database, as a stage of their own after the finish.
+.PHONY: eco
+eco: $(RESULTS_DIR)/7_eco.gds
+
+$(RESULTS_DIR)/keys/eco: FORCE | $(SDC)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/eco.tcl $(SDC))
+
+$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/keys/eco
+	$(call run_stage,7_eco,flow/eco.tcl)
+
+$(RESULTS_DIR)/7_eco.def $(RESULTS_DIR)/7_eco.v $(RESULTS_DIR)/7_eco.spef: $(RESULTS_DIR)/7_eco.odb
+
+$(RESULTS_DIR)/7_eco.gds: $(RESULTS_DIR)/7_eco.odb scripts/merge_gds.py
+	@start=$$(date +%s); klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS_DIR)/7_eco.def \
+	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd top=$(DESIGN) -rd out=$@ > $(LOGS_DIR)/7_eco_gds.log 2>&1 || { tail -5 $(LOGS_DIR)/7_eco_gds.log; exit 1; }; \
+	  echo "layout: 7_eco_gds took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log
+
 # CHECKS
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)
@@ -150,6 +169,9 @@ check-slack: $(RESULTS_DIR)/3_place.odb
 check-final: $(RESULTS_DIR)/6_final.odb
 	tclsh scripts/check_slack.tcl $(LOGS_DIR)/6_final.log signoff/pending
 
+check-eco: $(RESULTS_DIR)/7_eco.odb
+	tclsh scripts/check_slack.tcl $(LOGS_DIR)/7_eco.log signoff/pending
+
 test-check-slack:
 	@if tclsh scripts/check_slack.tcl tests/cases/negative_slack.log /dev/null > /dev/null; then \
 	  echo "test-check-slack: negative slack passed"; exit 1; fi
@@ -158,10 +180,10 @@ test-check-slack:
 	@echo "test-check-slack: negative slack and router violations refused"
 
 # CLOCK AND HOLD CHECKS
-# Both read the clock tree stage by default; CHECK_STAGE=6_final reads the routed design with its parasitics.
+# Both read the clock tree stage by default; CHECK_STAGE=6_final or 7_eco reads a routed design with its parasitics.
 # Each test hands its check the placed design, which has neither a tree nor hold buffers, and must see it refused.
 CHECK_STAGE ?= 4_cts
-CHECK_SPEF = $(if $(filter 6_final,$(CHECK_STAGE)),$(RESULTS_DIR)/6_final.spef)
+CHECK_SPEF = $(if $(filter 6_final 7_eco,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
 
 .PHONY: clock-report clock-report-test hold-share hold-share-test
 
@@ -205,6 +227,8 @@ ci-flow:
 	$(MAKE) check-floorplan check-floorplan-test check-slack test-check-slack signoff-early
 	$(MAKE) final
 	$(MAKE) check-final
+	$(MAKE) eco
+	$(MAKE) check-eco
 
 # The testbench with its mutants, the list's own tests, the flow, and equivalence of the last netlist.
 BENCH_DIR := build/signoff/bench
@@ -219,8 +243,8 @@ ci:
 	$(MAKE) ci-bench
 	$(MAKE) test-cell-usage test-clock-gate-scan
 	$(MAKE) ci-flow
-	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/6_final.v
-	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.v
+	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
 
 # PICTURE
 picture: doc/layout.png

@@ -159,3 +159,13 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,945,933
      - Routing and finish; First whole sign-off
+   * - ECO on the routed design: slew, load, SRAM clocks, lane phase selects
+     - 98,903 cells
+     - ECO, routed and streamed
+     - +0.455 (sign-off: +0.129)
+     - 0
+     - +0.169 / +0.063
+     - 0
+     - 0
+     - 1,949,727
+     - ECO on the routed design

@@ -5,32 +5,34 @@ if {$log_file eq "" || $pending_file eq ""} {
 }
 
 # STAGE FIGURES
-# A placed stage reports its worst setup slack; the finished stage reports setup and hold at both corners
-# and the router's violations.
+# A placed stage reports its worst setup slack; the finished and ECO stages report setup and hold and the
+# router's violations.
 set channel [open $log_file]
 set figures [dict create]
 while {[gets $channel line] >= 0} {
   if {[regexp {^worst slack max (-?[0-9.]+(?:e-?[0-9]+)?)\s*$} $line -> value]} {
     dict set figures setup $value
   }
-  if {[regexp {^FINAL setup (-?[0-9.]+) ns at slow, (-?[0-9.]+) ns at fast, hold (-?[0-9.]+) ns at slow, (-?[0-9.]+) ns at fast\s*$} \
+  if {[regexp {^(?:FINAL|ECO after) setup (-?[0-9.]+) ns at slow,(?: (-?[0-9.]+) ns at fast,)? hold (-?[0-9.]+) ns at slow, (-?[0-9.]+) ns at fast\s*$} \
       $line -> setup_slow setup_fast hold_slow hold_fast]} {
     dict set figures setup_slow $setup_slow
-    dict set figures setup_fast $setup_fast
+    if {$setup_fast ne ""} {
+      dict set figures setup_fast $setup_fast
+    }
     dict set figures hold_slow $hold_slow
     dict set figures hold_fast $hold_fast
   }
-  if {[regexp {^FINAL router violations ([0-9]+),} $line -> count]} {
+  if {[regexp {^(?:FINAL|ECO) router violations ([0-9]+),} $line -> count]} {
     dict set figures router $count
   }
 }
 close $channel
 if {[dict size $figures] == 0} {
-  puts "FAIL slack: no 'worst slack max' or 'FINAL' line in $log_file"
+  puts "FAIL slack: no 'worst slack max', 'FINAL' or 'ECO' figures in $log_file"
   exit 1
 }
 if {[dict exists $figures setup_slow] != [dict exists $figures router]} {
-  puts "FAIL slack: $log_file has only part of the finished stage's figures"
+  puts "FAIL slack: $log_file has only part of a routed stage's figures"
   exit 1
 }
 

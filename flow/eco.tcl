@@ -1,0 +1,329 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+read_stage 6_final
+apply_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Violations of the slew and load limits at one scene, by kind.
+proc limit_misses {scene} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene $scene }
+  set kind ""
+  set counts {slew 0 capacitance 0}
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {$kind ne "" && [regexp {\(VIOLATED\)} $line]} {
+      dict incr counts $kind
+    }
+  }
+  return $counts
+}
+
+proc report_limits {stage} {
+  foreach scene {slow fast} {
+    puts "$stage $scene limit misses: [limit_misses $scene]"
+  }
+  puts [format "%s setup %.3f ns at slow, hold %.3f ns at slow, %.3f ns at fast" $stage \
+    [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+}
+
+# ROUTED PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_check_types -max_slew -max_capacitance -violators -scene slow
+report_limits "ECO before"
+
+# EDIT ROUNDS
+# Each round locks the placed cells, so that legalization moves only new and resized cells, then routes again
+# the nets of every cell that changed and extracts the result for the next round.
+remove_fillers
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal1 0.3
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+proc start_edits {} {
+  global_route -start_incremental
+  set ::placed {}
+  set ::before {}
+  foreach inst [$::block getInsts] {
+    dict set ::before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend ::placed $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc finish_edits {round} {
+  foreach inst $::placed {
+    if {[lindex [dict get $::before $inst] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $::placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched {}
+  set changed 0
+  foreach inst [$::block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $::before $inst] && [dict get $::before $inst] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO round $round: $changed new, resized or moved cells, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $::reports_dir/7_eco_route_drc_$round.rpt -verbose 1 -droute_time_limit 1800
+  set_thread_count $::env(THREADS)
+  finish_route
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+  report_limits "ECO round $round"
+}
+
+# MACRO CLOCKS
+proc pin_of {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  foreach line [split $text \n] {
+    if {[regexp {^\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      return $late
+    }
+  }
+  error "no rising clock at [get_full_name $pin]"
+}
+
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc output_of {inst} {
+  $inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+}
+
+# Flops that launch into a macro input or capture its output, through buffers and inverters only.
+proc macro_flops {macro} {
+  set flops {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [regexp {CLK$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set input [$iterm isInputSignal]
+    set front [list $net]
+    for {set depth 0} {$depth < 40 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach pin [$net getITerms] {
+          set inst [$pin getInst]
+          if {$inst eq $macro || ($input ? ![$pin isOutputSignal] : ![$pin isInputSignal])} {
+            continue
+          }
+          if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+            dict set flops [pin_of [$inst findITerm CLK]] 1
+          } elseif {[is_repeater $inst]} {
+            lappend next [[expr {$input ? [$inst findITerm A] : [output_of $inst]}] getNet]
+          }
+        }
+      }
+      set front [lsearch -all -inline -not $next NULL]
+    }
+  }
+  dict keys $flops
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins [lmap iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { set iterm } else continue
+  }]
+  dict set macros $inst [dict create name [string map {\\ {}} [$inst getName]] pins $pins \
+    clock_pins [lmap iterm $pins { pin_of $iterm }] flops [macro_flops $inst]]
+}
+
+# Offsets of a macro's flops, lowest and highest, the edge at its clock pins, and the score of the three: the
+# distance outside 0.31 to 0.44 ns weighs ten times the distance of the middle from 0.375 ns. An edge over
+# 0.5 ns rules a size out: the pin allows 0.595 ns at slow, but only 0.476 ns at typical and 0.38 ns at fast.
+set offset_low 0.31
+set offset_high 0.44
+set offset_goal 0.375
+set macro_slew_max 0.5
+
+proc measure {macro} {
+  set hanger [dict get $::macros $macro]
+  set clock [tcl::mathfunc::max {*}[lmap pin [dict get $hanger clock_pins] { late_arrival $pin }]]
+  set slew [tcl::mathfunc::max {*}[lmap pin [dict get $hanger clock_pins] { get_property $pin slew_max }]]
+  set arrivals [lmap pin [dict get $hanger flops] { late_arrival $pin }]
+  set low [expr {[tcl::mathfunc::min {*}$arrivals] - $clock}]
+  set high [expr {[tcl::mathfunc::max {*}$arrivals] - $clock}]
+  set miss [expr {max(0.0, $::offset_low - $low, $high - $::offset_high)}]
+  set score [expr {10 * $miss + abs(($low + $high) / 2 - $::offset_goal) + ($slew > $::macro_slew_max ? 100 : 0)}]
+  list $score $low $high $slew $clock
+}
+
+proc report_macros {stage} {
+  dict for {macro hanger} $::macros {
+    lassign [measure $macro] score low high slew clock
+    set buffers [lmap pin [dict get $hanger pins] { [[[$pin getNet] getFirstOutput] getInst] getName }]
+    puts [format "%s %-40s clock %.3f ns, edge %.3f ns, offsets %.3f to %.3f ns, driven by %s" $stage \
+      [dict get $hanger name] $clock $slew $low $high [lsort -unique $buffers]]
+  }
+}
+
+report_macros "ECO before"
+
+# ROUND 1: SRAM CLOCK EDGE AND LIMITS
+# A macro clock buffer beside its tap drives the whole wire to the SRAM, and where that buffer is small the
+# edge at the pins breaks their limit. A second buffer beside the pins splits the wire. It also delays the
+# macro, which is wanted where the macro runs too early and its buffer is already the smallest. The next
+# round sizes both buffers on extracted wires.
+start_edits
+set pin_buffers {}
+dict for {macro hanger} $macros {
+  lassign [measure $macro] score low high slew
+  set smallest [lmap iterm [dict get $hanger pins] {
+    expr {[[[[[$iterm getNet] getFirstOutput] getInst] getMaster] getName] eq "sg13g2_buf_1"}
+  }]
+  set early [expr {[lindex $smallest 0] && ($low + $high) / 2 - $offset_goal > 0.03}]
+  if {$slew <= $macro_slew_max && !$early} {
+    continue
+  }
+  set pins [dict get $hanger pins]
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $pins { expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0} }]] \
+    / [llength $pins] / $dbu}]
+  set box [$macro getBBox]
+  set pin_y [[[lindex $pins 0] getBBox] yMin]
+  set outward [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
+  set y [expr {(($outward < 0 ? [$box yMin] : [$box yMax]) + $outward * 8 * $dbu) / double($dbu)}]
+  set name [regsub -all {[^A-Za-z0-9]+} [dict get $hanger name] _]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [dict get $hanger clock_pins] \
+    -location [list $x $y] -buffer_name eco_macro_$name -net_name eco_macro_${name}_clk]
+  set buffer [$block findInst [get_full_name $buffer]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  dict set pin_buffers $macro $buffer
+  puts [format "ECO %s clock edge %.3f ns, %s at %.1f %.1f" [dict get $hanger name] $slew [$buffer getName] $x $y]
+}
+
+# The misses lie on long nets from the coefficient store to the lanes. Repair keeps 30% of each limit in
+# hand, because sign-off extracts more capacitance than the router's rules do.
+repair_design -slew_margin 30 -cap_margin 30
+finish_edits 1
+report_macros "ECO round 1"
+
+# ROUND 2: MACRO CLOCK BUFFERS
+# On the extracted wires each macro clock buffer tries every size and keeps the best for all macros together,
+# because a buffer's input load moves the neighbours that share its tap. A macro with a buffer at its pins
+# sizes that one too.
+proc total_score {} {
+  tcl::mathop::+ 0.0 {*}[lmap macro [dict keys $::macros] { lindex [measure $macro] 0 }]
+}
+
+start_edits
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+dict for {macro hanger} $macros {
+  set buffers [lsort -unique [lmap pin [dict get $hanger pins] { [[$pin getNet] getFirstOutput] getInst }]]
+  if {[dict exists $pin_buffers $macro]} {
+    set buffers [list [[[[[dict get $pin_buffers $macro] findITerm A] getNet] getFirstOutput] getInst] {*}$buffers]
+  }
+  foreach buffer $buffers {
+    set cell [get_cells [$buffer getName]]
+    unset_dont_touch $cell
+    set best [list [total_score] [[$buffer getMaster] getName]]
+    foreach size $sizes {
+      if {$size eq [[$buffer getMaster] getName]} {
+        continue
+      }
+      replace_cell $cell $size
+      set trial [total_score]
+      if {$trial < [lindex $best 0]} {
+        set best [list $trial $size]
+      }
+    }
+    replace_cell $cell [lindex $best 1]
+    set_dont_touch $cell
+  }
+}
+report_macros "ECO sized"
+
+# Sign-off's extraction reads the lane phase selects about 0.26 ns slower than the router's, so setup repair
+# aims for 0.3 ns. It leaves the clock tree alone, which the sizing above has just set.
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+
+# A later macro clock takes hold slack from the macro's inputs.
+repair_timing -hold -hold_margin 0.03
+repair_design -slew_margin 30 -cap_margin 30
+finish_edits 2
+report_macros "ECO round 2"
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# FINAL CHECKS
+detailed_route -check_only -output_drc $reports_dir/7_eco_drc.rpt
+set channel [open $reports_dir/7_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $reports_dir/7_eco_antennas.rpt]
+set wiring [check_wiring]
+puts "ECO router violations $violations, antenna violations $antennas, wiring faults $wiring"
+
+# Written before extraction, which drops the router's patches.
+write_stage 7_eco
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/7_eco.spef
+read_spef $results_dir/7_eco.spef
+
+# TIMING
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
+    > $reports_dir/7_eco_timing_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
+    > $reports_dir/7_eco_hold_$scene.rpt
+}
+report_failing_paths -format tsv -slack_max 0.2 -file $reports_dir/7_eco_paths.tsv
+foreach scene {slow fast} {
+  report_check_types -max_slew -max_capacitance -scene $scene
+}
+report_limits "ECO after"
+report_macros "ECO after"
+report_tns
+report_tns -min
+report_design_area
