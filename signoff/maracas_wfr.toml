@@ -37,8 +37,8 @@ to_ns = "workload_end_ns"
 # BUILT FILES
 [files]
 synth = "build/synth/maracas_wfr.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 # DECKS
 # Over 10,000 cells the kit's extra rules are left out, as at a release.
