@@ -246,6 +246,22 @@ ci:
 	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
 
+# SIGN-OFF
+# The whole design from its sources to the ECO's GDS, the sign-off command on it, and the project's own
+# clock and hold-buffer checks on the routed design. All three run; the target fails if any of them does,
+# and names each, so a miss listed in signoff/pending still shows here.
+.PHONY: signoff
+signoff:
+	$(MAKE) eco
+	@mkdir -p build/signoff
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml -j 8 > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)' build/signoff/$(DESIGN).log; \
+	$(MAKE) clock-report CHECK_STAGE=7_eco || failed="$$failed clock-report"; \
+	$(MAKE) hold-share CHECK_STAGE=7_eco || failed="$$failed hold-share"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and the own checks passed"
+
 # PICTURE
 picture: doc/layout.png
 
