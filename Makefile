@@ -265,7 +265,7 @@ signoff:
 # PICTURE
 picture: doc/layout.png
 
-doc/layout.png: $(RESULTS_DIR)/3_place.def scripts/layout_picture.tcl
+doc/layout.png: $(RESULTS_DIR)/7_eco.def scripts/layout_picture.tcl
 	@mkdir -p $(LOGS_DIR)
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_picture.tcl > $(LOGS_DIR)/layout_picture.log 2>&1 \

@@ -168,4 +168,4 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 0
      - 1,949,727
-     - ECO on the routed design
+     - ECO on the routed design; Second whole sign-off

@@ -12,32 +12,34 @@ macros.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed design (cell density, macros outlined).
+The picture is the routed design after the ECO (cell density with fill, macros outlined).
 
 ## Status
 
-The design is not signed off. The first whole sign-off run on the routed
-design gave SIGNOFF FAIL with 27 checks passed and two failed, slack and
-electrical, both on the coefficient selects; `signoff/pending` lists them with
-the project's own open items. Figures come from that run (commit `7de82f4`,
-run record First whole sign-off) unless a row names another.
+The sign-off command gives SIGNOFF PASS on the routed design after the ECO
+stage (run record Second whole sign-off, commit `3f0f255`). The design is
+not yet signed off, because two of the project's own checks fail (clock skew
+over every sink and the SRAM clock offsets) and two are not written yet (the
+scan shift simulation and the four-state reset simulation). `signoff/pending`
+lists them with their figures. Figures come from that run unless a row names
+another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow / typ / fast | met | -0.144 / +1.445 / +1.659 ns | whole sign-off |
-| hold, slow / typ / fast | met | +0.110 / +0.058 / +0.018 ns | whole sign-off |
+| setup, slow / typ / fast | met | +0.129 / +1.445 / +1.659 ns | whole sign-off |
+| hold, slow / typ / fast | met | +0.182 / +0.108 / +0.057 ns (shift +0.044) | whole sign-off |
 | placed setup, slow | within 5% of 7.84 ns | +0.29 ns (ideal clocks) | CI run of `9fe2c78` |
-| clock insertion | at most 3.0 ns | 2.114 ns over every sink | own clock report |
-| clock skew | within 0.6 ns | 0.709 ns with SRAM pins, 0.33 ns registers only | own clock report, sign-off |
-| SRAM clock pins ahead of their flops | 0.3 to 0.45 ns | 0.277 to 0.536 ns, 2 of 11 inside | own clock report |
-| hold buffers | under 2% of cell area | 1.57% | own hold share |
+| clock insertion | at most 3.0 ns | 2.113 ns over every sink | own clock report |
+| clock skew | within 0.6 ns | 0.652 ns with SRAM pins (open), 0.33 ns registers only | own clock report, sign-off |
+| SRAM clock pins ahead of their flops | 0.3 to 0.45 ns | 0.285 to 0.515 ns, 5 of 11 inside (open) | own clock report |
+| hold buffers | under 2% of cell area | 1.63% | own hold share |
 | static IR drop | within 3% per rail | 0.12% (fed over the TopMetal1 pins) | whole sign-off |
-| slew, capacitance, fanout | Liberty limits | 19 slew and 22 load misses | whole sign-off |
-| DRC, LVS, router, antennas | clean | clean | whole sign-off |
+| slew, capacitance, fanout | Liberty limits | met | whole sign-off |
+| DRC, LVS, router, antennas | clean | clean (kit's extra rules not run) | whole sign-off |
 | removed cells in the netlist | none | none in the synthesized, placed and routed netlists | `make cell-usage` |
 | die area | at most 7 mm2 | 5.17 mm2 (2777.76 x 1859.76 um) | whole sign-off |
 | die width over height | 1.45 to 1.55 | 1.494 | whole sign-off |
-| starting utilization | 62% | 62.0% synthesized, 69.5% routed | whole sign-off |
+| starting utilization | 62% | 62.0% synthesized, 69.6% routed | whole sign-off |
 | cells | about 105,000 (limit 210,000) | 98,892 synthesized, LANES = 8 (59,346 at LANES = 4) | whole sign-off |
 | points per lane cycle | at least 0.98 | 0.9974 | bench run `workload` |
 | beats per cycle | at least 0.98 | 1.0000 | bench run `workload` |
@@ -47,14 +49,14 @@ run record First whole sign-off) unless a row names another.
 Closed: the specification and the review table, the RTL at full size, the
 self-checking testbench with coverage and mutants, synthesis on the restricted
 list, the floorplan, power grid, scan insertion, placement, clock tree with
-early SRAM clocks, routing and GDS, equivalence of the routed netlist to the
-RTL, and a whole sign-off run.
+early SRAM clocks, routing, the post-route ECO and GDS, equivalence of the
+routed netlist to the RTL, and a whole sign-off run that passes.
 
-Open: the slack and electrical misses on the coefficient selects, the clock
-skew and SRAM clock offsets after routing, the scan shift simulation, the
-four-state reset simulation, RTL freeze, and the hand-off views. The IR drop
-is fed over every TopMetal1 pin shape, which is optimistic until the chip's
-feed points are known.
+Open: the clock skew over every sink and the SRAM clock offsets, the scan
+shift simulation, the four-state reset simulation, RTL freeze, and the
+hand-off views (LEF, Liberty per corner). The IR drop is fed over every
+TopMetal1 pin shape, which is optimistic until the chip's feed points are
+known.
 
 ## Building and testing
 
@@ -65,10 +67,11 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks, the own checks' failing cases, synthesis, floorplan, grid and
 placement at full size, the floorplan and scan check, the placed-slack check,
-the early sign-off on the placed DEF, the clock tree, routing and GDS, the
-routed design's slack and router violations, and the cell usage and
-equivalence of the routed netlist with the RTL. `make` with no target builds
-the placed design; `make final` builds the GDS.
+the early sign-off on the placed DEF, the clock tree, routing, the ECO stage
+and GDS, the routed design's slack and router violations, and the cell usage
+and equivalence of the ECO's netlist with the RTL. `make` with no target builds
+the placed design, `make eco` the routed design and its GDS, and `make signoff`
+runs the sign-off command and the own clock and hold checks on it.
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the
 OpenROAD flow platform for it (`$FLOW_HOME`), OpenROAD, Verilator, KLayout and
