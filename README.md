@@ -10,7 +10,7 @@ AXI4-Lite registers set it up. The block is one level, `maracas_wfr`, in IHP
 SG13G2 at 127.5 MHz on the fab's yield-approved cell list, with 11 SRAM
 macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 The picture is the routed design after the ECO (cell density with fill, macros outlined).
 
