@@ -19,9 +19,8 @@ Global route
 ------------
 
 The capacity is cut by 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5 and 0.3 on Metal1. The router
-runs without ``-allow_congestion``, so any overflow stops the stage. None was left::
-
-   [INFO GRT-9010] 7577 gcell edges exceed the adjusted capacity by 12102 tracks; all have free tracks.
+runs without ``-allow_congestion``, so any overflow stops the stage. None was left: 7,577 gcell edges
+exceed the adjusted capacity by 12,102 tracks, and all of them have free tracks.
 
 Repair at global route needed 843 more hold buffers, at the SRAM inputs above all, where the macros' clock
 arrives later on routed clock wires than the placement estimate said. Detailed routing started at a worst setup
