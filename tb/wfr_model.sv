@@ -212,16 +212,13 @@ package wfr_model;
       bound = 0.0;
       low_value = 255;
       high_value = 0;
-      // SHORT and LONG beside an overflow are not specified, nor ILLEGAL for a segment past the 512th word.
-      if (total > BATCH_WORDS) begin
-        status |= ST_OVERFLOW;
-        unsure |= ST_SHORT | ST_LONG;
-      end
+      if (total > BATCH_WORDS) status |= ST_OVERFLOW;
       while (segment < segment_field) begin
         logic [63:0] head;
         int start;
         int count;
         int length;
+        bit illegal;
         if (position >= total) begin
           status |= ST_SHORT;
           break;
@@ -230,20 +227,24 @@ package wfr_model;
         start = int'(head[4:0]);
         count = int'(head[13:8]);
         length = ceil_div(count * settings.samples + 8, 8);
-        // Whether the header of a segment cut by tlast is judged is not specified.
+        illegal = count == 0 || count > 32 || start + count > 32;
+        // Whether a header past the 512th word is decoded at all is not specified, so its ILLEGAL
+        // stays open, and so does LONG after segments that end past that word.
+        if (illegal && position < BATCH_WORDS) status |= ST_ILLEGAL;
+        else if (illegal) unsure |= ST_ILLEGAL;
         if (position + 1 + length > total) begin
           status |= ST_SHORT;
-          if (count == 0 || count > 32 || start + count > 32) unsure |= ST_ILLEGAL;
           break;
         end
-        if (position + 1 + length <= BATCH_WORDS) begin
-          if (count == 0 || count > 32 || start + count > 32) status |= ST_ILLEGAL;
-          else draw_segment(position + 1, start, count, head[16], lanes);
-        end else if (count == 0 || count > 32 || start + count > 32) unsure |= ST_ILLEGAL;
+        if (position + 1 + length > BATCH_WORDS) status |= ST_SHORT;
+        else if (!illegal) draw_segment(position + 1, start, count, head[16], lanes);
         position += 1 + length;
         segment++;
       end
-      if (segment == segment_field && position < total) status |= ST_LONG;
+      if (segment == segment_field && position < total) begin
+        if (position <= BATCH_WORDS) status |= ST_LONG;
+        else unsure |= ST_LONG;
+      end
     endfunction
   endclass
 

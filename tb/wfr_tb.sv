@@ -916,7 +916,8 @@ module wfr_tb;
       "flush": watchdog = 160000;
       "core_reset": watchdog = 140000;
       "lite_reset": watchdog = 120000;
-      "malformed", "coef": watchdog = 100000;
+      "malformed": watchdog = 160000;
+      "coef": watchdog = 100000;
       default: watchdog = 280000;
     endcase
     case (test_name)

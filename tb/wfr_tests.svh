@@ -741,6 +741,13 @@
       end
     endfunction
 
+    // Words of no segment between the last one and tlast.
+    function void trail(ref beat_t beats[$], input int extra);
+      beats[beats.size() - 1].last = 1'b0;
+      for (int i = 0; i < extra; i++) beats.push_back('{rng.word(), rng.chance(20), 1'b0, 1'b0});
+      end_batch(beats);
+    endfunction
+
     task test_malformed();
       beat_t beats[$];
       int counts[$];
@@ -752,24 +759,6 @@
       fill(counts, starts, 16, 30);
       counted_batch(beats, 16, counts, starts);
       malformed("512 stored words", beats, 0);
-
-      counts.delete(); starts.delete();
-      fill(counts, starts, 15, 30);
-      fill(counts, starts, 1, 31);
-      counted_batch(beats, 16, counts, starts);
-      malformed("513 stored words", beats, ST_OVERFLOW);
-
-      counts.delete(); starts.delete();
-      fill(counts, starts, 18, 30);
-      fill(counts, starts, 1, 22);
-      counted_batch(beats, 19, counts, starts);
-      malformed("600 words", beats, ST_OVERFLOW);
-
-      counts = {0};
-      starts = {4};
-      fill(counts, starts, 16, 30);
-      counted_batch(beats, 17, counts, starts);
-      malformed("COUNT 0 inside an overflowing batch", beats, ST_OVERFLOW | ST_ILLEGAL);
 
       counts.delete(); starts.delete();
       counted_batch(beats, 3, counts, starts);
@@ -793,6 +782,20 @@
       fill(counts, starts, 2, 7);
       counted_batch(beats, 3, counts, starts);
       malformed("fewer segments than SEGMENTS", beats, ST_SHORT);
+
+      counts = {3, 40};
+      starts = {0, 0};
+      counted_batch(beats, 2, counts, starts);
+      beats = beats[0:beats.size() - 20];
+      end_batch(beats);
+      malformed("tlast inside a COUNT 40 segment", beats, ST_SHORT | ST_ILLEGAL);
+
+      counts = {3, 0};
+      starts = {0, 6};
+      counted_batch(beats, 2, counts, starts);
+      beats = beats[0:beats.size() - 2];
+      end_batch(beats);
+      malformed("tlast on a COUNT 0 header", beats, ST_SHORT | ST_ILLEGAL);
 
       counts.delete(); starts.delete();
       fill(counts, starts, 2, 7);
@@ -848,6 +851,70 @@
           check_status("after core reset");
         end
       end
+
+      // OVERFLOW BESIDE SHORT AND LONG
+      counts.delete(); starts.delete();
+      fill(counts, starts, 16, 30);
+      counted_batch(beats, 16, counts, starts);
+      trail(beats, 1);
+      malformed("segments end on the 512th word, one word after", beats, ST_OVERFLOW | ST_LONG);
+
+      // The COUNT 0 header after the tenth segment is an extra word, not a segment.
+      counts.delete(); starts.delete();
+      fill(counts, starts, 10, 30);
+      counts.push_back(0);
+      starts.push_back(3);
+      fill(counts, starts, 8, 30);
+      counted_batch(beats, 10, counts, starts);
+      malformed("segments end at word 320 of 578", beats, ST_OVERFLOW | ST_LONG);
+
+      counts.delete(); starts.delete();
+      fill(counts, starts, 15, 30);
+      fill(counts, starts, 1, 31);
+      counted_batch(beats, 16, counts, starts);
+      malformed("513 stored words", beats, ST_OVERFLOW | ST_SHORT);
+
+      counts.delete(); starts.delete();
+      fill(counts, starts, 18, 30);
+      fill(counts, starts, 1, 22);
+      counted_batch(beats, 19, counts, starts);
+      malformed("600 words", beats, ST_OVERFLOW | ST_SHORT);
+
+      counts = {0};
+      starts = {4};
+      fill(counts, starts, 16, 30);
+      counted_batch(beats, 17, counts, starts);
+      malformed("COUNT 0 inside an overflowing batch", beats, ST_OVERFLOW | ST_SHORT | ST_ILLEGAL);
+
+      counts.delete(); starts.delete();
+      fill(counts, starts, 16, 30);
+      counts.push_back(5);
+      starts.push_back(9);
+      counted_batch(beats, 17, counts, starts);
+      malformed("segment header on the 513th word", beats, ST_OVERFLOW | ST_SHORT);
+
+      counts.delete(); starts.delete();
+      fill(counts, starts, 18, 30);
+      fill(counts, starts, 1, 22);
+      counted_batch(beats, 19, counts, starts);
+      beats = beats[0:560];
+      end_batch(beats);
+      malformed("tlast on word 560 inside a segment", beats, ST_OVERFLOW | ST_SHORT);
+
+      counts.delete(); starts.delete();
+      fill(counts, starts, 15, 30);
+      counts.push_back(40);
+      starts.push_back(0);
+      counted_batch(beats, 16, counts, starts);
+      malformed("COUNT 40 header on word 481, cut by the limit", beats, ST_OVERFLOW | ST_SHORT | ST_ILLEGAL);
+
+      // LONG is left open here, since the segments end past the 512th word.
+      counts.delete(); starts.delete();
+      fill(counts, starts, 18, 30);
+      fill(counts, starts, 1, 22);
+      counted_batch(beats, 19, counts, starts);
+      trail(beats, 5);
+      malformed("segments end on word 600 of 605", beats, ST_OVERFLOW | ST_SHORT);
     endtask
 
     // COEFFICIENTS AND REGISTERS
