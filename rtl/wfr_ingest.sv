@@ -71,6 +71,7 @@ module wfr_ingest
   logic [7:0] segments_left;
   logic       expect_header;     // the next parsed beat is a segment header
   logic [8:0] segment_words;     // sample words left in the segment
+  logic       segments_in_time;  // the declared segments ended within the stored beats
 
   logic        header;
   logic        stray;
@@ -82,6 +83,7 @@ module wfr_ingest
   logic        segment_sample;
   logic        segment_done;
   logic [7:0]  segments_after;
+  logic        segments_end;
   logic        ending;
   logic [5:0]  segment_count;
   logic [4:0]  segment_start;
@@ -104,6 +106,7 @@ module wfr_ingest
   assign segment_sample = parsing & ~expect_header;
   assign segment_done = segment_sample & (segment_words == 9'd1);
   assign segments_after = segments_left - 8'(segment_done);
+  assign segments_end = segment_done & stored & (segments_after == 8'd0);
 
   assign ending = beat_last & (header | body);
 
@@ -119,6 +122,7 @@ module wfr_ingest
   always_ff @(posedge clk) begin
     if (header) begin
       segments_left <= beat_data[23:16];
+      segments_in_time <= beat_data[23:16] == 8'd0;
       expect_header <= 1'b1;
     end else if (segment_header) begin
       segment_words <= 9'((14'(segment_samples) + 14'd15) >> 3);
@@ -127,6 +131,7 @@ module wfr_ingest
       segment_words <= segment_words - 9'd1;
       expect_header <= segment_done;
       segments_left <= segments_after;
+      segments_in_time <= segments_in_time | segments_end;
     end
   end
 
@@ -199,7 +204,9 @@ module wfr_ingest
       status_event <= 5'd0;
     end else begin
       status_event[0] <= body & fill_words[9];
-      status_event[1] <= ((header & beat_last) & (beat_data[23:16] != 8'd0)) | ((body & beat_last) & (segments_after != 8'd0));
+      // An overflowing batch is short where its segments end only past the stored beats.
+      status_event[1] <= ((header & beat_last) & (beat_data[23:16] != 8'd0))
+                       | ((body & beat_last) & ~(segments_in_time | segments_end));
       status_event[2] <= body & (segments_left == 8'd0);
       status_event[3] <= segment_header & segment_illegal;
       status_event[4] <= stray & synced;
