@@ -6,6 +6,7 @@ all: place
 include tools/tools.mk
 include scripts/cells.mk
 include tools/check.mk
+include tools/gatesim.mk
 OPENROAD ?= openroad -exit -no_splash
 
 # KIT
@@ -230,7 +231,8 @@ ci-flow:
 	$(MAKE) eco
 	$(MAKE) check-eco
 
-# The testbench with its mutants, the list's own tests, the flow, and equivalence of the last netlist.
+# The testbench with its mutants, the list's own tests, the flow, the gate-level scan and reset simulations with
+# their failing cases, and equivalence of the last netlist.
 BENCH_DIR := build/signoff/bench
 
 ci-bench:
@@ -244,12 +246,13 @@ ci:
 	$(MAKE) test-cell-usage test-clock-gate-scan
 	$(MAKE) ci-flow
 	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v
+	$(MAKE) scan-sim scan-sim-test reset-sim reset-sim-rtl reset-sim-test GATE_NETLIST=$(RESULTS_DIR)/7_eco.v
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
 
 # SIGN-OFF
 # The whole design from its sources to the ECO's GDS, the sign-off command on it, and the project's own
-# clock and hold-buffer checks on the routed design. All three run; the target fails if any of them does,
-# and names each, so a miss listed in signoff/pending still shows here.
+# clock, hold-buffer, scan shift and reset checks on the routed design. All of them run; the target fails if any
+# of them does, and names each, so a miss listed in signoff/pending still shows here.
 .PHONY: signoff
 signoff:
 	$(MAKE) eco
@@ -259,6 +262,8 @@ signoff:
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)' build/signoff/$(DESIGN).log; \
 	$(MAKE) clock-report CHECK_STAGE=7_eco || failed="$$failed clock-report"; \
 	$(MAKE) hold-share CHECK_STAGE=7_eco || failed="$$failed hold-share"; \
+	$(MAKE) scan-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed scan-sim"; \
+	$(MAKE) reset-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed reset-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and the own checks passed"
 
