@@ -329,6 +329,7 @@ package wfr_model;
     seen_tile tiles[$];
     bit cut;                    // ended by a core reset
     int first_decay;
+    int quiet_boundary;         // batches known to be counted at the last quiet point
 
     int best_tile;
     int best_beat;
@@ -339,6 +340,7 @@ package wfr_model;
       this.number = number;
       first_decay = decay;
       cut = 1'b0;
+      quiet_boundary = 0;
     endfunction
 
     function void note_failure(int tile, int beat, string reason);
@@ -525,7 +527,7 @@ package wfr_model;
     logic [31:0] unsure;
 
     epoch epochs[$];
-    int quiet_boundary;         // batches known to be counted at the last quiet point
+    bit reset_acting;           // a core reset may not have acted yet
 
     // counters since the last clear
     longint perf_points;
@@ -551,7 +553,7 @@ package wfr_model;
       unsure = '0;
       first = new(0, decay);
       epochs.push_back(first);
-      quiet_boundary = 0;
+      reset_acting = 1'b0;
       clear_perf();
     endfunction
 
@@ -637,20 +639,21 @@ package wfr_model;
       return mode == PARSE_BATCH;
     endfunction
 
-    // A flush command that answered OKAY. At a quiet point it falls exactly there.
-    function void flush_command(bit quiet, real time_ns);
-      epoch e = now();
+    // A flush command that answered OKAY, in the epoch in which the core took it. At a quiet point it
+    // falls exactly there.
+    function void flush_command(bit quiet, real time_ns, int taken_in);
+      epoch e = epochs[taken_in];
       if (quiet) e.fixed.push_back('{e.batches.size(), EVENT_COMMAND, 0, time_ns});
       else begin
         int high = e.batches.size();
         int low = high - 6;
-        if (low < quiet_boundary) low = quiet_boundary;
+        if (low < e.quiet_boundary) low = e.quiet_boundary;
         e.floating.push_back('{low, high, time_ns});
       end
     endfunction
 
     function void mark_quiet();
-      quiet_boundary = batches_now();
+      now().quiet_boundary = batches_now();
     endfunction
 
     // DECAY in force for flushes that start from here on.
@@ -672,7 +675,7 @@ package wfr_model;
       epochs.push_back(next);
       mode = PARSE_DROP;
       active_valid = 1'b0;
-      quiet_boundary = 0;
+      reset_acting = 1'b1;
       clear_perf();
     endfunction
 
@@ -683,11 +686,13 @@ package wfr_model;
       unsure = '0;
     endfunction
 
-    // A flushed beat; a first-beat flag opens a tile in the current epoch.
+    // A flushed beat; a first-beat flag opens a tile in the current epoch. Until a core reset has acted
+    // the block runs on from its state before the reset, so a tile that starts then belongs to the
+    // epoch that the reset cut.
     seen_tile open_tile;
 
     function void flush_beat(logic [63:0] data, logic [10:0] user, bit last, real time_ns);
-      epoch e = now();
+      epoch e = reset_acting ? epochs[epochs.size() - 2] : now();
       if (user[0]) begin
         open_tile = new;
         open_tile.channel = int'(user[2:1]);
@@ -705,8 +710,10 @@ package wfr_model;
       end
     endfunction
 
+    // The core reset has acted.
     function void cut_tile();
       open_tile = null;
+      reset_acting = 1'b0;
     endfunction
 
     function int tiles_seen();

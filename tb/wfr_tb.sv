@@ -227,9 +227,9 @@ module wfr_tb;
         rec_trigger_hit = 1'b1;
         rec_trigger_beat = -1;
       end
-      // The block may see a malformed batch at any of its beats, so a register reset during the batch
-      // leaves its STATUS bits unchecked.
-      if (rst_n) begin
+      // A beat taken before a core reset has acted is lost to it. The block may see a malformed batch at
+      // any of its beats, so a register reset during the batch leaves its STATUS bits unchecked.
+      if (rst_n && !m.reset_acting) begin
         logic [31:0] was = m.events;
         if (!m.in_batch()) window_in_batch = 1'b0;
         window_in_batch |= lite_event_window;
@@ -264,6 +264,7 @@ module wfr_tb;
   bit flush_trigger_hit = 1'b0;
   bit reset_cut_ok = 1'b0;
   longint flush_last_cycle = -100;
+  longint flush_starts_at_reset = 0;   // tiles begun after rst_n fell and before the reset acted
 
   function automatic void drive_sink();
     case (sink_mode)
@@ -327,6 +328,7 @@ module wfr_tb;
     // a tile that ends while a core reset is still taking effect may lose its FLUSH_DONE
     if (flush_tlast && cycle <= core_assert_cycle + 4) m.unsure |= ST_FLUSH_DONE;
     if (flush_tlast) flush_last_cycle = cycle;
+    if (flush_tuser[0] && m.reset_acting) flush_starts_at_reset++;
     m.flush_beat(flush_tdata, flush_tuser, flush_tlast, $realtime);
     flush_beats_total++;
     if (flush_trigger_beat >= 0 && flush_index == flush_trigger_beat) begin
@@ -354,6 +356,7 @@ module wfr_tb;
   longint wr_accept_edge = 0;
   bit wr_accept_open = 1'b0;       // a tile was streaming when the write was taken
   longint wr_accept_tiles = 0;
+  int wr_accept_epoch = 0;         // epoch of the model in which the core takes the write
   longint wr_answer_edge = 0;
   bit wr_lock = 1'b0;
   bit rd_request = 1'b0;
@@ -435,6 +438,10 @@ module wfr_tb;
       wr_accept_edge = lite_edges;
       wr_accept_open = flush_open;
       wr_accept_tiles = flush_tiles_started;
+      // A flush command taken between the fall of rst_n and the end of the clear pass either answers
+      // SLVERR or reaches the core before the reset acts, so it belongs to the epoch that the reset cuts.
+      wr_accept_epoch = m.epochs.size() - 1;
+      if (wr_accept_epoch > 0 && (!rst_n || m.reset_acting || cycle < core_release_cycle + 512)) wr_accept_epoch--;
     end
     if (b_stalled && (!bvalid || bresp !== b_held)) fail("bvalid or bresp changed before bready");
     if (bvalid && bready) begin
@@ -539,7 +546,7 @@ module wfr_tb;
         REG_CONTROL: begin
           // A command that arrives while a tile streams merges into that flush.
           if (strobes[0] && data[0] && !(wr_accept_open && flush_open && flush_tiles_started == wr_accept_tiles)) begin
-            m.flush_command(quiet, $realtime);
+            m.flush_command(quiet, $realtime, wr_accept_epoch);
             if (!quiet) floating_open = 1'b1;
           end
           if (strobes[0] && data[1]) m.clear_perf();

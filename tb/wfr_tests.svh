@@ -431,6 +431,7 @@
       bit dropped;
       logic [31:0] high_word;
       longint tiles;
+      longint starts_before;
       setup(8'b1110_1001);
 
       step = "core reset at record beat 121";
@@ -591,6 +592,31 @@
         quiet();
         check_perf("after a one-clock core reset");
       end
+
+      // The flush starts at once from rest, and rst_n falls 0 to 17 clocks after the command is taken.
+      // At some spacing the flush starts after rst_n falls and before the reset has acted.
+      step = "flush command beside a core reset";
+      set_config(1, 4, 2, 3, 255);
+      starts_before = flush_starts_at_reset;
+      for (int spacing = 0; spacing < 18; spacing++) begin
+        random_batch(1, 20 + spacing, 1'b0, 40, 1, 32, WAVE_MIXED);
+        quiet();
+        wr_accept_edge = -1;
+        fork
+          write_reg(REG_CONTROL, 32'h1);
+          begin
+            wait (wr_accept_edge >= 0);
+            cycles(spacing);
+            core_reset(6);
+          end
+        join
+        wait_ready();
+        quiet();
+        check_status($sformatf("flush command %0d clocks before a core reset", spacing));
+      end
+      note($sformatf("flush command beside a core reset: %0d of 18 flushes started while the reset was acting",
+                     flush_starts_at_reset - starts_before));
+      if (flush_starts_at_reset == starts_before) fail("no flush started between the fall of rst_n and the reset acting");
     endtask
 
     // Rewrites one word with the bench's own taps.
