@@ -333,19 +333,20 @@ Floorplan
 The outline follows from the synthesized netlist at a starting utilization of
 62% (synthesized cells and macros over the core) at a width of 1.5
 times the height, with core margins of 10.08 um and 11.34 um that keep the
-core on the site, row and track grids. It is fixed at RTL freeze. The first
-placements gave the following (the floorplan stage of the run in the run
-record Flush pair select):
+core on the site, row and track grids. It was fixed at RTL freeze from the
+synthesized netlist of commit ``56534cc`` as 5745 sites by 486 rows. The
+floorplan now stops on a netlist that fills less than 60% or more than 64% of
+that core.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - plan estimate
-     - synthesized netlist, 98,903 cells
+     - synthesized netlist at RTL freeze, 98,615 cells
    * - synthesized cells
      - 1.9 mm2
-     - 1.56 mm2
+     - 1.57 mm2 (1,566,462 um2)
    * - macros
      - 1.58 mm2
      - 1.58 mm2

@@ -26,13 +26,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.62
-set aspect 1.5
+# The outline is frozen with the RTL: 62% of the synthesized cells (1,566,462 um2) and macros (1,576,256 um2)
+# at 3:2, in whole sites and rows. A netlist that strays from that utilization stops the floorplan.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set sites [expr {round(sqrt($core_area * $aspect) / $site_width)}]
-set rows [expr {round($sites * $site_width / $aspect / $row_height)}]
+set sites 5745
+set rows 486
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -49,6 +48,10 @@ puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.0f
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "OUTLINE die %.2f x %.2f um, %.3f mm2, width over height %.3f" \
   $die_width $die_height [expr {$die_area / 1e6}] $die_aspect]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization < 0.60 || $utilization > 0.64} {
+  error [format "the netlist fills %.1f%% of the frozen core, outside 60 to 64%%" [expr {100 * $utilization}]]
+}
 if {$die_aspect < 1.45 || $die_aspect > 1.55 || $die_area > 7.0e6} {
   error "the outline misses its goal (width over height 1.45 to 1.55, at most 7 mm2)"
 }
