@@ -7,6 +7,10 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 
+# Estimates from the extraction rules price the trunk at its routed width. With the wire values alone the
+# builder read the long trunk branches up to 0.29 ns slower than extraction did, and balanced against that.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
@@ -33,9 +37,12 @@ puts "CTS detached [llength [concat {*}[dict values $macro_clock_pins]]] clock p
 # The Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks. The skew bound keeps
 # the builder from spending skew on data paths, because the macro offsets below take most of the 0.6 ns. The
 # builder spaces the root's buffers itself: every distance given to it (160 to 600 um) deepened the tree, to
-# 3.7 ns of insertion at 160 um against 1.85 ns without one.
+# 3.7 ns of insertion at 160 um against 1.85 ns without one. Left to itself it also clustered flops along an
+# SRAM's pin row into leaf nets of 1.6 mm, whose far ends came 0.25 ns after their neighbours, so clusters
+# span 150 um at most.
 set tree_skew 0.15
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -apply_ndr none -root_buf sg13g2_buf_16
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_skew $tree_skew \
+  -apply_ndr none -root_buf sg13g2_buf_16
 estimate_parasitics -placement
 
 # Late arrival at slow of the rising edge of whichever clock reaches the pin.
@@ -379,6 +386,9 @@ while {[llength $front]} {
 puts "CTS trunk of $trunk nets"
 
 # TIMING AFTER THE TREE
+# Repair goes back to the wire values that the later stages estimate with, so that what it leaves is judged
+# alike at global route.
+set_estimate_model openroad
 # Port budgets count from the mean register arrival, which the constraints find once the tree is marked built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -36,7 +36,19 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
 
+# The hold buffers move wires, and the incremental route can lead a long net round a crowded channel, such as
+# the one east of the record buffers. Setup is repaired again on the new routes, up to three times.
 estimate_parasitics -global_routing
+for {set round 1} {$round <= 3 && [worst_slack -max -scene slow] < 0} {incr round} {
+  puts [format "ROUTE setup round %d from %.3f ns" $round [worst_slack -max -scene slow]]
+  repair_timing -setup
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
     > $reports_dir/5_route_global_timing_$scene.rpt
