@@ -174,8 +174,10 @@ foreach inst [$block getInsts] {
 }
 
 # Offsets of a macro's flops, lowest and highest, the edge at its clock pins, and the score of the three: the
-# distance outside 0.31 to 0.44 ns weighs ten times the distance of the middle from 0.375 ns. An edge over
-# 0.5 ns rules a size out: the pin allows 0.595 ns at slow, but only 0.476 ns at typical and 0.38 ns at fast.
+# distance outside 0.31 to 0.44 ns weighs ten times the distance of the middle from 0.375 ns, and the
+# distances of every flop outside it add up, so that a step which moves only some of the flops still counts.
+# An edge over 0.5 ns rules a size out: the pin allows 0.595 ns at slow, but only 0.476 ns at typical and
+# 0.38 ns at fast.
 set offset_low 0.31
 set offset_high 0.44
 set offset_goal 0.375
@@ -189,7 +191,12 @@ proc measure {macro} {
   set low [expr {[tcl::mathfunc::min {*}$arrivals] - $clock}]
   set high [expr {[tcl::mathfunc::max {*}$arrivals] - $clock}]
   set miss [expr {max(0.0, $::offset_low - $low, $high - $::offset_high)}]
-  set score [expr {10 * $miss + abs(($low + $high) / 2 - $::offset_goal) + ($slew > $::macro_slew_max ? 100 : 0)}]
+  set excess 0.0
+  foreach arrival $arrivals {
+    set offset [expr {$arrival - $clock}]
+    set excess [expr {$excess + max(0.0, $::offset_low - $offset, $offset - $::offset_high)}]
+  }
+  set score [expr {10 * $miss + $excess + abs(($low + $high) / 2 - $::offset_goal) + ($slew > $::macro_slew_max ? 100 : 0)}]
   list $score $low $high $slew $clock
 }
 
@@ -250,31 +257,126 @@ proc total_score {} {
   tcl::mathop::+ 0.0 {*}[lmap macro [dict keys $::macros] { lindex [measure $macro] 0 }]
 }
 
-start_edits
+# Tries every size of a buffer and keeps the best; a size that fails the guard is not kept.
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-dict for {macro hanger} $macros {
-  set buffers [lsort -unique [lmap pin [dict get $hanger pins] { [[$pin getNet] getFirstOutput] getInst }]]
-  if {[dict exists $pin_buffers $macro]} {
-    set buffers [list [[[[[dict get $pin_buffers $macro] findITerm A] getNet] getFirstOutput] getInst] {*}$buffers]
-  }
-  foreach buffer $buffers {
-    set cell [get_cells [$buffer getName]]
-    unset_dont_touch $cell
-    set best [list [total_score] [[$buffer getMaster] getName]]
-    foreach size $sizes {
-      if {$size eq [[$buffer getMaster] getName]} {
-        continue
-      }
-      replace_cell $cell $size
-      set trial [total_score]
-      if {$trial < [lindex $best 0]} {
-        set best [list $trial $size]
-      }
+proc size_buffer {buffer guard} {
+  set cell [get_cells [$buffer getName]]
+  unset_dont_touch $cell
+  set best [list [total_score] [[$buffer getMaster] getName]]
+  foreach size $::sizes {
+    if {$size eq [[$buffer getMaster] getName]} {
+      continue
     }
-    replace_cell $cell [lindex $best 1]
-    set_dont_touch $cell
+    replace_cell $cell $size
+    set trial [total_score]
+    if {$trial < [lindex $best 0] && [{*}$guard $buffer]} {
+      set best [list $trial $size]
+    }
+  }
+  replace_cell $cell [lindex $best 1]
+  set_dont_touch $cell
+}
+
+proc any_buffer {buffer} {
+  return 1
+}
+
+# Flops that the macro's own clock can't bring inside the window all share a few leaf nets, since a leaf
+# drives the flops beside one stretch of the macro's pins. Their leaf buffers try every size too. A size is
+# kept only where every register below the buffer stays inside the spread that the register tree already
+# has, so the skew over every sink does not grow.
+proc flop_inst {pin} {
+  regexp {^(.*)/CLK$} [get_full_name $pin] -> name
+  $::block findInst $name
+}
+
+proc leaf_driver {pin} {
+  set driver [[[[flop_inst $pin] findITerm CLK] getNet] getFirstOutput]
+  expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}
+}
+
+proc leaf_inside {buffer} {
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+      set arrival [late_arrival [pin_of $iterm]]
+      if {$arrival < $::register_early || $arrival > $::register_late} {
+        return 0
+      }
+    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![leaf_inside $inst]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A leaf already at the end of the size range hands the step to the buffer that drives it.
+proc leaf_step {driver early} {
+  set master [[$driver getMaster] getName]
+  if {($early && $master eq [lindex $::sizes 0]) || (!$early && $master eq [lindex $::sizes end])} {
+    set parent [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$parent ne "NULL" && [regexp {^sg13g2_buf_} [[[$parent getInst] getMaster] getName]]} {
+      return [$parent getInst]
+    }
+  }
+  return $driver
+}
+
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    lappend register_arrivals [late_arrival [pin_of [$inst findITerm CLK]]]
   }
 }
+set register_early [tcl::mathfunc::min {*}$register_arrivals]
+set register_late [tcl::mathfunc::max {*}$register_arrivals]
+puts [format "ECO registers clocked from %.3f to %.3f ns" $register_early $register_late]
+
+proc size_clock_buffers {} {
+  dict for {macro hanger} $::macros {
+    set buffers [lsort -unique [lmap pin [dict get $hanger pins] { [[$pin getNet] getFirstOutput] getInst }]]
+    if {[dict exists $::pin_buffers $macro]} {
+      set buffers [list [[[[[dict get $::pin_buffers $macro] findITerm A] getNet] getFirstOutput] getInst] {*}$buffers]
+    }
+    foreach buffer $buffers {
+      size_buffer $buffer any_buffer
+    }
+  }
+
+  set leaves {}
+  dict for {macro hanger} $::macros {
+    set clock [lindex [measure $macro] 4]
+    foreach pin [dict get $hanger flops] {
+      set offset [expr {[late_arrival $pin] - $clock}]
+      set driver [leaf_driver $pin]
+      if {($offset < $::offset_low || $offset > $::offset_high) && $driver ne "NULL"
+          && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        dict set leaves [leaf_step $driver [expr {$offset < $::offset_low}]] 1
+      }
+    }
+  }
+  puts "ECO [dict size $leaves] leaf buffers drive flops outside their macro's window"
+  foreach buffer [dict keys $leaves] {
+    size_buffer $buffer leaf_inside
+  }
+}
+
+proc macros_outside {} {
+  set count 0
+  dict for {macro hanger} $::macros {
+    lassign [measure $macro] score low high
+    if {$low < 0.30 || $high > 0.45} {
+      incr count
+    }
+  }
+  return $count
+}
+
+start_edits
+size_clock_buffers
 report_macros "ECO sized"
 
 # Sign-off's extraction reads the lane phase selects about 0.26 ns slower than the router's, so setup repair
@@ -286,6 +388,18 @@ repair_timing -hold -hold_margin 0.03
 repair_design -slew_margin 30 -cap_margin 30
 finish_edits 2
 report_macros "ECO round 2"
+
+# LATER ROUNDS: SIZES AGAIN ON THE NEW WIRES
+# Routing the resized buffers again moves their arrivals by up to 20 ps, which can push a flop that was just
+# inside its window out of it. Sizing runs again on each new extraction while that happens, three times at most.
+for {set round 3} {$round <= 5 && [macros_outside]} {incr round} {
+  start_edits
+  size_clock_buffers
+  report_macros "ECO sized again"
+  repair_timing -hold -hold_margin 0.03
+  finish_edits $round
+  report_macros "ECO round $round"
+}
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
