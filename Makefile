@@ -7,6 +7,7 @@ include tools/tools.mk
 include scripts/cells.mk
 include tools/check.mk
 include tools/gatesim.mk
+include scripts/views.mk
 OPENROAD ?= openroad -exit -no_splash
 
 # KIT
@@ -231,8 +232,8 @@ ci-flow:
 	$(MAKE) eco
 	$(MAKE) check-eco
 
-# The testbench with its mutants, the list's own tests, the flow, the gate-level scan and reset simulations with
-# their failing cases, and equivalence of the last netlist.
+# The testbench with its mutants, the list's own tests, the flow, the gate-level scan and reset simulations and
+# the hand-off views with their failing cases, and equivalence of the last netlist.
 BENCH_DIR := build/signoff/bench
 
 ci-bench:
@@ -247,6 +248,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v
 	$(MAKE) scan-sim scan-sim-test reset-sim reset-sim-rtl reset-sim-test GATE_NETLIST=$(RESULTS_DIR)/7_eco.v
+	$(MAKE) views views-check views-check-test
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
 
 # SIGN-OFF
