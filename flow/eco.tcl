@@ -284,7 +284,8 @@ proc any_buffer {buffer} {
 # Flops that the macro's own clock can't bring inside the window all share a few leaf nets, since a leaf
 # drives the flops beside one stretch of the macro's pins. Their leaf buffers try every size too. A size is
 # kept only where every register below the buffer stays inside the spread that the register tree already
-# has, so the skew over every sink does not grow.
+# has, so the skew over every sink does not grow, and keeps its clock edge within 0.2 ns at slow. Sign-off
+# allows 0.15 ns at typical, which a sg13g2_buf_1 leaf with eight flops broke at 0.24 ns at slow.
 proc flop_inst {pin} {
   regexp {^(.*)/CLK$} [get_full_name $pin] -> name
   $::block findInst $name
@@ -303,7 +304,8 @@ proc leaf_inside {buffer} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
       set arrival [late_arrival [pin_of $iterm]]
-      if {$arrival < $::register_early || $arrival > $::register_late} {
+      if {$arrival < $::register_early || $arrival > $::register_late
+          || [get_property [pin_of $iterm] slew_max] > $::register_slew_max} {
         return 0
       }
     } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![leaf_inside $inst]} {
@@ -325,6 +327,7 @@ proc leaf_step {driver early} {
   return $driver
 }
 
+set register_slew_max 0.2
 set register_arrivals {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
@@ -343,6 +346,13 @@ proc size_clock_buffers {} {
     }
     foreach buffer $buffers {
       size_buffer $buffer any_buffer
+    }
+
+    # The tap that feeds the macro's buffer steps the macro by less than the buffer's own sizes do.
+    set tap [[[[lindex $buffers 0] findITerm A] getNet] getFirstOutput]
+    if {[lindex [measure $macro] 0] > 0 && $tap ne "NULL"
+        && [regexp {^sg13g2_buf_} [[[$tap getInst] getMaster] getName]]} {
+      size_buffer [$tap getInst] leaf_inside
     }
   }
 
@@ -400,6 +410,102 @@ for {set round 3} {$round <= 5 && [macros_outside]} {incr round} {
   finish_edits $round
   report_macros "ECO round $round"
 }
+
+# LIMITS AT SIGN-OFF'S LOAD
+# Sign-off reads the slow corner with 12% more wire capacitance than this extraction, and a few long nets that
+# repair left just under a limit break it there. repair_design does not see them, because it works from
+# estimates. The extraction is therefore read back with that factor, and the driver of each net that then
+# misses a slew or load limit takes the next size, two rounds at most. Repair's own buffers there were
+# sg13g2_buf_1, whose 0.3 pF the nets round the record buffers exceed. A driver that is no buffer or inverter
+# gets a buffer halfway to the farther half of its loads instead.
+proc odb_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc slow_limit_nets {} {
+  set nominal $::results_dir/7_eco_work.spef
+  set scaled $::results_dir/7_eco_work_slow.spef
+  write_spef $nominal
+  set in [open $nominal]
+  set out [open $scaled w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {!$found && $line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT 1.12 PF"
+      set found 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$found} {
+    error "the extraction has no capacitance unit of 1 PF to scale"
+  }
+  read_spef $scaled
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene slow }
+  read_spef $nominal
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      set inst [$::block findInst [odb_name $inst_name]]
+      if {$inst eq "NULL"} {
+        error "no instance $inst_name behind a limit miss"
+      }
+      dict set nets [[$inst findITerm $pin_name] getNet] 1
+    }
+  }
+  dict keys $nets
+}
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc split_net {net index} {
+  set driver [$net getFirstOutput]
+  lassign [iterm_point $driver] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_point $iterm] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set x [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] + $driver_x) / 2}]
+  set y [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / [llength $far] + $driver_y) / 2}]
+  set pins [lmap load $far { pin_of [lindex $load 1] }]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_limit_$index -net_name eco_limit_${index}_net
+  puts [format "ECO split %s: %d of %d loads behind eco_limit_%d at %.1f %.1f" [$net getName] [llength $far] \
+    [llength $loads] $index $x $y]
+}
+
+set split_index 0
+for {set limit_round 1} {$limit_round <= 2} {incr limit_round} {
+  set nets [slow_limit_nets]
+  puts "ECO [llength $nets] nets miss a limit at sign-off's load"
+  if {![llength $nets]} {
+    break
+  }
+  start_edits
+  foreach net $nets {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(sg13g2_(?:buf|inv)_)(1|2|4|8)$} $master -> stem size]} {
+      set larger $stem[expr {$size * 2}]
+      replace_cell [get_cells [$driver getName]] $larger
+      puts "ECO sized [$driver getName] from $master to $larger for [$net getName]"
+    } else {
+      split_net $net [incr split_index]
+    }
+  }
+  repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.03
+  finish_edits limits$limit_round
+}
+report_macros "ECO limits"
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
