@@ -255,12 +255,14 @@ ci:
 # The whole design from its sources to the ECO's GDS, the sign-off command on it, and the project's own
 # clock, hold-buffer, scan shift and reset checks on the routed design. All of them run; the target fails if any
 # of them does, and names each, so a miss listed in signoff/pending still shows here.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) eco
 	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j 8 > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)' build/signoff/$(DESIGN).log; \
 	$(MAKE) clock-report CHECK_STAGE=7_eco || failed="$$failed clock-report"; \
 	$(MAKE) hold-share CHECK_STAGE=7_eco || failed="$$failed hold-share"; \

@@ -169,3 +169,43 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,949,727
      - ECO on the routed design; Second whole sign-off
+   * - extraction rules at the clock tree
+     - 98,615 cells, RTL freeze
+     - global route, stopped at the gate
+     - -4.850
+     - -4.85
+     - +0.052 (the worse of the two)
+     - 0
+     - 
+     - 
+     - Clock tree on extraction estimates
+   * - extraction rules, setup repaired again after hold
+     - 98,615 cells
+     - ECO, routed and streamed
+     - +0.484
+     - 0
+     - +0.164 / +0.065
+     - 0
+     - 0
+     - 1,949,085
+     - Clock tree on extraction estimates
+   * - clusters of 150 um
+     - 98,615 cells
+     - ECO, routed and streamed
+     - +0.543
+     - 0
+     - +0.158 / +0.063
+     - 0
+     - 0
+     - 1,967,749
+     - Clock tree on extraction estimates
+   * - clusters of 150 um, tree skew 0.10 ns
+     - 98,615 cells
+     - ECO, routed and streamed
+     - +0.506
+     - 0
+     - +0.163 / +0.070
+     - 0
+     - 0
+     - 1,990,293
+     - Clock tree on extraction estimates
