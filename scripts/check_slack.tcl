@@ -44,13 +44,18 @@ if {[file exists $pending_file]} {
     if {[regexp {^maracas_wfr:(slack|routing)(\s|:)} $line -> check]} {
       lappend listed $check
     }
+    if {[regexp {^placed_slack\s} $line]} {
+      lappend listed placed
+    }
   }
   close $channel
 }
 
 set failed 0
+# The placed stage's slack, with ideal clocks, has a row of the project's own; sign-off's rows cover the
+# routed stages.
 dict for {name value} $figures {
-  set check [expr {$name eq "router" ? "routing" : "slack"}]
+  set check [expr {$name eq "router" ? "routing" : ($name eq "setup" ? "placed" : "slack")}]
   set bad [expr {$name eq "router" ? $value > 0 : $value < 0}]
   if {!$bad} {
     puts "PASS $name: $value in [file tail $log_file]"
