@@ -96,7 +96,7 @@ Budgets
      - With balanced clocks and no delay cells, hold buffering of about 640 macro inputs would take 2.3% of cell area, over the 2% limit; a later macro clock made it 3.0%.
      - high
      - Each macro's clock pin arrives 0.3 to 0.45 ns before its driving and capturing flops, within the 0.6 ns skew target; unused macro inputs are tied.
-     - hold-buffer share of the routed design after the ECO: 1.63% with hold met at slow and fast; the clock report of SRAM clock pins against their flops: 5 of 11 inside 0.3 to 0.45 ns, listed as open (run record Second whole sign-off)
+     - hold-buffer share of the routed design after the ECO: 1.93% with hold met at slow and fast; the clock report of SRAM clock pins against their flops: all 11 at 0.312 to 0.443 ns, skew over every sink 0.562 ns (run record Fourth whole sign-off)
    * - B2
      - The west of the floorplan started at about 74% density against 22% in the east.
      - medium

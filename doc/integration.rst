@@ -57,5 +57,19 @@ Hand-off views
 
 GDS, the routed netlist, extracted parasitics, Liberty timing models per
 corner, LEF, the mode SDCs, the list script and its cell-usage report are the
-hand-off. They are built by the Makefile from the routed design, which does
-not exist yet, so none is delivered at this stage.
+hand-off. ``make eco`` writes the GDS, netlist and parasitics of the routed
+design, and ``make views`` writes the rest into ``build/views``:
+
+- The LEF gives the outline, the pins on Metal2 and Metal3, the supply pins on
+  TopMetal1, and obstructions from Metal1 to TopMetal1. TopMetal2 is free.
+- Each corner's timing model (slow, typical, fast) is written in a session of
+  its own with only that corner's libraries, so the fast model never carries
+  slow clock-to-output times. The models come from the functional constraints
+  without the port drivers and loads, which the chip supplies. They model the
+  functional mode only, and the slow and fast parasitics are the nominal
+  extraction with its capacitance scaled by 1.12 and 0.88.
+- The constraints of both modes are copied as they are. They source the
+  sign-off command's SDC helper, which the chip's sign-off needs too.
+
+``make views-check`` reads the views back against the routed netlist and the
+DEF. The LEF has not yet been placed in a chip.

@@ -209,3 +209,13 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,990,293
      - Clock tree on extraction estimates
+   * - ECO with leaf sizing, limits at sign-off's load and clock edge guard
+     - 98,615 cells
+     - ECO, routed and streamed
+     - +0.537 (sign-off: +0.481)
+     - 0
+     - +0.173 / +0.063 (sign-off: +0.155 / +0.029)
+     - 0
+     - 0
+     - 1,967,996
+     - Third whole sign-off; Fourth whole sign-off

@@ -16,47 +16,70 @@ The picture is the routed design after the ECO (cell density with fill, macros o
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS on the routed design after the ECO
-stage (run record Second whole sign-off, commit `3f0f255`). The design is
-not yet signed off, because two of the project's own checks fail (clock skew
-over every sink and the SRAM clock offsets) and two are not written yet (the
-scan shift simulation and the four-state reset simulation). `signoff/pending`
-lists them with their figures. Figures come from that run unless a row names
+The RTL is frozen (see below). `make signoff` rebuilt the design from the
+frozen RTL to the ECO's GDS and ran the sign-off command whole on it (run
+record Fourth whole sign-off, layout of commit `2d6b4e7`; later commits change
+no input of the layout). It gave SIGNOFF PASS, and the project's own clock,
+hold-buffer, scan shift and reset checks passed on the same routed design, so
+the design is signed off by that run. Figures come from it unless a row names
 another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow / typ / fast | met | +0.129 / +1.445 / +1.659 ns | whole sign-off |
-| hold, slow / typ / fast | met | +0.182 / +0.108 / +0.057 ns (shift +0.044) | whole sign-off |
-| placed setup, slow | within 5% of 7.84 ns | +0.29 ns (ideal clocks) | CI run of `9fe2c78` |
-| clock insertion | at most 3.0 ns | 2.113 ns over every sink | own clock report |
-| clock skew | within 0.6 ns | 0.652 ns with SRAM pins (open), 0.33 ns registers only | own clock report, sign-off |
-| SRAM clock pins ahead of their flops | 0.3 to 0.45 ns | 0.285 to 0.515 ns, 5 of 11 inside (open) | own clock report |
-| hold buffers | under 2% of cell area | 1.63% | own hold share |
-| static IR drop | within 3% per rail | 0.12% (fed over the TopMetal1 pins) | whole sign-off |
+| setup, slow / typ / fast | met | +0.481 / +1.523 / +1.702 ns | whole sign-off |
+| hold, slow / typ / fast | met | +0.155 / +0.074 / +0.029 ns (shift fast +0.029) | whole sign-off |
+| placed setup, slow | within 5% of 7.84 ns | -0.04 ns (ideal clocks), listed in `signoff/pending` | placement at RTL freeze |
+| clock insertion | at most 3.0 ns | 1.969 ns over every sink | own clock report |
+| clock skew | within 0.6 ns | 0.562 ns over every sink, SRAM pins included | own clock report |
+| SRAM clock pins ahead of their flops | 0.3 to 0.45 ns | 0.312 to 0.443 ns, all 11 | own clock report |
+| hold buffers | under 2% of cell area | 1.93% (hold met at slow and fast) | own hold share |
+| scan shift through every chain | every chain | 8 chains of 1692 or 1693 flops pass | `make scan-sim` |
+| control outputs after reset, four states | none unknown | none over 2816 cycles (netlist and RTL) | `make reset-sim` |
+| static IR drop | within 3% per rail | 0.10% (fed over the TopMetal1 pins) | whole sign-off |
 | slew, capacitance, fanout | Liberty limits | met | whole sign-off |
 | DRC, LVS, router, antennas | clean | clean (kit's extra rules not run) | whole sign-off |
 | removed cells in the netlist | none | none in the synthesized, placed and routed netlists | `make cell-usage` |
 | die area | at most 7 mm2 | 5.17 mm2 (2777.76 x 1859.76 um) | whole sign-off |
 | die width over height | 1.45 to 1.55 | 1.494 | whole sign-off |
-| starting utilization | 62% | 62.0% synthesized, 69.6% routed | whole sign-off |
-| cells | about 105,000 (limit 210,000) | 98,892 synthesized, LANES = 8 (59,346 at LANES = 4) | whole sign-off |
+| starting utilization | 62% | 62.0% synthesized, 70.0% routed | whole sign-off |
+| cells | about 105,000 (limit 210,000) | 98,615 synthesized, LANES = 8 (59,346 at LANES = 4) | RTL freeze |
 | points per lane cycle | at least 0.98 | 0.9974 | bench run `workload` |
 | beats per cycle | at least 0.98 | 1.0000 | bench run `workload` |
 | drawing rate against prediction | at least 0.98 | 0.9932 | bench run `workload` |
-| power, workload | | 104.1 mW at typical | whole sign-off |
+| power, workload | | 103.4 mW at typical | whole sign-off |
 
-Closed: the specification and the review table, the RTL at full size, the
-self-checking testbench with coverage and mutants, synthesis on the restricted
-list, the floorplan, power grid, scan insertion, placement, clock tree with
-early SRAM clocks, routing, the post-route ECO and GDS, equivalence of the
-routed netlist to the RTL, and a whole sign-off run that passes.
+Closed: the specification and the review table, the RTL at full size and its
+freeze, the self-checking testbench with coverage and mutants, synthesis on the
+restricted list, the frozen floorplan, power grid, scan insertion, placement,
+clock tree with early SRAM clocks, routing, the post-route ECO and GDS,
+equivalence of the routed netlist to the RTL, the scan shift and four-state
+reset simulations of the routed netlist, the hand-off views, and the whole
+sign-off run with the project's own checks.
 
-Open: the clock skew over every sink and the SRAM clock offsets, the scan
-shift simulation, the four-state reset simulation, RTL freeze, and the
-hand-off views (LEF, Liberty per corner). The IR drop is fed over every
-TopMetal1 pin shape, which is optimistic until the chip's feed points are
-known.
+Open: `signoff/pending` holds one row of the project's own: placement at RTL
+freeze gives -0.04 ns of setup with ideal clocks on one endpoint, inside the
+plan's 5% of the period, against the CI gate of 0 at that stage; the routed
+design meets every corner. The IR drop is fed over every TopMetal1 pin shape,
+which is optimistic until the chip's feed points are known. The kit's extra
+DRC rules and its density rules were not run. The timing models' slow and fast
+parasitics are the nominal extraction with its capacitance scaled by 1.12 and
+0.88, and only the functional mode has a model. The clock report reads the
+router's extraction, and sign-off does not measure the SRAM offsets; the
+narrowest margin is 12 ps (bank 5 at 0.312 ns).
+
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone at commit
+`38f7455` in 27 minutes, beside a whole sign-off run on the same machine.
+
+## RTL freeze
+
+The RTL was frozen at commit `56534cc`. Its synthesis on the restricted list
+gave 98,615 cells (13,540 registers) and 1,566,462 um2 of standard cells beside
+1,576,256 um2 of SRAM macros. At 62% starting utilization and a width of 1.5
+times the height, in whole sites and rows, that gives a core of 2757.60 x
+1837.08 um (5745 sites by 486 rows) and a die of 2777.76 x 1859.76 um,
+5.17 mm2, width over height 1.494. The floorplan holds this outline and stops
+on a netlist that fills less than 60% or more than 64% of it. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
@@ -68,10 +91,13 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 checks, the own checks' failing cases, synthesis, floorplan, grid and
 placement at full size, the floorplan and scan check, the placed-slack check,
 the early sign-off on the placed DEF, the clock tree, routing, the ECO stage
-and GDS, the routed design's slack and router violations, and the cell usage
-and equivalence of the ECO's netlist with the RTL. `make` with no target builds
-the placed design, `make eco` the routed design and its GDS, and `make signoff`
-runs the sign-off command and the own clock and hold checks on it.
+and GDS, the routed design's slack and router violations, the cell usage of
+the ECO's netlist, the scan shift and four-state reset simulations of it with
+their failing cases, the hand-off views and their check, and the equivalence
+of the ECO's netlist with the RTL. `make` with no target builds the placed
+design, `make eco` the routed design and its GDS, and `make signoff` rebuilds
+everything and runs the sign-off command and the own clock, hold-buffer, scan
+and reset checks on it (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the
 OpenROAD flow platform for it (`$FLOW_HOME`), OpenROAD, Verilator, KLayout and
@@ -84,8 +110,10 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 | `make synth` | netlist on the yield-approved list, `build/synth/maracas_wfr.v` |
 | `make floorplan pdn place` | placed database and DEF in `build/flow/` |
 | `make cts route final` | clock tree, routing, routed DEF, netlist, SPEF and GDS |
-| `make clock-report hold-share CHECK_STAGE=6_final` | the own clock and hold-buffer figures of the routed design |
+| `make clock-report hold-share CHECK_STAGE=7_eco` | the own clock and hold-buffer figures of the routed design |
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
+| `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
+| `make views views-check` | LEF, a timing model per corner, netlist and constraints in `build/views/`, and their check |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make picture` | `doc/layout.png` |
 
