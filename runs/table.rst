@@ -219,3 +219,13 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,967,996
      - Third whole sign-off; Fourth whole sign-off
+   * - setup repaired at placement (not kept)
+     - 98,615 cells
+     - ECO, routed and streamed
+     - +0.31 placed, +0.518 after the ECO
+     - 0
+     - +0.175 / +0.072
+     - 0
+     - 0
+     - 1,988,693
+     - Setup repair at placement
