@@ -34,7 +34,7 @@ Fix
 ---
 
 - The ECO reads its extraction back with the capacitance scaled by 1.12 and upsizes the driver of each net
-  that then misses a limit (4 buffers to sg13g2_buf_2, none left after one round).
+  that then misses a limit (6 buffers to sg13g2_buf_2 in the run that followed, none left after one round).
 - Leaf sizing keeps every register's clock edge within 0.2 ns at slow. Without the smaller leaves bank 1 came
   12 ps short of its window, so the sizing also tries the tap that feeds a macro's buffer.
 - ``make signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
