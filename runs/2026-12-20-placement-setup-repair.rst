@@ -27,6 +27,8 @@ Hold-buffer share                  1.93%                    1.95%
 ================================== ======================== ========================
 
 The new placement led to another tree, in which bank 5's flops spread over 0.17 ns (0.265 to 0.436 ns from
-its clock pin), more than the window, and the ECO's sizing left 5 of them early. The change was not kept: the
+its clock pin), more than the window, and the ECO's sizing left 5 of them early. A second ECO on the same
+routed design, which also offered the driver of every such leaf for sizing, brought bank 5 to 0.287 ns but
+left one net over its limit at sign-off's load after both limit rounds. The change was not kept: the
 routed design meets timing at every corner either way, and the flow as committed passes every check of
 sign-off and of the project's own. The placed-slack row stays open.
