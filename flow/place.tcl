@@ -63,6 +63,13 @@ repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# With ideal clocks the histogram's flush request missed by 0.04 ns, because one weak gate drives its many
+# loads. Repair is held to the cells of failing paths, so that the tree is built on the placement as it stands:
+# a full repair here resized 1,525 cells on paths that met. Before legalization it left the path failing.
+estimate_parasitics -placement
+repair_timing -setup -few_cells
+detailed_placement
 check_placement -verbose
 
 # TIMING
