@@ -145,10 +145,13 @@ proc output_of {inst} {
 
 # MACRO TAP SETTINGS
 # Each macro gets a buffer of its own, fed from a tree net that clocks the macro 0.3 to 0.45 ns ahead of every one
-# of its flops, 10 ps inside those bounds to leave room for routing.
+# of its flops. The search aims at the middle and counts a flop as missing 35 ps inside either bound, because
+# routing moves a macro against its flops by up to 30 ps.
 set offset_goal 0.375
-set offset_low 0.31
-set offset_high 0.44
+set offset_low 0.335
+set offset_high 0.415
+set window_low 0.30
+set window_high 0.45
 
 # Offsets of the macro's flops, lowest and highest, and how far they fall outside the bounds.
 proc measure {hanger} {
@@ -168,9 +171,9 @@ proc report_macro_taps {stage} {
       incr misses
     }
     set buffer [dict get $hanger buffer]
-    puts [format "%s %-40s flops %4d offsets %.3f to %.3f ns, %s fed from %s" $stage [dict get $hanger name] \
-      [llength [dict get $hanger flops]] $low $high [[$buffer getMaster] getName] \
-      [[[$buffer findITerm A] getNet] getName]]
+    puts [format "%s %-40s flops %4d offsets %.3f to %.3f ns, margins %.3f and %.3f ns, %s fed from %s" $stage \
+      [dict get $hanger name] [llength [dict get $hanger flops]] $low $high [expr {$low - $::window_low}] \
+      [expr {$::window_high - $high}] [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName]]
   }
   puts "$stage $misses macros outside the offset bounds"
 }

@@ -53,6 +53,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 proc start_edits {} {
   global_route -start_incremental
+  set ::rewired {}
   set ::placed {}
   set ::before {}
   foreach inst [$::block getInsts] {
@@ -84,11 +85,12 @@ proc finish_edits {round} {
       continue
     }
     incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched $net 1
-      }
+    lappend ::rewired {*}[$inst getITerms]
+  }
+  foreach iterm $::rewired {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched $net 1
     }
   }
   foreach net [dict keys $touched] {
@@ -174,12 +176,14 @@ foreach inst [$block getInsts] {
 }
 
 # Offsets of a macro's flops, lowest and highest, the edge at its clock pins, and the score of the three: the
-# distance outside 0.31 to 0.44 ns weighs ten times the distance of the middle from 0.375 ns, and the
-# distances of every flop outside it add up, so that a step which moves only some of the flops still counts.
-# An edge over 0.5 ns rules a size out: the pin allows 0.595 ns at slow, but only 0.476 ns at typical and
-# 0.38 ns at fast.
-set offset_low 0.31
-set offset_high 0.44
+# distance outside 0.335 to 0.415 ns, 35 ps inside the window, weighs ten times the distance of the middle from
+# 0.375 ns, and the distances of every flop outside it add up, so that a step which moves only some of the flops
+# still counts. An edge over 0.5 ns rules a size out: the pin allows 0.595 ns at slow, but only 0.476 ns at
+# typical and 0.38 ns at fast.
+set offset_low 0.335
+set offset_high 0.415
+set window_low 0.30
+set window_high 0.45
 set offset_goal 0.375
 set macro_slew_max 0.5
 
@@ -204,8 +208,9 @@ proc report_macros {stage} {
   dict for {macro hanger} $::macros {
     lassign [measure $macro] score low high slew clock
     set buffers [lmap pin [dict get $hanger pins] { [[[$pin getNet] getFirstOutput] getInst] getName }]
-    puts [format "%s %-40s clock %.3f ns, edge %.3f ns, offsets %.3f to %.3f ns, driven by %s" $stage \
-      [dict get $hanger name] $clock $slew $low $high [lsort -unique $buffers]]
+    puts [format "%s %-40s clock %.3f ns, edge %.3f ns, offsets %.3f to %.3f ns, margins %.3f and %.3f ns, driven by %s" \
+      $stage [dict get $hanger name] $clock $slew $low $high [expr {$low - $::window_low}] \
+      [expr {$::window_high - $high}] [lsort -unique $buffers]]
   }
 }
 
@@ -357,6 +362,7 @@ proc size_clock_buffers {} {
   }
 
   set leaves {}
+  set parents {}
   dict for {macro hanger} $::macros {
     set clock [lindex [measure $macro] 4]
     foreach pin [dict get $hanger flops] {
@@ -364,7 +370,12 @@ proc size_clock_buffers {} {
       set driver [leaf_driver $pin]
       if {($offset < $::offset_low || $offset > $::offset_high) && $driver ne "NULL"
           && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-        dict set leaves [leaf_step $driver [expr {$offset < $::offset_low}]] 1
+        set leaf [leaf_step $driver [expr {$offset < $::offset_low}]]
+        dict set leaves $leaf 1
+        set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$parent ne "NULL" && [regexp {^sg13g2_buf_} [[[$parent getInst] getMaster] getName]]} {
+          dict set parents [$parent getInst] 1
+        }
       }
     }
   }
@@ -372,13 +383,21 @@ proc size_clock_buffers {} {
   foreach buffer [dict keys $leaves] {
     size_buffer $buffer leaf_inside
   }
+
+  # A leaf's own sizes span about 30 ps and are not monotonic, so the buffer that drives it tries its sizes too,
+  # which moved the leaves of one routed SRAM by another 45 ps.
+  foreach buffer [dict keys $parents] {
+    if {![dict exists $leaves $buffer]} {
+      size_buffer $buffer leaf_inside
+    }
+  }
 }
 
 proc macros_outside {} {
   set count 0
   dict for {macro hanger} $::macros {
     lassign [measure $macro] score low high
-    if {$low < 0.30 || $high > 0.45} {
+    if {$low < $::offset_low || $high > $::offset_high} {
       incr count
     }
   }
@@ -399,10 +418,124 @@ repair_design -slew_margin 30 -cap_margin 30
 finish_edits 2
 report_macros "ECO round 2"
 
+# HOLD BUFFER TRIM
+# Hold repair overshoots on the paths into the SRAMs: one data input of bank 3 got seven buffers at the tree
+# stage where four met both corners with 0.05 ns in hand, and the routed design kept 0.28 ns at fast and 0.66 ns
+# at slow there. Each chain of hold buffers is therefore shortened from its driver's end, as far as the worst
+# path through it keeps trim_margin at both corners on this extraction. Sign-off's fast corner reads hold up to
+# 35 ps worse than this extraction, hence the margin. Chains are taken one at a time, so that a later chain on
+# the same path sees the earlier cut.
+set trim_margin 0.08
+set hold_pattern {^hold[0-9]+$}
+
+proc is_hold {inst} {
+  regexp $::hold_pattern [$inst getName]
+}
+
+proc single_load {net} {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] == 1 && ![llength [$net getBTerms]]} {
+    return [[lindex $loads 0] getInst]
+  }
+  return NULL
+}
+
+# Chains of hold buffers, each from the buffer that its driver feeds alone to the last one.
+proc hold_chains {} {
+  set chains {}
+  foreach inst [$::block getInsts] {
+    if {![is_hold $inst]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_hold [$driver getInst]]
+        && [single_load [[$inst findITerm A] getNet]] eq $inst} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set next [single_load [[[lindex $chain end] findITerm X] getNet]]
+      if {$next eq "NULL" || ![is_hold $next]} {
+        break
+      }
+      lappend chain $next
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# How many buffers of a chain can go: the least over both corners of the slack above the margin over the mean
+# delay of one buffer of the chain on the worst path through it.
+proc removable {chain} {
+  set first "[[lindex $chain 0] getName]/A"
+  set last "[[lindex $chain end] getName]/X"
+  set count [llength $chain]
+  foreach scene {slow fast} {
+    set path [lindex [find_timing_paths -path_delay min -through [get_pins $last] -scenes $scene] 0]
+    if {$path eq ""} {
+      return 0
+    }
+    set start ""
+    set end ""
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {$name eq $first} {
+        set start [get_property $point arrival]
+      } elseif {$name eq $last} {
+        set end [get_property $point arrival]
+      }
+    }
+    if {$start eq "" || $end eq "" || $end <= $start} {
+      return 0
+    }
+    set delay [expr {($end - $start) / [llength $chain]}]
+    set spare [expr {int(floor(([get_property $path slack] - $::trim_margin) / $delay))}]
+    set count [expr {min($count, $spare)}]
+  }
+  return [expr {max(0, $count)}]
+}
+
+start_edits
+set trimmed 0
+set removed {}
+set neighbours {}
+set chains [hold_chains]
+foreach chain $chains {
+  set count [removable $chain]
+  if {!$count} {
+    continue
+  }
+  set cut [lrange $chain 0 [expr {$count - 1}]]
+  foreach net [list [[[lindex $cut 0] findITerm A] getNet] [[[lindex $cut end] findITerm X] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $cut [$iterm getInst]] < 0} {
+        lappend neighbours [list [$iterm getInst] $iterm]
+      }
+    }
+  }
+  foreach inst $cut {
+    dict set removed $inst 1
+  }
+  remove_buffers {*}[lmap inst $cut { $inst getName }]
+  incr trimmed $count
+}
+set ::placed [lmap inst $::placed { if {[dict exists $removed $inst]} continue else { set inst } }]
+foreach neighbour $neighbours {
+  lassign $neighbour inst iterm
+  if {![dict exists $removed $inst]} {
+    lappend ::rewired $iterm
+  }
+}
+puts "ECO trim: $trimmed hold buffers taken out of [llength $chains] chains"
+repair_timing -hold -hold_margin 0.03
+finish_edits trim
+report_macros "ECO trim"
+
 # LATER ROUNDS: SIZES AGAIN ON THE NEW WIRES
-# Routing the resized buffers again moves their arrivals by up to 20 ps, which can push a flop that was just
-# inside its window out of it. Sizing runs again on each new extraction while that happens, three times at most.
-for {set round 3} {$round <= 5 && [macros_outside]} {incr round} {
+# Routing the resized buffers again moves their arrivals by up to 20 ps, which can push a flop out of the inner
+# bounds. Sizing runs again on each new extraction while that happens, five times at most.
+for {set round 3} {$round <= 7 && [macros_outside]} {incr round} {
   start_edits
   size_clock_buffers
   report_macros "ECO sized again"

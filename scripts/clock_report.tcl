@@ -198,6 +198,7 @@ proc macro_flops {macro} {
 
 set macros 0
 set offsets_all {}
+set margins_all {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -235,13 +236,15 @@ foreach inst [$block getInsts] {
   set high [tcl::mathfunc::max {*}$offsets]
   set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
   lappend offsets_all {*}$offsets
-  set text [format "%s at %.3f ns, %d flops, offset %.3f to %.3f ns, mean %.3f ns, %d outside" \
-    $name $macro_arrival [llength $offsets] $low $high $mean $outside]
+  set margins [list [expr {$low - $offset_min}] [expr {$offset_max - $high}]]
+  lappend margins_all {*}$margins
+  set text [format "%s at %.3f ns, %d flops, offset %.3f to %.3f ns, mean %.3f ns, margins %.3f and %.3f ns, %d outside" \
+    $name $macro_arrival [llength $offsets] $low $high $mean {*}$margins $outside]
   puts "OFFSET $text"
-  if {!$outside} {
-    pass offset $text
-  } else {
+  if {$outside} {
     fail offset "$text $offset_min to $offset_max ns"
+  } else {
+    pass offset $text
   }
 }
 if {$macros != $macro_count} {
@@ -250,6 +253,7 @@ if {$macros != $macro_count} {
 if {[llength $offsets_all]} {
   figure macro_offset_min_ns [format %.3f [tcl::mathfunc::min {*}$offsets_all]]
   figure macro_offset_max_ns [format %.3f [tcl::mathfunc::max {*}$offsets_all]]
+  figure macro_offset_margin_ns [format %.3f [tcl::mathfunc::min {*}$margins_all]]
 }
 
 if {$failures} {
