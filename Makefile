@@ -187,7 +187,7 @@ test-check-slack:
 CHECK_STAGE ?= 4_cts
 CHECK_SPEF = $(if $(filter 6_final 7_eco,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
 
-.PHONY: clock-report clock-report-test hold-share hold-share-test
+.PHONY: clock-report clock-report-test hold-share hold-share-test hold-classes
 
 clock-report: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS_DIR)
@@ -210,6 +210,16 @@ hold-share: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	  > $(LOGS_DIR)/hold_share_$(CHECK_STAGE).log 2>&1 \
 	  || { grep -E '^(FAIL|ERROR|Error)|^\[ERROR' $(LOGS_DIR)/hold_share_$(CHECK_STAGE).log; exit 1; }
 	@grep -E '^(PASS|FIGURE)' $(LOGS_DIR)/hold_share_$(CHECK_STAGE).log
+
+# Hold buffers by endpoint class, with the worst hold slack of each class at slow and fast, in each mode.
+hold-classes: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(LOGS_DIR)
+	@for mode in func shift; do \
+	  HOLD_DATABASE=$< HOLD_SPEF=$(CHECK_SPEF) HOLD_MODE=$$mode $(PNR) scripts/hold_classes.tcl \
+	    > $(LOGS_DIR)/hold_classes_$(CHECK_STAGE)_$$mode.log 2>&1 \
+	    || { grep -E '^(FAIL|ERROR|Error)|^\[ERROR' $(LOGS_DIR)/hold_classes_$(CHECK_STAGE)_$$mode.log; exit 1; }; \
+	  sed -n '/^CLASSES/,/^hold_classes/p' $(LOGS_DIR)/hold_classes_$(CHECK_STAGE)_$$mode.log; \
+	done
 
 hold-share-test: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)
@@ -252,9 +262,10 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
 
 # SIGN-OFF
-# The whole design from its sources to the ECO's GDS, the sign-off command on it, and the project's own
-# clock, hold-buffer, scan shift and reset checks on the routed design. All of them run; the target fails if any
-# of them does, and names each, so a miss listed in signoff/pending still shows here.
+# The whole design from its sources to the ECO's GDS, the sign-off command on it, and the project's own clock,
+# hold-buffer, cell-usage, scan shift and reset checks on the routed design, with the hold buffers by class. All
+# of them run; the target fails if any of them does, and names each, so a miss listed in signoff/pending still
+# shows here.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -266,6 +277,8 @@ signoff:
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)' build/signoff/$(DESIGN).log; \
 	$(MAKE) clock-report CHECK_STAGE=7_eco || failed="$$failed clock-report"; \
 	$(MAKE) hold-share CHECK_STAGE=7_eco || failed="$$failed hold-share"; \
+	$(MAKE) hold-classes CHECK_STAGE=7_eco || failed="$$failed hold-classes"; \
+	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed cell-usage"; \
 	$(MAKE) scan-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed reset-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
