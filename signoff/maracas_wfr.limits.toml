@@ -55,9 +55,12 @@ output_ns = [0.0, 10.0]
 
 # GOALS
 
+# The outline frozen with the RTL: 62% of 1,566,462 um2 of cells and 1,576,256 um2 of macros at 3:2,
+# a die of 2777.76 x 1859.76 um (5,165,967 um2). It stays within the 7 mm2 ceiling.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 5160000
+max = 5170000
 
 [[goal]]
 figure = "die_aspect"
