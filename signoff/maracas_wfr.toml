@@ -1,4 +1,4 @@
-include = "signoff/maracas_wfr.limits.toml"
+include = ["signoff/maracas_wfr.limits.toml", "signoff/feed_$feed.toml"]
 design = "design.json"
 patience = 3                        # about 100,000 cells flat
 
@@ -27,6 +27,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SUPPLY FEED
+# The chip feeds each supply net at the crossings of its TopMetal2 straps with the block's TopMetal1 straps
+# (feed = "crossings"); feed = "ends" feeds each strap at its two ends only, as a bound.
+[vars]
+feed = "crossings"
 
 # ACTIVITY FOR POWER
 [power]
