@@ -77,3 +77,10 @@ reason = "both resets are held inactive by case analysis while scan shifts"
 [[goal]]
 figure = "bench_draw_rate"
 min = 0.98
+
+# FAULTS
+# One more register in front of each histogram bank moves every write commit from edge 5 to edge 6; the bench's
+# commit race must catch it.
+[[fault]]
+patch = "tests/faults/hist_extra_stage.patch"
+fails = "bench"

@@ -265,6 +265,9 @@ module wfr_tb;
   bit reset_cut_ok = 1'b0;
   longint flush_last_cycle = -100;
   longint flush_starts_at_reset = 0;   // tiles begun after rst_n fell and before the reset acted
+  int race_id = -1;                    // {tile, channel} of the commit race tile, -1 outside the race
+  logic [63:0] race_expected;
+  int race_checked = 0;
 
   function automatic void drive_sink();
     case (sink_mode)
@@ -329,6 +332,12 @@ module wfr_tb;
     if (flush_tlast && cycle <= core_assert_cycle + 4) m.unsure |= ST_FLUSH_DONE;
     if (flush_tlast) flush_last_cycle = cycle;
     if (flush_tuser[0] && m.reset_acting) flush_starts_at_reset++;
+    if (race_id >= 0 && flush_tuser[10:1] == 10'(race_id) && flush_index < 4) begin
+      if (flush_tdata !== race_expected)
+        fail($sformatf("commit race: beat %0d of the tile reads %h, expected %h, so the last write to word 0 committed after the flush read it",
+                       flush_index, flush_tdata, race_expected));
+      race_checked++;
+    end
     m.flush_beat(flush_tdata, flush_tuser, flush_tlast, $realtime);
     flush_beats_total++;
     if (flush_trigger_beat >= 0 && flush_index == flush_trigger_beat) begin
@@ -870,12 +879,65 @@ module wfr_tb;
       note($sformatf("setup done: %0d lanes, seed %0d", lanes, seed));
     endtask
 
+    // COMMIT RACE
+    // A flushing batch ends in one-beat spans on word 0 of every bank, back to back behind two
+    // full-height spans. The flush reads word 0 of bank pairs 0 to 3 one to four edges after the last
+    // of them commits at edge 5 of the bank pipeline, so a later commit loses that hit from the tile's
+    // first four beats. Over the batch the span generator must never wait for the histogram, so the
+    // span and beat counters agree.
+    task commit_race();
+      localparam int HITS = 6;
+      localparam int TILE = 165;
+      int unit[16][8];
+      int columns[$];
+      int lows[$];
+      int highs[$];
+      logic [31:0] beats;
+      logic [31:0] span;
+      step = "commit race";
+      lanczos_set(unit, 1, rng);
+      taps[0] = unit;
+      load_set(0);
+      set_config(0, 1, 1, 0, 255);
+      write_reg(REG_DECAY, 256);
+      rec_gap_percent = 0;
+      quiet();
+      clear_perf();
+
+      for (int column = 5; column < 7; column++) begin
+        columns.push_back(column);
+        lows.push_back(0);
+        highs.push_back(255);
+      end
+      repeat (HITS) begin
+        columns.push_back(0);
+        lows.push_back(0);
+        highs.push_back(15);
+      end
+      race_id = TILE * 4;
+      race_expected = {4{16'(HITS)}};
+      race_checked = 0;
+      column_batch(0, TILE, 1'b1, columns, lows, highs);
+      quiet();
+      race_id = -1;
+
+      read_reg(REG_PERF_BEATS, beats);
+      read_reg(REG_PERF_SPAN, span);
+      if (race_checked != 4) fail($sformatf("commit race: %0d of the tile's first four beats checked", race_checked));
+      else if (beats != 32 + HITS) fail($sformatf("commit race: PERF_BEATS %0d, expected %0d", beats, 32 + HITS));
+      else if (span != beats)
+        fail($sformatf("commit race: %0d span cycles for %0d beats, so the histogram held back beats that hit one word", span, beats));
+      else note($sformatf("commit race: %0d tile beats held every hit on word 0, %0d beats in as many span cycles with %0d hits on one word",
+                          race_checked, beats, HITS - 1));
+    endtask
+
     // The last flush, the status, the counters and every tile against the model.
     task finish();
       step = "finish";
       quiet();
       flush_quiet();
       quiet();
+      commit_race();
       check_status("end");
       check_perf("end");
       foreach (m.epochs[i]) begin
