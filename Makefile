@@ -165,11 +165,13 @@ signoff-early: $(RESULTS_DIR)/3_place.odb
 
 # STAGE SLACK AND ROUTER VIOLATIONS
 # Negative slack or router violations fail unless signoff/pending lists them; the test cases must be refused.
+# Hold of the routed stage before the ECO is only reported: its repair ran on global-route estimates, and the
+# ECO repairs hold on the extraction, where check-eco holds it to 0.
 check-slack: $(RESULTS_DIR)/3_place.odb
 	tclsh scripts/check_slack.tcl $(LOGS_DIR)/3_place.log signoff/pending
 
 check-final: $(RESULTS_DIR)/6_final.odb
-	tclsh scripts/check_slack.tcl $(LOGS_DIR)/6_final.log signoff/pending
+	tclsh scripts/check_slack.tcl $(LOGS_DIR)/6_final.log signoff/pending -hold_repaired_later
 
 check-eco: $(RESULTS_DIR)/7_eco.odb
 	tclsh scripts/check_slack.tcl $(LOGS_DIR)/7_eco.log signoff/pending

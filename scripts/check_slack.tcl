@@ -1,6 +1,6 @@
-lassign $argv log_file pending_file
-if {$log_file eq "" || $pending_file eq ""} {
-  puts "FAIL slack: usage: check_slack.tcl STAGE_LOG PENDING_FILE"
+lassign $argv log_file pending_file hold_option
+if {$log_file eq "" || $pending_file eq "" || $hold_option ni {"" -hold_repaired_later}} {
+  puts "FAIL slack: usage: check_slack.tcl STAGE_LOG PENDING_FILE ?-hold_repaired_later?"
   exit 1
 }
 
@@ -59,6 +59,8 @@ dict for {name value} $figures {
   set bad [expr {$name eq "router" ? $value > 0 : $value < 0}]
   if {!$bad} {
     puts "PASS $name: $value in [file tail $log_file]"
+  } elseif {$hold_option ne "" && [string match hold_* $name]} {
+    puts "NOTE $name: $value in [file tail $log_file], left to the stage that repairs hold on this extraction"
   } elseif {$check in $listed} {
     puts "PASS $name: $value in [file tail $log_file], listed in [file tail $pending_file]"
   } else {
