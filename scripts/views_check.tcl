@@ -1,5 +1,7 @@
 proc usage {} {
-  puts stderr "usage: tclsh views_check.tcl -top NAME -def DEF -netlist V -lef LEF -liberty CORNER LIB ... \[-free_layer LAYER\]"
+  puts stderr "usage: tclsh views_check.tcl -top NAME -def DEF -netlist V -lef LEF -gds GDS\
+    -liberty MODE CORNER LIB ... -parasitics CORNER SPEF FACTOR ... -dont_use COPY LIST -cells REPORT\
+    -sdc MODE MODE_SDC CHIP_SDC ... -slacks MODE CORNER mode|chip FILE ... \[-free_layer LAYER\]"
   exit 2
 }
 
@@ -8,16 +10,35 @@ set top ""
 set def ""
 set netlist ""
 set lef ""
+set gds ""
 set models {}
+set parasitics {}
+set dont_use {}
+set cells ""
+set constraints {}
+set slacks {}
 set free_layers {}
 for {set index 0} {$index < [llength $argv]} {incr index} {
   set option [lindex $argv $index]
   switch -- $option {
-    -top - -def - -netlist - -lef {
+    -top - -def - -netlist - -lef - -gds - -cells {
       set [string range $option 1 end] [lindex $argv [incr index]]
     }
     -liberty {
-      dict set models [lindex $argv [incr index]] [lindex $argv [incr index]]
+      dict set models [lindex $argv [incr index]] [lindex $argv [incr index]] [lindex $argv [incr index]]
+    }
+    -parasitics {
+      dict set parasitics [lindex $argv [incr index]] [lrange $argv [incr index] [incr index]]
+    }
+    -dont_use {
+      set dont_use [lrange $argv [incr index] [incr index]]
+    }
+    -sdc {
+      dict set constraints [lindex $argv [incr index]] [lrange $argv [incr index] [incr index]]
+    }
+    -slacks {
+      dict set slacks [lindex $argv [incr index]] [lindex $argv [incr index]] [lindex $argv [incr index]] \
+        [lindex $argv [incr index]]
     }
     -free_layer {
       lappend free_layers [lindex $argv [incr index]]
@@ -27,8 +48,24 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
     }
   }
 }
-if {$top eq "" || $def eq "" || $netlist eq "" || $lef eq "" || ![dict exists $models slow] || ![dict exists $models fast]} {
+
+# Every kind of view must be given: a check that is left out must not read as passed.
+set view_modes {func shift}
+set timed_corners {slow fast}
+if {$top eq "" || $def eq "" || $netlist eq "" || $lef eq "" || $gds eq "" || $cells eq ""
+    || [llength $dont_use] != 2 || ![dict exists $parasitics nominal]} {
   usage
+}
+foreach mode $view_modes {
+  if {![dict exists $constraints $mode]} {
+    usage
+  }
+  foreach corner $timed_corners {
+    if {![dict exists $models $mode $corner] || ![dict exists $parasitics $corner]
+        || ![dict exists $slacks $mode $corner mode] || ![dict exists $slacks $mode $corner chip]} {
+      usage
+    }
+  }
 }
 
 # Clock-to-output is compared at this clock slew (ns) and load (pF), the load that the constraints give an output.
@@ -37,6 +74,11 @@ set compare_load 0.020
 set clock clk
 set record_prefix s_axis_rec_
 set flush_valid m_axis_flush_tvalid
+set scan_in_prefix scan_in
+set scan_out_prefix scan_out
+
+# Port slacks of the chip's constraints may differ from the mode's by this much (ns).
+set slack_tolerance 0.001
 
 # RESULTS
 set failures 0
@@ -467,23 +509,204 @@ proc table_value {templates table slew load} {
   return $total
 }
 
-# CHECKS
-proc check_views {} {
-  global top def netlist lef models free_layers clock record_prefix flush_valid compare_slew compare_load
 
+# NETLIST INSTANCES
+# {type count} of the top module's instances, and whether the module ends.
+proc netlist_instances {path top} {
+  set text [read_text $path]
+  if {![regexp -indices "(?:^|\\n)\\s*module\\s+$top\\M" $text found]} {
+    error "$path has no module $top"
+  }
+  set body [string range $text [lindex $found 1] end]
+  set ended [regexp -indices {\n\s*endmodule\M} $body end]
+  if {$ended} {
+    set body [string range $body 0 [lindex $end 0]]
+  }
+  set counts {}
+  foreach {-> type} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(} $body] {
+    dict incr counts $type
+  }
+  return [list $counts $ended]
+}
+
+# DEF COMPONENTS
+proc def_components {path} {
+  set channel [open $path r]
+  set count ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*COMPONENTS\s+(\d+)\s*;} $line -> count]} {
+      break
+    }
+  }
+  close $channel
+  if {$count eq ""} {
+    error "$path has no COMPONENTS"
+  }
+  return $count
+}
+
+# GDS
+# Names of the structures that no other structure places. The stream is searched for the records that open a
+# structure (BGNSTR, then STRNAME) and for a placing record (SREF or AREF, then SNAME) of each name, which is
+# far faster in Tcl than a walk over every record. A false match can only add a structure, never hide a top.
+proc gds_tops {path} {
+  set channel [open $path r]
+  fconfigure $channel -translation binary -encoding iso8859-1
+  set data [read $channel]
+  close $channel
+  if {[string range $data 2 3] ne "\x00\x02" || [string range $data end-3 end] ne "\x00\x04\x04\x00"} {
+    return [list {} {} "does not start with HEADER and end with ENDLIB"]
+  }
+  set structures {}
+  set at 0
+  while {[set at [string first "\x00\x1c\x05\x02" $data $at]] >= 0} {
+    set next [expr {$at + 28}]
+    if {[string range $data $next+2 $next+3] eq "\x06\x06"} {
+      scan [string range $data $next $next+1] %c%c high low
+      lappend structures [string trimright [string range $data $next+4 [expr {$next + $high * 256 + $low - 1}]] \x00]
+    }
+    incr at 4
+  }
+  set tops {}
+  foreach name $structures {
+    set padded $name[string repeat \x00 [expr {[string length $name] % 2}]]
+    set length [expr {[string length $padded] + 4}]
+    set record [format %c%c [expr {$length / 256}] [expr {$length % 256}]]\x12\x06$padded
+    set placed 0
+    set at -1
+    while {!$placed && [set at [string first $record $data [incr at]]] >= 0} {
+      set placed [expr {[string range $data $at-4 $at-1] in {"\x00\x04\x0a\x00" "\x00\x04\x0b\x00"}}]
+    }
+    if {!$placed} {
+      lappend tops $name
+    }
+  }
+  return [list $structures $tops ""]
+}
+
+# SPEF
+# The design name and capacitance unit from the head of a SPEF file, and the channel left after that line.
+proc spef_head {path} {
+  set channel [open $path r]
+  fconfigure $channel -translation binary
+  set design ""
+  set unit ""
+  set head ""
+  for {set number 0} {$number < 40 && [gets $channel line] >= 0} {incr number} {
+    regexp {^\*DESIGN\s+"([^"]*)"} $line -> design
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value scale]} {
+      set unit [list $value $scale]
+      break
+    }
+    append head $line \n
+  }
+  return [list $design $unit $head $channel]
+}
+
+# True where the two channels hold the same bytes from here on.
+proc same_rest {first second} {
+  while {1} {
+    set one [read $first 4194304]
+    set other [read $second 4194304]
+    if {$one ne $other} {
+      return 0
+    }
+    if {$one eq ""} {
+      return 1
+    }
+  }
+}
+
+# SDC
+# Text with every run of blanks as one space, so that commands compare across their indentation.
+proc squeeze {text} {
+  string trim [regsub -all {\s+} $text " "]
+}
+
+# Whole commands of an SDC file, a continued or bracketed command as one.
+proc sdc_commands {path} {
+  set commands {}
+  set command ""
+  foreach line [split [read_text $path] \n] {
+    append command $line
+    if {![info complete $command] || [string index $line end] eq "\\"} {
+      append command \n
+      continue
+    }
+    lappend commands [string trim $command]
+    set command ""
+  }
+  return $commands
+}
+
+# A slack file as a dict: constraints {path digest}, settings {name value} and ports {port {setup hold}}.
+proc read_slacks {path} {
+  set result [dict create constraints {} settings {} ports {}]
+  foreach line [split [read_text $path] \n] {
+    switch -- [lindex $line 0] {
+      "" { continue }
+      constraints { dict set result constraints [lrange $line 1 2] }
+      role { dict set result settings $line }
+      port { dict set result ports [lindex $line 1] [lrange $line 2 3] }
+      default { error "$path: unknown line [string range $line 0 40]" }
+    }
+  }
+  return $result
+}
+
+proc digest {path} {
+  lindex [exec sha256sum $path] 0
+}
+
+# Latest clock-to-output (ns) of a pin at the compare slew and load; empty without an arc from the clock.
+proc clock_to_output {pins templates pin} {
+  global clock compare_slew compare_load
+  if {![dict exists $pins $pin]} {
+    return ""
+  }
+  # Early and late delays stand in separate groups, so the late one is the largest of them all.
+  set late ""
+  foreach launch [arcs [lindex [dict get $pins $pin] 1] $clock rising_edge] {
+    foreach table [concat [groups [lindex $launch 3] cell_rise] [groups [lindex $launch 3] cell_fall]] {
+      set value [table_value $templates $table $compare_slew $compare_load]
+      if {$late eq "" || $value > $late} {
+        set late $value
+      }
+    }
+  }
+  return $late
+}
+
+# The first few names of a list, for a message.
+proc some {names} {
+  return "[lrange $names 0 4][expr {[llength $names] > 5 ? " ..." : ""}]"
+}
+
+# CHECKS
+# Each kind of view is checked on its own, so that a view that can't be read fails alone.
+proc check_netlist {} {
+  global top def netlist ports instances
   set ports [netlist_ports $netlist $top]
   figure ports "[dict size $ports] bits in $netlist"
-  set records [lmap bit [dict keys $ports] {
-    if {[string match $record_prefix* $bit] && [dict get $ports $bit] eq "input"} { set bit } else continue
-  }]
-  if {![llength $records]} {
-    fail ports "the netlist has no record stream input ($record_prefix*)"
+  lassign [netlist_instances $netlist $top] counts ended
+  set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+  set components [def_components $def]
+  figure netlist_instances "$total of [dict size $counts] cell types"
+  if {!$ended} {
+    fail netlist "$netlist ends inside module $top"
+    return
   }
-  if {![dict exists $ports $flush_valid]} {
-    fail ports "the netlist has no $flush_valid"
+  set instances $counts
+  if {$total != $components} {
+    fail netlist "$total instances, the DEF has $components components"
+  } else {
+    pass netlist "$total instances, as the DEF's components"
   }
+}
 
-  # ABSTRACT
+proc check_abstract {} {
+  global top def lef free_layers ports
+
   set die [def_die $def]
   set macro [lef_macro $lef]
   figure die_um [format "%.3f x %.3f" {*}$die]
@@ -563,111 +786,411 @@ proc check_views {} {
       pass lef "$layer is free"
     }
   }
+}
 
-  # TIMING MODELS
-  set delays {}
-  dict for {corner path} $models {
-    set tree [liberty_tree $path]
-    set libraries [groups $tree library]
-    if {[llength $libraries] != 1} {
-      fail model "$corner: $path holds [llength $libraries] libraries, expected one"
-      continue
-    }
-    set library [lindex $libraries 0]
-    set cells [groups [lindex $library 3] cell]
-    if {[llength $cells] != 1 || [lindex $cells 0 2 0] ne $top} {
-      fail model "$corner: $path holds cells [lmap cell $cells { lindex $cell 2 0 }], expected $top alone"
-      continue
-    }
-    set templates {}
-    foreach template [groups [lindex $library 3] lu_table_template] {
-      set children [lindex $template 3]
-      dict set templates [lindex $template 2 0] [dict create \
-        variable_1 [attribute $children variable_1] variable_2 [attribute $children variable_2] \
-        index_1 [complex_values $children index_1] index_2 [complex_values $children index_2]]
-    }
-    set pins [liberty_pins $library [lindex $cells 0]]
+# The functional models must time the record stream and the flush stream, the shift models every scan chain.
+proc check_model {mode corner path} {
+  global top ports clock record_prefix flush_valid scan_in_prefix scan_out_prefix compare_slew compare_load delays
+  set name "$mode $corner model"
+  set tree [liberty_tree $path]
+  set libraries [groups $tree library]
+  if {[llength $libraries] != 1} {
+    fail model "$name: $path holds [llength $libraries] libraries, expected one"
+    return
+  }
+  set library [lindex $libraries 0]
+  set cells [groups [lindex $library 3] cell]
+  if {[llength $cells] != 1 || [lindex $cells 0 2 0] ne $top} {
+    fail model "$name: $path holds cells [lmap cell $cells { lindex $cell 2 0 }], expected $top alone"
+    return
+  }
+  set templates {}
+  foreach template [groups [lindex $library 3] lu_table_template] {
+    set children [lindex $template 3]
+    dict set templates [lindex $template 2 0] [dict create \
+      variable_1 [attribute $children variable_1] variable_2 [attribute $children variable_2] \
+      index_1 [complex_values $children index_1] index_2 [complex_values $children index_2]]
+  }
+  set pins [liberty_pins $library [lindex $cells 0]]
 
-    set missing 0
-    dict for {bit direction} $ports {
-      if {![dict exists $pins $bit]} {
-        fail pins "$corner model lacks $bit"
-        incr missing
-      } elseif {[lindex [dict get $pins $bit] 0] ne $direction} {
-        fail pins "$corner model has $bit as [lindex [dict get $pins $bit] 0], the netlist's port is $direction"
-        incr missing
-      }
+  set missing 0
+  dict for {bit direction} $ports {
+    if {![dict exists $pins $bit]} {
+      fail pins "$name lacks $bit"
+      incr missing
+    } elseif {[lindex [dict get $pins $bit] 0] ne $direction} {
+      fail pins "$name has $bit as [lindex [dict get $pins $bit] 0], the netlist's port is $direction"
+      incr missing
     }
-    foreach bit [dict keys $pins] {
-      if {![dict exists $ports $bit]} {
-        fail pins "$corner model pin $bit is no port of the netlist"
-        incr missing
-      }
+  }
+  foreach bit [dict keys $pins] {
+    if {![dict exists $ports $bit]} {
+      fail pins "$name pin $bit is no port of the netlist"
+      incr missing
     }
-    if {!$missing} {
-      pass pins "$corner model has every port with its direction"
-    }
+  }
+  if {!$missing} {
+    pass pins "$name has every port with its direction"
+  }
 
-    set unchecked [lmap bit $records {
-      if {[dict exists $pins $bit] && [llength [arcs [lindex [dict get $pins $bit] 1] $clock setup_rising]]} continue
+  # A port that the model lacks is refused above, so the arcs are asked only of the pins it has.
+  set present [lmap bit [dict keys $ports] { expr {[dict exists $pins $bit] ? $bit : [continue]} }]
+  if {$mode eq "func"} {
+    set inputs [lmap bit $present { expr {[string match $record_prefix* $bit] && [dict get $ports $bit] eq "input" ? $bit : [continue]} }]
+    set checks [list setup_rising "record stream input"]
+    set output $flush_valid
+  } else {
+    set inputs [lmap bit $present { expr {[string match $scan_in_prefix* $bit] ? $bit : [continue]} }]
+    set checks [list setup_rising "scan input" hold_rising "scan input"]
+    set scan_outputs [lmap bit $present { expr {[string match $scan_out_prefix* $bit] ? $bit : [continue]} }]
+    set unlaunched [lmap bit $scan_outputs { expr {[clock_to_output $pins $templates $bit] eq "" ? $bit : [continue]} }]
+    figure scan_ports_${mode}_$corner "[llength $inputs] inputs and [llength $scan_outputs] outputs"
+    if {![llength $scan_outputs]} {
+      fail output "$name has no scan output"
+    } elseif {[llength $unlaunched]} {
+      fail output "$name has no clock-to-output arc from $clock at [some $unlaunched]"
+    } else {
+      pass output "$name launches every scan output from $clock"
+    }
+    set output [lindex [lsort -dictionary $scan_outputs] 0]
+  }
+  if {![llength $inputs]} {
+    fail setup "$name has no [lindex $checks 1]"
+  }
+  foreach {type kind} $checks {
+    set unchecked [lmap bit $inputs {
+      if {[llength [arcs [lindex [dict get $pins $bit] 1] $clock $type]]} continue
       set bit
     }]
-    figure setup_arcs_$corner "[expr {[llength $records] - [llength $unchecked]}] of [llength $records] record stream inputs"
+    set check [lindex [split $type _] 0]
+    figure ${check}_arcs_${mode}_$corner "[expr {[llength $inputs] - [llength $unchecked]}] of [llength $inputs] ${kind}s"
     if {[llength $unchecked]} {
-      fail setup "$corner model has no setup arc from $clock at [lrange $unchecked 0 4][expr {[llength $unchecked] > 5 ? " ..." : ""}]"
-    } else {
-      pass setup "$corner model checks every record stream input against $clock"
-    }
-
-    set launches {}
-    if {[dict exists $pins $flush_valid]} {
-      set launches [arcs [lindex [dict get $pins $flush_valid] 1] $clock rising_edge]
-    }
-    if {![llength $launches]} {
-      fail output "$corner model has no clock-to-output arc from $clock to $flush_valid"
-      continue
-    }
-    # Early and late delays stand in separate groups, so the late one is the largest of them all.
-    set late ""
-    foreach launch $launches {
-      foreach table [concat [groups [lindex $launch 3] cell_rise] [groups [lindex $launch 3] cell_fall]] {
-        set value [table_value $templates $table $compare_slew $compare_load]
-        if {$late eq "" || $value > $late} {
-          set late $value
-        }
-      }
-    }
-    if {$late eq ""} {
-      fail output "$corner model's clock-to-output arcs of $flush_valid have no delay table"
-      continue
-    }
-    dict set delays $corner $late
-    figure clock_to_output_${corner}_ns [format "%.3f at %.3f ns clock slew and %.3f pF" $late $compare_slew $compare_load]
-    if {![dict exists $pins $clock]} {
-      continue
-    }
-    foreach arc [arcs [lindex [dict get $pins $clock] 1] $clock minimum_period] {
-      figure minimum_period_${corner}_ns [lindex [complex_values [lindex [groups [lindex $arc 3] rise_constraint] 0 3] values] 0 0]
+      fail $check "$name has no $check arc from $clock at [some $unchecked]"
+    } elseif {[llength $inputs]} {
+      pass $check "$name checks every $kind against $clock"
     }
   }
 
-  if {[dict exists $delays slow] && [dict exists $delays fast]} {
-    if {[dict get $delays fast] < [dict get $delays slow]} {
-      pass output [format "fast clock-to-output of %s %.3f ns is below the slow %.3f ns" $flush_valid \
-        [dict get $delays fast] [dict get $delays slow]]
-    } else {
-      fail output [format "fast clock-to-output of %s %.3f ns is not below the slow %.3f ns" $flush_valid \
-        [dict get $delays fast] [dict get $delays slow]]
+  set late [clock_to_output $pins $templates $output]
+  if {$late eq ""} {
+    if {$mode eq "func"} {
+      fail output "$name has no clock-to-output arc from $clock to $output"
+    }
+    return
+  }
+  dict set delays $mode $corner [list $output $late]
+  figure clock_to_output_${mode}_${corner}_ns [format "%.3f at %s, %.3f ns clock slew and %.3f pF" $late $output \
+    $compare_slew $compare_load]
+  if {[dict exists $pins $clock]} {
+    foreach arc [arcs [lindex [dict get $pins $clock] 1] $clock minimum_period] {
+      figure minimum_period_${mode}_${corner}_ns [lindex [complex_values [lindex [groups [lindex $arc 3] rise_constraint] 0 3] values] 0 0]
     }
   }
 }
 
-if {[catch check_views message]} {
-  fail check $message
-  puts stderr $::errorInfo
+proc check_models {} {
+  global models delays
+  set delays {}
+  dict for {mode paths} $models {
+    dict for {corner path} $paths {
+      if {[catch {check_model $mode $corner $path} message]} {
+        fail model "$mode $corner model: $message"
+      }
+    }
+  }
+  dict for {mode corners} $delays {
+    if {![dict exists $corners slow] || ![dict exists $corners fast]} {
+      continue
+    }
+    lassign [dict get $corners slow] output slow
+    lassign [dict get $corners fast] - fast
+    if {$fast < $slow} {
+      pass output [format "%s fast clock-to-output of %s %.3f ns is below the slow %.3f ns" $mode $output $fast $slow]
+    } else {
+      fail output [format "%s fast clock-to-output of %s %.3f ns is not below the slow %.3f ns" $mode $output $fast $slow]
+    }
+  }
+}
+
+proc check_gds {} {
+  global top gds
+  lassign [gds_tops $gds] structures tops problem
+  if {$problem ne ""} {
+    fail gds "$gds $problem"
+    return
+  }
+  figure gds_structures [llength $structures]
+  if {$tops ne [list $top]} {
+    fail gds "top cells of $gds are [list $tops], expected $top alone"
+  } else {
+    pass gds "$gds holds $top as its one top cell"
+  }
+}
+
+# The slow and fast copies hold the nominal extraction with only the capacitance unit scaled by their factor.
+proc check_parasitics {} {
+  global top parasitics
+  lassign [dict get $parasitics nominal] nominal
+  dict for {corner entry} $parasitics {
+    lassign $entry path factor
+    lassign [spef_head $path] design unit head channel
+    set problems {}
+    if {$design ne $top} {
+      lappend problems "design $design, expected $top"
+    }
+    if {$unit eq "" || [lindex $unit 1] ne "PF" || ![string is double -strict [lindex $unit 0]]
+        || abs([lindex $unit 0] - $factor) > 1e-9} {
+      lappend problems "capacitance unit '[join $unit]' in place of '$factor PF'"
+    }
+    if {$corner ne "nominal" && $unit ne ""} {
+      lassign [spef_head $nominal] - - nominal_head nominal_channel
+      if {$head ne $nominal_head || ![same_rest $channel $nominal_channel]} {
+        lappend problems "more than the capacitance unit differs from $nominal"
+      }
+      close $nominal_channel
+    }
+    close $channel
+    if {[llength $problems]} {
+      fail parasitics "$corner copy $path has [join $problems {, and }]"
+    } else {
+      pass parasitics [expr {$corner eq "nominal" ? "$path is the nominal extraction of $top in pF" \
+        : "$corner copy is the nominal extraction with capacitance times $factor"}]
+    }
+  }
+}
+
+proc list_lines {path} {
+  lmap line [split [read_text $path] \n] { expr {[string trim $line] eq "" ? [continue] : [string trim $line]} }
+}
+
+proc check_dont_use {} {
+  global dont_use
+  lassign $dont_use copy list
+  set copied [list_lines $copy]
+  set listed [list_lines $list]
+  figure dont_use_cells [llength $copied]
+  if {![llength $copied]} {
+    fail dont_use "$copy is empty"
+  } elseif {$copied ne $listed} {
+    set differences {}
+    set lacks [lmap cell $listed { expr {$cell in $copied ? [continue] : $cell} }]
+    set adds [lmap cell $copied { expr {$cell in $listed ? [continue] : $cell} }]
+    if {[llength $lacks]} {
+      lappend differences "lacks [some $lacks]"
+    }
+    if {[llength $adds]} {
+      lappend differences "adds [some $adds]"
+    }
+    if {![llength $differences]} {
+      lappend differences "lists them in another order"
+    }
+    fail dont_use "$copy differs from $list: [join $differences {, }]"
+  } else {
+    pass dont_use "$copy holds the [llength $copied] cells of $list"
+  }
+}
+
+# The report's counts by cell type and its total must be the netlist's.
+proc check_cells {} {
+  global cells instances netlist
+  if {![info exists instances]} {
+    puts "NOTE cells: not compared, since $netlist is refused"
+    return
+  }
+  set counts {}
+  set total ""
+  set removed {}
+  set inside 0
+  foreach line [split [read_text $cells] \n] {
+    if {[regexp {^cell\s+count\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^total\s+(\d+)\s*$} $line -> total]} {
+      break
+    } elseif {$inside && [regexp {^(\S+)\s+(\d+)\s*(REMOVED)?\s*$} $line -> type count flag]} {
+      dict set counts $type $count
+      if {$flag ne ""} {
+        lappend removed $type
+      }
+    }
+  }
+  if {$total eq ""} {
+    fail cells "$cells has no table of counts with a total"
+    return
+  }
+  set problems {}
+  set sum [tcl::mathop::+ 0 {*}[dict values $counts]]
+  set expected [tcl::mathop::+ 0 {*}[dict values $instances]]
+  if {$sum != $total} {
+    lappend problems "its types add up to $sum, not its total $total"
+  }
+  if {$total != $expected} {
+    lappend problems "total $total against the netlist's $expected instances"
+  }
+  set differing {}
+  foreach type [lsort -unique [concat [dict keys $counts] [dict keys $instances]]] {
+    set reported [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+    set found [expr {[dict exists $instances $type] ? [dict get $instances $type] : 0}]
+    if {$reported != $found} {
+      lappend differing "$type $reported against $found"
+    }
+  }
+  if {[llength $differing]} {
+    lappend problems "counts differ for [some $differing]"
+  }
+  if {[llength $removed]} {
+    lappend problems "removed cells in use: $removed"
+  }
+  figure cell_usage_total $total
+  if {[llength $problems]} {
+    fail cells "$cells: [join $problems {; }]"
+  } else {
+    pass cells "$cells counts the netlist's $total instances in [dict size $counts] cell types"
+  }
+}
+
+# The chip's constraints stand alone: written by the script from the mode's own, with no helper, every other
+# command and comment of the mode kept, and the same port slacks as the mode's at the slow and fast corners.
+proc check_constraints {} {
+  global constraints slacks timed_corners slack_tolerance
+  dict for {mode paths} $constraints {
+    lassign $paths mode_sdc chip_sdc
+    set chip_text [read_text $chip_sdc]
+    set problems {}
+    set first [lindex [split $chip_text \n] 0]
+    if {![regexp {^# Generated by (\S+) from (\S+) } $first -> script source]
+        || [file tail $script] ne "chip_sdc.tcl" || $source ne $mode_sdc} {
+      lappend problems "its first line does not name chip_sdc.tcl and $mode_sdc"
+    }
+    if {[regexp -line {^\s*source\M} $chip_text]} {
+      lappend problems "it sources a file"
+    }
+    foreach word {at_mean_arrival mean_clock_arrival -reference_pin /signoff/} {
+      if {[string first $word $chip_text] >= 0} {
+        lappend problems "it names $word"
+      }
+    }
+    set squeezed [squeeze $chip_text]
+    set lost {}
+    set helper_variables {}
+    foreach command [sdc_commands $mode_sdc] {
+      if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\M} $command -> variable]} {
+        lappend helper_variables $variable
+        continue
+      }
+      if {$command eq "" || [regexp {^source\M} $command]
+          || [regexp {^set_(input|output)_delay\s+\{\*\}\$(\w+)} $command -> - variable] && $variable in $helper_variables} {
+        continue
+      }
+      # A comment is kept line by line, a command whole.
+      foreach part [expr {[string index $command 0] eq "#" ? [split $command \n] : [list $command]}] {
+        if {[string first [squeeze $part] $squeezed] < 0} {
+          lappend lost [string range [squeeze $part] 0 50]
+        }
+      }
+    }
+    if {[llength $lost]} {
+      lappend problems "it lacks [llength $lost] commands or comments of the mode, first '[lindex $lost 0]'"
+    }
+    foreach corner {slow typ fast} {
+      if {![regexp -line "^\\s*$corner \\\{\\s*\$" $chip_text]} {
+        lappend problems "it has no $corner budgets"
+      }
+    }
+    if {[llength $problems]} {
+      fail sdc "$chip_sdc: [join $problems {; }]"
+    } else {
+      pass sdc "$chip_sdc stands alone and keeps every other command and comment of $mode_sdc"
+    }
+
+    foreach corner $timed_corners {
+      check_port_slacks $mode $corner $mode_sdc $chip_sdc
+    }
+  }
+}
+
+proc check_port_slacks {mode corner mode_sdc chip_sdc} {
+  global slacks slack_tolerance
+  set runs {}
+  foreach {role sdc} [list mode $mode_sdc chip $chip_sdc] {
+    set path [dict get $slacks $mode $corner $role]
+    set run [read_slacks $path]
+    set settings [dict get $run settings]
+    set problems {}
+    if {[dict get $run constraints] ne [list $sdc [digest $sdc]]} {
+      lappend problems "it timed [lindex [dict get $run constraints] 0] as it was then, not the present $sdc"
+    }
+    if {[dict get $settings role] ne $role || [dict get $settings corner] ne $corner} {
+      lappend problems "it is the [dict get $settings role] run at [dict get $settings corner]"
+    }
+    if {$role eq "chip" && ([dict get $settings helper] || [dict get $settings reference_pins])} {
+      lappend problems "the helper or a reference pin was in the session"
+    }
+    if {$role eq "mode" && ![dict get $settings reference_pins]} {
+      lappend problems "no port delay had a reference pin, so the helper measured no tree"
+    }
+    if {![dict size [dict get $run ports]]} {
+      lappend problems "it holds no port"
+    }
+    if {[llength $problems]} {
+      fail sdc "$mode $corner slacks $path: [join $problems {; }]"
+      return
+    }
+    dict set runs $role [dict get $run ports]
+  }
+
+  set reference [dict get $runs mode]
+  set timed [dict get $runs chip]
+  if {[lsort [dict keys $reference]] ne [lsort [dict keys $timed]]} {
+    fail sdc "$mode $corner: the two runs timed different ports"
+    return
+  }
+  foreach {column check} {0 setup 1 hold} {
+    set differing {}
+    set worst 0.0
+    set worst_port ""
+    set compared 0
+    dict for {port values} $reference {
+      set expected [lindex $values $column]
+      set found [lindex [dict get $timed $port] $column]
+      if {$expected eq "INF" || $found eq "INF"} {
+        if {$expected ne $found} {
+          lappend differing $port
+          set worst_port $port
+          set worst Inf
+        }
+        continue
+      }
+      incr compared
+      set difference [expr {abs($found - $expected)}]
+      if {$difference > $slack_tolerance} {
+        lappend differing $port
+      }
+      if {$difference > $worst} {
+        set worst $difference
+        set worst_port $port
+      }
+    }
+    set worst_ps Inf
+    if {$worst ne "Inf"} {
+      set worst_ps [format %.3f [expr {$worst * 1000}]]
+    }
+    figure sdc_${check}_difference_${mode}_${corner}_ps "$worst_ps at $worst_port, $compared ports"
+    if {[llength $differing]} {
+      fail sdc "$mode $corner $check slack of [llength $differing] ports differs from the mode constraints' by up to $worst_ps ps ($worst_port)"
+    } else {
+      pass sdc "$mode $corner $check slack of $compared ports within [expr {$slack_tolerance * 1000}] ps of the mode constraints'"
+    }
+  }
+}
+
+foreach check {check_netlist check_abstract check_models check_gds check_parasitics check_dont_use check_cells check_constraints} {
+  if {[catch $check message]} {
+    fail check "$check: $message"
+    puts stderr $::errorInfo
+  }
 }
 if {$failures} {
   puts "views-check: $failures failures"
   exit 1
 }
-puts "views-check: every view agrees with the netlist and the die"
+puts "views-check: every view agrees with the netlist, the die and the mode constraints"
