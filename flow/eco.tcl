@@ -424,7 +424,8 @@ report_macros "ECO round 2"
 # at slow there. Each chain of hold buffers is therefore shortened from its driver's end, as far as the worst
 # path through it keeps trim_margin at both corners on this extraction. Sign-off's fast corner reads hold up to
 # 35 ps worse than this extraction, hence the margin. Chains are taken one at a time, so that a later chain on
-# the same path sees the earlier cut.
+# the same path sees the earlier cut. Chains on port paths stay whole: their budgets count from the mean
+# register arrival that sign-off measures itself, and cut chains there missed hold by 10 ps at sign-off.
 set trim_margin 0.08
 set hold_pattern {^hold[0-9]+$}
 
@@ -473,7 +474,8 @@ proc removable {chain} {
   set count [llength $chain]
   foreach scene {slow fast} {
     set path [lindex [find_timing_paths -path_delay min -through [get_pins $last] -scenes $scene] 0]
-    if {$path eq ""} {
+    if {$path eq "" || [get_property [get_property $path startpoint] is_port]
+        || [get_property [get_property $path endpoint] is_port]} {
       return 0
     }
     set start ""
