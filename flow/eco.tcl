@@ -426,7 +426,10 @@ report_macros "ECO round 2"
 # 35 ps worse than this extraction, hence the margin. Chains are taken one at a time, so that a later chain on
 # the same path sees the earlier cut. Chains on port paths stay whole: their budgets count from the mean
 # register arrival that sign-off measures itself, and cut chains there missed hold by 10 ps at sign-off.
+# Scan shift paths into SCD keep trim_scan_margin, because their slack is mostly clock skew, which sign-off's
+# fast corner read up to 0.11 ns worse than this extraction on one of them.
 set trim_margin 0.08
+set trim_scan_margin 0.15
 set hold_pattern {^hold[0-9]+$}
 
 proc is_hold {inst} {
@@ -478,6 +481,8 @@ proc removable {chain} {
         || [get_property [get_property $path endpoint] is_port]} {
       return 0
     }
+    set margin [expr {[string match */SCD [get_full_name [get_property $path endpoint]]] \
+      ? $::trim_scan_margin : $::trim_margin}]
     set start ""
     set end ""
     foreach point [get_property $path points] {
@@ -492,7 +497,7 @@ proc removable {chain} {
       return 0
     }
     set delay [expr {($end - $start) / [llength $chain]}]
-    set spare [expr {int(floor(([get_property $path slack] - $::trim_margin) / $delay))}]
+    set spare [expr {int(floor(([get_property $path slack] - $margin) / $delay))}]
     set count [expr {min($count, $spare)}]
   }
   return [expr {max(0, $count)}]
