@@ -2,7 +2,8 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``maracas_wfr``. The
-interface specification gives the behaviour at the ports and registers.
+interface specification gives the behaviour at the ports and registers. The
+figures below come from the routed design of the run that each names.
 
 Clocks
 ------
@@ -13,14 +14,118 @@ Clocks
   from a flop of the chip's divider on the core clock instead: high in the core
   cycle that ends on a rising edge of the AXI4-Lite clock. The AXI4-Lite
   master must be clocked by that divided clock.
-- The core clock tree inside the block is budgeted at 3.0 ns of insertion
-  delay at the slow corner, with skew within 0.6 ns over every sink, so that
-  the acquisition and display memory blocks can balance to it. The measured
-  figures come with the routed design and are not yet available.
+- The tree inside the block was budgeted at 3.0 ns of insertion delay at the
+  slow corner, with skew within 0.6 ns over every sink. The measured figures
+  are in the table below.
 - Port budgets count from the mean clock arrival at the block's port
   registers: the record and flush streams and ``lite_phase`` have 3.1 ns of
   input delay and 3.9 ns of output delay, and the AXI4-Lite ports 7.1 ns each
-  way of their 15.68 ns period.
+  way of their 15.68 ns period. The chip must launch and capture these ports
+  on a clock whose arrival at the boundary equals that mean arrival, or move
+  the budgets by the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - value
+     - run
+   * - insertion delay, clock pin to the latest sink
+     - 1.923 ns
+     - Sixth whole sign-off and release 1.0, own clock report
+   * - skew over every sink, SRAM clock pins included
+     - 0.511 ns
+     - Sixth whole sign-off and release 1.0, own clock report
+   * - latency and skew over the registers
+     - 1.86 ns latency, 0.37 ns skew
+     - Sixth whole sign-off and release 1.0, sign-off
+   * - mean arrival at the port registers, ``clk``
+     - 1.888 ns late, 1.665 ns early
+     - Sixth whole sign-off and release 1.0, chip-facing constraints
+   * - mean arrival at the port registers, ``clk_lite``
+     - 1.849 ns late, 1.627 ns early
+     - Sixth whole sign-off and release 1.0, chip-facing constraints
+
+The mean arrivals are those of the port register nearest the mean, late and
+early with the 5% derates. The chip-facing constraints list them for each
+corner.
+
+Pins
+----
+
+Signal pins are on Metal2 (north and south edges) and Metal3 (west and east
+edges). Positions are along the edge from the die's lower left corner, in um,
+on a die of 2777.76 x 1859.76 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+     - layer
+     - position
+   * - ``s_axis_rec_*`` (68)
+     - west
+     - Metal3
+     - y 918.54 to 1024.38
+   * - ``m_axis_flush_tdata``, ``tvalid``, ``tready`` (66)
+     - east
+     - Metal3
+     - y 1434.30 to 1595.58
+   * - ``m_axis_flush_tuser``, ``tlast`` (12)
+     - east
+     - Metal3
+     - y 468.30 to 739.62
+   * - ``s_axil_*`` with ``s_axil_aresetn`` (107)
+     - north
+     - Metal2
+     - x 1631.52 to 1733.28
+   * - ``scan_en``, ``scan_in[7:0]``
+     - south
+     - Metal2
+     - x 1176.48 to 1184.16
+   * - ``scan_out[7:0]``, ``test_mode``
+     - south
+     - Metal2
+     - x 1338.72 to 1348.32
+   * - ``clk``, ``rst_n``, ``lite_phase``
+     - south
+     - Metal2
+     - x 1389.12 to 1408.32
+
+Supply and IR drop
+------------------
+
+The block's supply pins are its TopMetal1 straps, 3 um wide and upright:
+36 ``VDD`` straps at x = 85.68 + 75.6 k um and 36 ``VSS`` straps at
+x = 47.88 + 75.6 k um, each from y = 11 um to 1849 um. TopMetal2 is left to
+the chip over the whole block.
+
+We assume that the chip crosses the block with horizontal TopMetal2 straps of
+each net at a 180 um pitch, ``VDD`` at y = 45 + 180 k um and ``VSS`` at
+y = 135 + 180 k um, and joins them to every strap below by TopVia2 at each
+crossing: 396 ``VDD`` and 360 ``VSS`` feed points. Sign-off feeds the static
+IR-drop analysis at exactly those points. A grid with a coarser pitch or
+another offset must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - worst drop, VDD
+     - worst drop, VSS
+     - run
+   * - TopMetal2 crossings at 180 um (signed off)
+     - 0.109% (1.30 mV)
+     - 0.081% (0.97 mV)
+     - Sixth whole sign-off and release 1.0
+   * - both ends of each strap only (bound)
+     - 0.405% (4.86 mV)
+     - 0.382% (4.59 mV)
+     - Sixth whole sign-off and release 1.0, ``-D feed=ends``
+
+The 3% limit per rail is shared between the chip's grid and the block's, so
+the chip's own drop up to the block's straps may take the rest.
 
 Resets
 ------
@@ -35,41 +140,73 @@ while it clears the histogram.
 Test
 ----
 
-``test_mode`` high bypasses both reset synchronizers. For scan shift, hold
-``test_mode`` and ``scan_en`` high and both resets high, and clock ``clk`` at
-up to 25 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and
-their pins sit on the south edge beside the clock. In functional operation tie
-``test_mode`` and ``scan_en`` low.
+``test_mode`` high bypasses both reset synchronizers. The eight chains run
+from ``scan_in[i]`` to ``scan_out[i]``, 1692 or 1693 flops each, all on
+``clk``. A shift sequence is:
 
-Floorplan and power
--------------------
+1. Hold ``test_mode``, ``scan_en``, ``rst_n`` and ``s_axil_aresetn`` high.
+2. Clock ``clk`` at up to 25 MHz for 1693 cycles per load, with the chain data
+   on ``scan_in[7:0]``; ``scan_out[7:0]`` change after each rising edge.
+3. Capture is ordinary clocking with ``scan_en`` low. No capture patterns
+   have been generated for the block.
 
-- The record stream enters on the west edge, the flush stream leaves on the
-  east edge, and the AXI4-Lite pins are on the north edge.
-- Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
-  straps (``VDD``, ``VSS``), which the chip joins from TopMetal2. TopMetal2 is
-  left to the chip over the whole block.
-- The static IR-drop limit of 3% per rail is shared between the chip's grid
-  and the block's. The block's own share is reported with the routed design.
+In functional operation tie ``test_mode`` and ``scan_en`` low. A shift
+simulation through every chain of the routed netlist runs in CI.
 
 Hand-off views
 --------------
 
-GDS, the routed netlist, extracted parasitics, Liberty timing models per
-corner, LEF, the mode SDCs, the list script and its cell-usage report are the
-hand-off. ``make eco`` writes the GDS, netlist and parasitics of the routed
-design, and ``make views`` writes the rest into ``build/views``:
+``make views`` writes the hand-off into ``build/views`` from the ECO stage,
+and ``make views-check`` reads every view back. Both run in CI.
 
-- The LEF gives the outline, the pins on Metal2 and Metal3, the supply pins on
-  TopMetal1, and obstructions from Metal1 to TopMetal1. TopMetal2 is free.
-- Each corner's timing model (slow, typical, fast) is written in a session of
-  its own with only that corner's libraries, so the fast model never carries
-  slow clock-to-output times. The models come from the functional constraints
-  without the port drivers and loads, which the chip supplies. They model the
-  functional mode only, and the slow and fast parasitics are the nominal
-  extraction with its capacitance scaled by 1.12 and 0.88.
-- The constraints of both modes are copied as they are. They source the
-  sign-off command's SDC helper, which the chip's sign-off needs too.
+.. list-table::
+   :header-rows: 1
 
-``make views-check`` reads the views back against the routed netlist and the
-DEF. The LEF has not yet been placed in a chip.
+   * - view
+     - file
+     - scope
+   * - layout
+     - ``maracas_wfr.gds``
+     - the ECO stage's GDS, cells and SRAMs merged
+   * - netlist
+     - ``maracas_wfr.v``
+     - the routed netlist, fill and taps included
+   * - parasitics
+     - ``maracas_wfr.spef``, ``_slow.spef``, ``_fast.spef``
+     - nominal extraction, and copies with its capacitance scaled by 1.12 and
+       0.88, as sign-off times the slow and fast corners
+   * - abstract
+     - ``maracas_wfr.lef``
+     - outline, signal pins on Metal2 and Metal3, supply pins on TopMetal1,
+       obstructions from Metal1 to TopMetal1; TopMetal2 free
+   * - timing models
+     - ``maracas_wfr_func_{slow,typ,fast}.lib``,
+       ``maracas_wfr_shift_{slow,typ,fast}.lib``
+     - one session for each mode and corner, with only that corner's
+       libraries; the mode's constraints without port drivers and loads
+   * - constraints
+     - ``maracas_wfr_func.sdc``, ``maracas_wfr_shift.sdc``
+     - stand-alone: the port budgets are numbers measured on the routed
+       design for each corner, selected by ``::sdc_corner``
+   * - cell list
+     - ``maracas_wfr_dont_use.txt``, ``maracas_wfr_cells.rpt``
+     - the don't-use list and the routed netlist's count of each cell type
+
+The chip-facing constraints come from ``scripts/chip_sdc.tcl``, which says so
+in their first line. They need no file of this machine. Set ``::sdc_corner``
+to ``slow``, ``typ`` or ``fast`` before reading one. Each budget counts from
+the clock arrival at the port register nearest the block's mean arrival at
+that corner, and output budgets include the clock path that the launching
+register shares with that register. On the routed design they give every
+port's setup and hold slack within 1 ps of the mode constraints with the
+sign-off helper, at the slow and fast corners in both modes (``make
+views-check``). The typical corner is written but not compared.
+
+Not checked
+-----------
+
+- The kit's extra DRC rules and its density rules were not run.
+- The LEF has not been placed in a chip.
+- The IR drop rests on the assumed TopMetal2 grid above.
+- The slow and fast timing models and parasitics are the nominal extraction
+  with its capacitance scaled by 1.12 and 0.88, as sign-off times them.

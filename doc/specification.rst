@@ -256,7 +256,20 @@ repair. Each macro's clock pin is therefore clocked 0.3 to 0.45 ns ahead of
 the flops that drive it and capture its DOUT. That halves the buffering and
 adds to the read paths' slack. The macro inputs' setup, whose requirement is
 negative, absorbs the loss, and the offset stays inside the 0.6 ns skew
-target.
+target. The tree stage aims each macro at the window's middle, 0.375 ns, and
+the ECO stage sizes the macro's clock buffer and the leaves of its flops on
+the routed extraction until every flop stands 35 ps inside the window where
+the sizes allow it.
+
+Hold repair puts in more buffers than an input needs: on one bank data input
+it gave seven where four met both corners. The ECO stage therefore shortens
+each chain of hold buffers on the routed extraction, from its driver's end,
+as far as the worst path through the chain keeps 0.08 ns of hold slack at the
+slow and the fast corner, and repairs hold again with 0.03 ns in hand (run
+record Closure trials). Scan shift paths keep 0.15 ns, because sign-off's fast
+corner reads their clock skew up to 0.11 ns worse than that extraction, and
+chains on port paths stay whole, because their budgets count from the mean
+register arrival that sign-off measures (run record Fifth whole sign-off).
 
 Clocks, resets and modes
 ------------------------
@@ -410,8 +423,15 @@ joins them from TopMetal2, which the block leaves free. Over every macro,
 Metal5 straps 2.2 um wide at a 30 um pitch cross the macro's Metal4 supply
 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps. The
 plan's Metal5 straps over the cell rows are left out: the rails reach
-TopMetal1 directly, and Metal5 stays free for signals there. Static IR drop
-has not been measured yet.
+TopMetal1 directly, and Metal5 stays free for signals there.
+
+Static IR drop is signed off with the supplies fed where the chip's TopMetal2
+straps are assumed to cross the block's TopMetal1 straps: each net at a 180 um
+pitch, ``VDD`` at y = 45 + 180 k um and ``VSS`` at y = 135 + 180 k um, joined
+by TopVia2 at every crossing (396 ``VDD`` and 360 ``VSS`` points, written by
+``scripts/power_feed.tcl``). The worst drop is 0.109% (1.30 mV, ``VDD``) at the typical corner on
+the workload (run record Sixth whole sign-off and release 1.0). Fed only at
+both ends of each strap, as a bound, it is 0.405% VDD (4.86 mV), 0.382% VSS (4.59 mV).
 
 Cell list
 ---------

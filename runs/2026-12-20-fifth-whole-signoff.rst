@@ -3,7 +3,7 @@ Fifth whole sign-off
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit 8e8133d, with the flow of the run
 record Closure trials (placement repair, offsets aimed at the window's middle, hold buffers trimmed in the
-ECO) and the supplies fed at the chip's TopMetal2 crossings. Synthesis to GDS took 21 minutes and reproduced
+ECO) and the supplies fed at the chip's TopMetal2 crossings. Synthesis to GDS took 19 minutes and reproduced
 the trial's layout exactly. The sign-off command failed one check::
 
    FAIL  slack        28 of 30 items passed, 549 s

@@ -5,17 +5,17 @@ maracas_wfr,bench_draw_rate,0.9932
 maracas_wfr,bench_points_per_lane_cycle,0.9974
 maracas_wfr,bench_workload_end_ns,239594
 maracas_wfr,bench_workload_start_ns,22630.1
-maracas_wfr,cell_area_um2,1.968e+06
+maracas_wfr,cell_area_um2,1.9523e+06
 maracas_wfr,core_area_um2,5.06593e+06
 maracas_wfr,die_area_um2,5.16597e+06
 maracas_wfr,die_aspect,1.49361
 maracas_wfr,excepted_endpoints,8
 maracas_wfr,exceptions,10
-maracas_wfr,hold_slack_ns,0.029065
+maracas_wfr,hold_slack_ns,0.044631
 maracas_wfr,max_delays_ns,2
 maracas_wfr,period_ns,7.84
-maracas_wfr,power_mw,103.379
-maracas_wfr,setup_slack_ns,0.480726
+maracas_wfr,power_mw,103.823
+maracas_wfr,setup_slack_ns,0.396249
 maracas_wfr,synth_cells,98604
 maracas_wfr,timed_endpoints,59056
-maracas_wfr,wire_length_um,8.05808e+06
+maracas_wfr,wire_length_um,8.01547e+06

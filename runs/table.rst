@@ -229,3 +229,43 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,988,693
      - Setup repair at placement
+   * - setup repair held back at the tree and global route (not kept)
+     - 98,615 cells
+     - global route, stopped
+     - -3.57 at global route
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Closure trials
+   * - placement repair, offsets aimed at the middle, hold trim
+     - 98,615 cells
+     - ECO, routed
+     - +0.534
+     - 0
+     - +0.135 / +0.070
+     - 0
+     - 0
+     - 1,944,552
+     - Closure trials
+   * - fifth whole sign-off
+     - 98,615 cells
+     - ECO, routed and streamed
+     - +0.534 (sign-off: +0.397)
+     - 0
+     - +0.135 / +0.070 (sign-off: +0.119 / -0.010)
+     - 0
+     - 0
+     - 1,944,552
+     - Fifth whole sign-off
+   * - sixth whole sign-off, release 1.0
+     - 98,615 cells
+     - ECO, routed and streamed
+     - +0.534 (sign-off: +0.396)
+     - 0
+     - +0.133 / +0.070 (sign-off: +0.172 / +0.045)
+     - 0
+     - 0
+     - 1,952,302
+     - Sixth whole sign-off and release 1.0

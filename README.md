@@ -16,59 +16,88 @@ The picture is the routed design after the ECO (cell density with fill, macros o
 
 ## Status
 
-The RTL is frozen (see below). `make signoff` rebuilt the design from the
-frozen RTL to the ECO's GDS and ran the sign-off command whole on it (run
-record Fourth whole sign-off, layout of commit `2d6b4e7`; later commits change
-no input of the layout). It gave SIGNOFF PASS, and the project's own clock,
-hold-buffer, scan shift and reset checks passed on the same routed design, so
-the design is signed off by that run. Figures come from it unless a row names
-another.
+The design is signed off and released as 1.0 (see below). `make signoff`
+rebuilt it from a clean checkout of commit `3637342`, from synthesis to the
+ECO's GDS, and ran the sign-off command whole on it with `--record` (run record
+Sixth whole sign-off and release 1.0). It gave SIGNOFF PASS with an empty
+`signoff/pending`, and the project's own clock, hold-buffer, cell-usage, scan
+shift and reset checks passed on the same routed design. `signoff run
+--release` on the same build then gave SIGNOFF PASS too. Figures come from
+that run unless a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow / typ / fast | met | +0.481 / +1.523 / +1.702 ns | whole sign-off |
-| hold, slow / typ / fast | met | +0.155 / +0.074 / +0.029 ns (shift fast +0.029) | whole sign-off |
-| placed setup, slow | within 5% of 7.84 ns | -0.04 ns (ideal clocks), listed in `signoff/pending` | placement at RTL freeze |
-| clock insertion | at most 3.0 ns | 1.969 ns over every sink | own clock report |
-| clock skew | within 0.6 ns | 0.562 ns over every sink, SRAM pins included | own clock report |
-| SRAM clock pins ahead of their flops | 0.3 to 0.45 ns | 0.312 to 0.443 ns, all 11 | own clock report |
-| hold buffers | under 2% of cell area | 1.93% (hold met at slow and fast) | own hold share |
+| setup, slow / typ / fast | met | +0.396 / +1.510 / +1.694 ns | whole sign-off |
+| hold, slow / typ / fast | met | +0.172 / +0.112 / +0.045 ns (shift the same) | whole sign-off |
+| placed setup, slow | within 5% of 7.84 ns, 0 in CI | +0.31 ns (ideal clocks) | placement |
+| clock insertion | at most 3.0 ns | 1.923 ns over every sink | own clock report |
+| clock skew | within 0.6 ns | 0.511 ns over every sink, SRAM pins included | own clock report |
+| SRAM clock pins ahead of their flops | 0.3 to 0.45 ns | 0.329 to 0.420 ns, all 11, narrowest margin 29 ps (bank 4) | own clock report |
+| hold buffers | under 2% of cell area | 1.49%, 3,856 buffers (hold met at slow and fast) | own hold share |
 | scan shift through every chain | every chain | 8 chains of 1692 or 1693 flops pass | `make scan-sim` |
 | control outputs after reset, four states | none unknown | none over 2816 cycles (netlist and RTL) | `make reset-sim` |
-| static IR drop | within 3% per rail | 0.10% (fed over the TopMetal1 pins) | whole sign-off |
+| static IR drop | within 3% per rail | 0.109% VDD, 0.081% VSS, fed at the chip's TopMetal2 crossings | whole sign-off |
 | slew, capacitance, fanout | Liberty limits | met | whole sign-off |
 | DRC, LVS, router, antennas | clean | clean (kit's extra rules not run) | whole sign-off |
 | removed cells in the netlist | none | none in the synthesized, placed and routed netlists | `make cell-usage` |
-| die area | at most 7 mm2 | 5.17 mm2 (2777.76 x 1859.76 um) | whole sign-off |
+| die area | 5.16 to 5.17 mm2 (frozen outline) | 5.17 mm2 (2777.76 x 1859.76 um) | whole sign-off |
 | die width over height | 1.45 to 1.55 | 1.494 | whole sign-off |
-| starting utilization | 62% | 62.0% synthesized, 70.0% routed | whole sign-off |
+| starting utilization | 62% | 62.0% synthesized, 69.7% routed | whole sign-off |
 | cells | about 105,000 (limit 210,000) | 98,615 synthesized, LANES = 8 (59,346 at LANES = 4) | RTL freeze |
 | points per lane cycle | at least 0.98 | 0.9974 | bench run `workload` |
 | beats per cycle | at least 0.98 | 1.0000 | bench run `workload` |
 | drawing rate against prediction | at least 0.98 | 0.9932 | bench run `workload` |
-| power, workload | | 103.4 mW at typical | whole sign-off |
+| power, workload | | 103.8 mW at typical | whole sign-off |
 
 Closed: the specification and the review table, the RTL at full size and its
-freeze, the self-checking testbench with coverage and mutants, synthesis on the
-restricted list, the frozen floorplan, power grid, scan insertion, placement,
-clock tree with early SRAM clocks, routing, the post-route ECO and GDS,
-equivalence of the routed netlist to the RTL, the scan shift and four-state
-reset simulations of the routed netlist, the hand-off views, and the whole
-sign-off run with the project's own checks.
+freeze, the self-checking testbench with coverage, mutants and the histogram's
+commit race, synthesis on the restricted list, the frozen floorplan, power
+grid, scan insertion, placement, clock tree with early SRAM clocks, routing, the
+post-route ECO and GDS, equivalence of the routed netlist to the RTL, the scan
+shift and four-state reset simulations of the routed netlist, the hand-off
+views with stand-alone constraints, the IR drop on the chip's stated feed, and
+the whole sign-off and release runs with the project's own checks.
 
-Open: `signoff/pending` holds one row of the project's own: placement at RTL
-freeze gives -0.04 ns of setup with ideal clocks on one endpoint, inside the
-plan's 5% of the period, against the CI gate of 0 at that stage; the routed
-design meets every corner. The IR drop is fed over every TopMetal1 pin shape,
-which is optimistic until the chip's feed points are known. The kit's extra
-DRC rules and its density rules were not run. The timing models' slow and fast
-parasitics are the nominal extraction with its capacitance scaled by 1.12 and
-0.88, and only the functional mode has a model. The clock report reads the
-router's extraction, and sign-off does not measure the SRAM offsets; the
-narrowest margin is 12 ps (bank 5 at 0.312 ns).
+Open or weak:
+
+- The kit's extra DRC rules and its density rules were not run, and the LEF
+  has not been placed in a chip.
+- The IR drop rests on the TopMetal2 grid assumed in the integration notes.
+  Fed only at both ends of each strap, as a bound, it is 0.405% VDD (4.86 mV), 0.382% VSS (4.59 mV).
+- The SRAM offsets and the skew over every sink are measured on the router's
+  extraction, which sign-off does not measure. Bank 4 stands 29 ps inside the
+  window, 1 ps short of the 30 ps aimed at (run record Closure trials).
+- Sign-off's fast corner reads clock skew between tree branches up to 0.11 ns
+  worse than the router's extraction, so the ECO keeps 0.15 ns of hold in hand
+  on scan shift paths and leaves port paths untrimmed.
+- The timing models' slow and fast parasitics are the nominal extraction with
+  its capacitance scaled by 1.12 and 0.88. The chip-facing constraints were
+  compared with the mode constraints at the slow and fast corners only.
+- The histogram's commit bound is checked by a forced race on one word in
+  every run, at the ports. A check on every accepted beat would need
+  references inside the design, which the sign-off rules keep out of the bench.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone at commit
-`38f7455` in 27 minutes, beside a whole sign-off run on the same machine.
+`3637342` in 35 minutes, beside the whole sign-off run.
+
+## Release 1.0
+
+Release 1.0 is commit `3637342`. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--record` and then `signoff run signoff/maracas_wfr.toml
+--release` on the same build both gave SIGNOFF PASS (run record Sixth whole
+sign-off and release 1.0). Later commits change only documents, the layout
+picture, run records (among them `runs/signoff.csv` with this run's figures) and
+`tools/log_excerpts.rst`.
+
+The hand-off views are built from the ECO stage by
+
+    make eco views views-check
+
+which writes them into `build/views`: the GDS, the routed netlist, the
+parasitics (nominal, slow and fast copies), the LEF, a timing model for each
+mode and corner, the stand-alone constraints of both modes, the don't-use list
+and the cell-usage report. The integration notes describe each view, the
+clock and supply figures, the pins, and the reset and scan sequences.
 
 ## RTL freeze
 
@@ -96,8 +125,10 @@ the ECO's netlist, the scan shift and four-state reset simulations of it with
 their failing cases, the hand-off views and their check, and the equivalence
 of the ECO's netlist with the RTL. `make` with no target builds the placed
 design, `make eco` the routed design and its GDS, and `make signoff` rebuilds
-everything and runs the sign-off command and the own clock, hold-buffer, scan
-and reset checks on it (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
+everything and runs the sign-off command and the own clock, hold-buffer,
+cell-usage, scan and reset checks on it, with the hold buffers by endpoint class
+(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff run
+signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop bound.
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the
 OpenROAD flow platform for it (`$FLOW_HOME`), OpenROAD, Verilator, KLayout and
@@ -110,10 +141,10 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 | `make synth` | netlist on the yield-approved list, `build/synth/maracas_wfr.v` |
 | `make floorplan pdn place` | placed database and DEF in `build/flow/` |
 | `make cts route final` | clock tree, routing, routed DEF, netlist, SPEF and GDS |
-| `make clock-report hold-share CHECK_STAGE=7_eco` | the own clock and hold-buffer figures of the routed design |
+| `make clock-report hold-share hold-classes CHECK_STAGE=7_eco` | the own clock and hold-buffer figures of the routed design, hold buffers by class |
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
-| `make views views-check` | LEF, a timing model per corner, netlist and constraints in `build/views/`, and their check |
+| `make views views-check` | the hand-off views in `build/views/`, and their check |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make picture` | `doc/layout.png` |
 
@@ -125,5 +156,5 @@ be a link to a cache folder.
 - [Specification](doc/specification.rst): units, pipeline, memories, clocking and floorplan.
 - [Interface](doc/interface.rst): ports, record format, drawing arithmetic, registers and resets.
 - [Design review](doc/design_review.rst): the review findings and the tests that cover them.
-- [Integration notes](doc/integration.rst): clocks, resets, test and power for the chip.
+- [Integration notes](doc/integration.rst): clock and supply figures, pins, resets, test and the hand-off views.
 - [Runs](runs/table.rst): the runs table, with a record of each run that decided something beside it.
