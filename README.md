@@ -78,7 +78,8 @@ Open or weak:
   references inside the design, which the sign-off rules keep out of the bench.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone at commit
-`3637342` in 35 minutes, beside the whole sign-off run.
+`c90e48b` in 38 minutes, and at the released commit `3637342` in 35 minutes,
+beside the whole sign-off run. Later commits change only this file.
 
 ## Release 1.0
 
