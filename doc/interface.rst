@@ -353,6 +353,22 @@ flushed tile is cleared to zero, the *holds data* flag is reset, and
 The held tile's channel and tile number are those of the last batch that was
 counted, and channel 0 tile 0 after a core reset.
 
+Saturation
+~~~~~~~~~~
+
+A count stops at 65,535. From release 1.1 on, a span beat that hits a count
+which already holds 65,535 sets ``STATUS.SATURATED`` (bit 5), and the hit is
+not counted. A hit that brings a count to 65,535 does not set it, and neither
+the clear pass nor a flush ever sets it. Every hit is judged on the count as
+it stands after all earlier hits on that word, so back-to-back hits on one
+word set the bit exactly as hits spaced apart do: if 65,537 hits reach a count
+of 0, the last two set it, whatever their spacing. Release 1.0 has no bit 5,
+and reads it as 0. ``ID`` is the same in both releases.
+
+The bit is set at most eight core cycles after the edge at which the hit's
+write commits, so a ``STATUS`` read that starts after a batch's last beat has
+been counted and a further 16 core cycles have passed sees it.
+
 Registers
 ---------
 
@@ -383,7 +399,7 @@ read 0.
      - ``STATUS``
      - RW1C, RO
      - 0
-     - sticky, write 1 to clear: bit 0 ``OVERFLOW``, 1 ``SHORT``, 2 ``LONG``, 3 ``ILLEGAL``, 4 ``FRAMING``, 8 ``FLUSH_DONE``; read only: bit 16 ``CORE_READY`` (core out of reset and clear pass ended), bit 17 ``COEF_BUSY`` (a coefficient write waits for its commit), bit 18 ``FLUSH_PENDING`` (a flush is pending or running)
+     - sticky, write 1 to clear: bit 0 ``OVERFLOW``, 1 ``SHORT``, 2 ``LONG``, 3 ``ILLEGAL``, 4 ``FRAMING``, 5 ``SATURATED`` (release 1.1 on; 0 in release 1.0), 8 ``FLUSH_DONE``; read only: bit 16 ``CORE_READY`` (core out of reset and clear pass ended), bit 17 ``COEF_BUSY`` (a coefficient write waits for its commit), bit 18 ``FLUSH_PENDING`` (a flush is pending or running)
    * - 0x00C
      - ``DECAY``
      - RW
@@ -466,9 +482,12 @@ be under way together, and their order is free: a read of a register that a
 write changes returns the old or the new value. A register write affects the
 next batch whose header is accepted after the write response, or the next
 flush that starts after it (``DECAY``). A sticky STATUS bit whose event
-coincides with a write that clears it stays set. A core event sets its STATUS
-bit within four core cycles, and a command reaches the core as exactly one
-core cycle, whatever the phase of ``lite_phase`` at the write.
+coincides with a write that clears it stays set, ``SATURATED`` included: the
+set wins over a write of 1 in the same AXI4-Lite cycle, and an event that
+reaches the register after the write clears it sets it again. A core event
+sets its STATUS bit within four core cycles (``SATURATED``: as given under
+Saturation), and a command reaches the core as exactly one core cycle,
+whatever the phase of ``lite_phase`` at the write.
 
 Resets
 ------
@@ -493,11 +512,19 @@ Core reset alone (``rst_n``):
 - The registers keep their values. The ``PERF_*`` counters return to 0; a
   reset of one or two cycles may leave the events of the cycle in which it
   acts counted afterwards.
+- ``STATUS.SATURATED`` keeps its value. A hit that the histogram took
+  before the reset acted still sets it, though the clear pass then clears its
+  count, and beats still in the lanes are dropped with their hits. Since which
+  beats the histogram has taken is not seen at the ports, whether a batch that
+  meets a core reset sets the bit is free.
 
 AXI4-Lite reset alone (``s_axil_aresetn``):
 
 - The registers return to their reset values, sticky STATUS bits and the
-  ``PERF_*`` counters included.
+  ``PERF_*`` counters included. A saturation event that reaches ``STATUS``
+  while the reset acts is lost. Whether a hit whose write commits in the
+  eight core cycles before the reset acts, or while it acts, sets
+  ``SATURATED`` is free; every later one sets it.
   The AXI4-Lite handshakes are held off (``awready``, ``wready``, ``arready``,
   ``bvalid`` and ``rvalid`` low) until the reset is released.
 - The core goes on. A batch already accepted is drawn with the settings it
