@@ -58,6 +58,8 @@ $(SYNTH_NETLIST): $(SYNTH_KEY) | $(SYNTH_INPUTS)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder behind
 # build, with its inputs one level below. Scan is held off and the scan outputs are left out of the proof.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+# The hints name the netlist's clock gates and registers; an ECO's netlist keeps those of its start's synthesis.
+EQUIV_HINTS ?= $(SYNTH_RUN)/hints
 EQUIV_DIR = $(shell readlink -f build)/synth/equiv
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
@@ -67,7 +69,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	tclsh tools/eqcheck/drop_port.tcl scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_RUN)/hints $(EQUIV_DIR)/in/hints
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
 	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,\]|]|' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; tail -15 $(EQUIV_DIR)/equiv.out; \
