@@ -185,22 +185,40 @@ and ``make views-check`` reads every view back. Both run in CI.
      - one session for each mode and corner, with only that corner's
        libraries; the mode's constraints without port drivers and loads
    * - constraints
-     - ``maracas_wfr_func.sdc``, ``maracas_wfr_shift.sdc``
-     - stand-alone: the port budgets are numbers measured on the routed
-       design for each corner, selected by ``::sdc_corner``
+     - ``maracas_wfr_func_{slow,typ,fast}.sdc``,
+       ``maracas_wfr_shift_{slow,typ,fast}.sdc``
+     - plain SDC for each mode and corner, with the port budgets as numbers
+       measured on the routed design at that corner
    * - cell list
      - ``maracas_wfr_dont_use.txt``, ``maracas_wfr_cells.rpt``
      - the don't-use list and the routed netlist's count of each cell type
 
-The chip-facing constraints come from ``scripts/chip_sdc.tcl``, which says so
-in their first line. They need no file of this machine. Set ``::sdc_corner``
-to ``slow``, ``typ`` or ``fast`` before reading one. Each budget counts from
-the clock arrival at the port register nearest the block's mean arrival at
-that corner, and output budgets include the clock path that the launching
-register shares with that register. On the routed design they give every
-port's setup and hold slack within 1 ps of the mode constraints with the
-sign-off helper, at the slow and fast corners in both modes (``make
-views-check``). The typical corner is written but not compared.
+The chip-facing constraints come from ``scripts/chip_sdc.tcl``, which names
+itself, the mode's constraints, the corner and the routed database in their
+first line. Each file is read as it stands at its own corner. It holds only
+comments and SDC commands with literal values and object queries, so it needs
+no Tcl variable, no control flow and no file of this machine, and the check
+refuses any other line. The mode's port lists that were kept in variables
+are written out as their ``get_ports`` queries.
+
+Each budget counts from the clock arrival at the port register nearest the
+block's mean arrival at that corner, and output budgets include the clock
+path that the launching register shares with that register. The register and
+its arrival are listed in a comment above the budgets. On the routed design
+the slow and fast files give every port's setup and hold slack within 0.1 ps
+of the mode constraints with the sign-off helper, in both modes (``make
+views-check``). The budgets are written to 0.1 ps, and the largest difference
+seen is 0.05 ps. The typical files are written and checked as text, but their
+slacks are not compared.
+
+The views of another routed database are built into a folder of their own,
+for example for the ECO of release 1.1::
+
+    make views views-check VIEWS_STAGE_DIR=build/eco/flow VIEWS_STAGE=8_saturated VIEWS_DIR=build/eco/views
+
+The defaults are ``build/flow``, ``7_eco`` and ``build/views``. A key in the
+views folder names the database files, and every view is rebuilt when they
+change.
 
 Not checked
 -----------

@@ -1,9 +1,11 @@
 # HAND-OFF VIEWS
-# The GDS, the routed netlist and its parasitics, the abstract, timing models of both modes at each corner, the
-# chip's constraints of both modes, the don't-use list and the cell usage, all from the ECO stage.
-# VIEWS_STAGE_DIR can name another folder that holds 7_eco.odb, .def, .v, .spef and .gds.
+# The GDS, the routed netlist and its parasitics, the abstract, timing models and the chip's constraints of both
+# modes at each corner, the don't-use list and the cell usage, all from one routed stage. VIEWS_STAGE_DIR and
+# VIEWS_STAGE name another stage's .odb, .def, .v, .spef and .gds, and VIEWS_DIR the folder for its views.
 VIEWS_STAGE_DIR ?= build/flow
-VIEWS_DIR := build/views
+VIEWS_STAGE ?= 7_eco
+VIEWS_DIR ?= build/views
+VIEWS_SOURCE := $(VIEWS_STAGE_DIR)/$(VIEWS_STAGE)
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow typ fast
 VIEWS_TIMED_CORNERS := slow fast
@@ -18,7 +20,7 @@ VIEWS_SPEF_typ := $(VIEWS_SPEF)
 VIEWS_SPEF_fast := $(VIEWS_DIR)/$(DESIGN)_fast.spef
 VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEWS_DONT_USE := $(VIEWS_DIR)/$(DESIGN)_dont_use.txt
 VIEWS_CELLS := $(VIEWS_DIR)/$(DESIGN)_cells.rpt
 VIEWS_ALL := $(VIEWS_GDS) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast) $(VIEWS_LEF) \
@@ -35,17 +37,27 @@ define views_session
 	  echo "views: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_DIR)/logs/times.log
 endef
 
+# STAGE KEY
+# The key names the stage and the size and date of its files, and is rewritten only when they change. Every
+# view depends on it, so a VIEWS_DIR that held another stage's views is rebuilt whole.
+VIEWS_STAGE_KEY := $(VIEWS_DIR)/work/stage
+
+$(VIEWS_STAGE_KEY): FORCE | $(addprefix $(VIEWS_SOURCE).,odb def v spef gds)
+	@mkdir -p $(@D)
+	@stat -L -c '%n %s %Y' $| > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Each timing session reads the routed design at one corner, with that corner's libraries and parasitics.
-views_corner_env = VIEWS_CORNER=$(1) VIEWS_DATABASE=$(VIEWS_STAGE_DIR)/7_eco.odb VIEWS_SPEF=$(VIEWS_SPEF_$(1)) \
+views_corner_env = VIEWS_CORNER=$(1) VIEWS_DATABASE=$(VIEWS_SOURCE).odb VIEWS_SPEF=$(VIEWS_SPEF_$(1)) \
   VIEWS_CELL_LIBS=$(VIEWS_CELL_LIBS) VIEWS_MACRO_LIBS=$(VIEWS_MACRO_LIBS)
 VIEWS_CORNER_SCRIPT := scripts/views_corner.tcl
 
 # LAYOUT, NETLIST AND LISTS
-$(VIEWS_GDS): $(VIEWS_STAGE_DIR)/7_eco.gds
+$(VIEWS_GDS): $(VIEWS_SOURCE).gds $(VIEWS_STAGE_KEY)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_NETLIST): $(VIEWS_STAGE_DIR)/7_eco.v
+$(VIEWS_NETLIST): $(VIEWS_SOURCE).v $(VIEWS_STAGE_KEY)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -59,7 +71,7 @@ $(VIEWS_CELLS): $(VIEWS_NETLIST) $(CELL_LIST) scripts/cell_usage.tcl
 	tail -1 $@
 
 # ABSTRACT
-$(VIEWS_LEF): $(VIEWS_STAGE_DIR)/7_eco.odb scripts/views_lef.tcl
+$(VIEWS_LEF): $(VIEWS_SOURCE).odb $(VIEWS_STAGE_KEY) scripts/views_lef.tcl
 	$(call views_session,lef,VIEWS_DATABASE=$< VIEWS_LEF=$@ $(PNR) scripts/views_lef.tcl)
 
 # PARASITICS
@@ -69,7 +81,7 @@ $(VIEWS_LEF): $(VIEWS_STAGE_DIR)/7_eco.odb scripts/views_lef.tcl
 VIEWS_CAPACITANCE_slow := 1.12
 VIEWS_CAPACITANCE_fast := 0.88
 
-$(VIEWS_SPEF): $(VIEWS_STAGE_DIR)/7_eco.spef
+$(VIEWS_SPEF): $(VIEWS_SOURCE).spef $(VIEWS_STAGE_KEY)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -89,27 +101,31 @@ $(VIEWS_DIR)/work/model_%.sdc: constraints/%.sdc scripts/views_sdc.tcl
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval \
   $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib: $(VIEWS_SPEF_$(corner)) $(VIEWS_DIR)/work/model_$(mode).sdc)))
 
-$(VIEWS_LIBERTY): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_STAGE_DIR)/7_eco.odb scripts/views.tcl $(VIEWS_CORNER_SCRIPT)
+$(VIEWS_LIBERTY): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_SOURCE).odb $(VIEWS_STAGE_KEY) scripts/views.tcl $(VIEWS_CORNER_SCRIPT)
 	$(call views_session,$*,$(call views_corner_env,$(lastword $(subst _, ,$*))) VIEWS_MODE=$(firstword $(subst _, ,$*)) \
 	  VIEWS_SDC=$(VIEWS_DIR)/work/model_$(firstword $(subst _, ,$*)).sdc VIEWS_LIBERTY=$@ $(PNR) scripts/views.tcl)
 
 # CHIP CONSTRAINTS
 # The port budgets of each mode are measured at every corner, in a session of its own, with the mode's full
-# constraints, and written as numbers into one file for the chip.
+# constraints, and written as numbers into a plain SDC file of that mode and corner for the chip.
 VIEWS_BUDGETS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/budgets_$(mode)_$(corner).txt))
 
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval \
   $(VIEWS_DIR)/work/budgets_$(mode)_$(corner).txt: $(VIEWS_SPEF_$(corner)) constraints/$(mode).sdc)))
 
-$(VIEWS_BUDGETS): $(VIEWS_DIR)/work/budgets_%.txt: $(VIEWS_STAGE_DIR)/7_eco.odb scripts/views_budgets.tcl $(VIEWS_CORNER_SCRIPT)
+$(VIEWS_BUDGETS): $(VIEWS_DIR)/work/budgets_%.txt: $(VIEWS_SOURCE).odb $(VIEWS_STAGE_KEY) scripts/views_budgets.tcl \
+    $(VIEWS_CORNER_SCRIPT)
 	@mkdir -p $(@D)
 	$(call views_session,budgets_$*,$(call views_corner_env,$(lastword $(subst _, ,$*))) \
 	  VIEWS_SDC=constraints/$(firstword $(subst _, ,$*)).sdc VIEWS_BUDGETS=$@ $(PNR) scripts/views_budgets.tcl)
 
-$(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc scripts/chip_sdc.tcl \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/budgets_%_$(corner).txt)
-	tclsh scripts/chip_sdc.tcl -constraints $< \
-	  $(foreach corner,$(VIEWS_CORNERS),-budgets $(corner) $(VIEWS_DIR)/work/budgets_$*_$(corner).txt) -out $@
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval \
+  $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc: constraints/$(mode).sdc)))
+
+# The stem is MODE_CORNER.
+$(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/work/budgets_%.txt scripts/chip_sdc.tcl
+	tclsh scripts/chip_sdc.tcl -constraints constraints/$(firstword $(subst _, ,$*)).sdc \
+	  -corner $(lastword $(subst _, ,$*)) -budgets $< -out $@
 
 # PORT SLACKS
 # Each mode is timed at the slow and fast corners twice, with its own constraints and the helper and with the
@@ -119,12 +135,14 @@ VIEWS_SLACKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMED_COR
 
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMED_CORNERS),$(eval \
   $(VIEWS_DIR)/check/$(mode)_$(corner)_mode.slacks: $(VIEWS_SPEF_$(corner)) constraints/$(mode).sdc)$(eval \
-  $(VIEWS_DIR)/check/$(mode)_$(corner)_chip.slacks: $(VIEWS_SPEF_$(corner)) $(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)))
+  $(VIEWS_DIR)/check/$(mode)_$(corner)_chip.slacks: $(VIEWS_SPEF_$(corner)) $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc)))
 
-# The stem is MODE_CORNER_ROLE, and the role names the constraints.
-views_slacks_sdc = $(if $(filter %_mode,$(1)),constraints/,$(VIEWS_DIR)/$(DESIGN)_)$(firstword $(subst _, ,$(1))).sdc
+# The stem is MODE_CORNER_ROLE, and the role names the constraints: the mode's own, or the chip's of that corner.
+views_slacks_sdc = $(strip $(if $(filter %_mode,$(1)),constraints/$(firstword $(subst _, ,$(1))).sdc,\
+  $(VIEWS_DIR)/$(DESIGN)_$(patsubst %_chip,%,$(1)).sdc))
 
-$(VIEWS_SLACKS): $(VIEWS_DIR)/check/%.slacks: $(VIEWS_STAGE_DIR)/7_eco.odb scripts/views_slacks.tcl $(VIEWS_CORNER_SCRIPT)
+$(VIEWS_SLACKS): $(VIEWS_DIR)/check/%.slacks: $(VIEWS_SOURCE).odb $(VIEWS_STAGE_KEY) scripts/views_slacks.tcl \
+    $(VIEWS_CORNER_SCRIPT)
 	@mkdir -p $(@D)
 	$(call views_session,slacks_$*,$(call views_corner_env,$(word 2,$(subst _, ,$*))) VIEWS_SDC_ROLE=$(lastword $(subst _, ,$*)) \
 	  VIEWS_SDC=$(call views_slacks_sdc,$*) VIEWS_SLACKS=$@ $(PNR) scripts/views_slacks.tcl)
@@ -133,22 +151,23 @@ $(VIEWS_SLACKS): $(VIEWS_DIR)/check/%.slacks: $(VIEWS_STAGE_DIR)/7_eco.odb scrip
 # Each view is read back against the routed netlist, the die of the DEF and the list, and the chip's constraints
 # against the mode's own by their port slacks.
 VIEWS_CHECK = tclsh scripts/views_check.tcl
-VIEWS_CHECK_ARGS := -top $(DESIGN) -def $(VIEWS_STAGE_DIR)/7_eco.def -netlist $(VIEWS_NETLIST) -lef $(VIEWS_LEF) \
+VIEWS_CHECK_ARGS := -top $(DESIGN) -database $(VIEWS_SOURCE).odb -def $(VIEWS_SOURCE).def -netlist $(VIEWS_NETLIST) -lef $(VIEWS_LEF) \
   -free_layer TopMetal2 -gds $(VIEWS_GDS) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),-liberty $(mode) $(corner) $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib)) \
   -parasitics nominal $(VIEWS_SPEF) 1 \
   $(foreach corner,$(VIEWS_TIMED_CORNERS),-parasitics $(corner) $(VIEWS_SPEF_$(corner)) $(VIEWS_CAPACITANCE_$(corner))) \
   -dont_use $(VIEWS_DONT_USE) $(CELL_LIST) -cells $(VIEWS_CELLS) \
-  $(foreach mode,$(VIEWS_MODES),-sdc $(mode) constraints/$(mode).sdc $(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+    -sdc $(mode) $(corner) constraints/$(mode).sdc $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc)) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMED_CORNERS),$(foreach role,mode chip,\
     -slacks $(mode) $(corner) $(role) $(VIEWS_DIR)/check/$(mode)_$(corner)_$(role).slacks)))
 
-views-check: $(VIEWS_ALL) $(VIEWS_SLACKS) $(VIEWS_STAGE_DIR)/7_eco.def
+views-check: $(VIEWS_ALL) $(VIEWS_SLACKS) $(VIEWS_SOURCE).def
 	@mkdir -p $(VIEWS_DIR)/logs
 	@start=$$(date +%s); $(VIEWS_CHECK) $(VIEWS_CHECK_ARGS) > $(VIEWS_DIR)/logs/views_check.log 2>&1 \
 	  || { grep '^FAIL' $(VIEWS_DIR)/logs/views_check.log || tail -5 $(VIEWS_DIR)/logs/views_check.log; exit 1; }; \
 	  echo "views: check took $$(( $$(date +%s) - start )) s" >> $(VIEWS_DIR)/logs/times.log
-	@grep -E '^(PASS|FIGURE)' $(VIEWS_DIR)/logs/views_check.log
+	@grep -E '^(PASS|FIGURE|NOTE)' $(VIEWS_DIR)/logs/views_check.log
 
 # BROKEN VIEWS
 # Each case hands the check one broken view in place of the good one, and the check must refuse it with
@@ -156,12 +175,13 @@ views-check: $(VIEWS_ALL) $(VIEWS_SLACKS) $(VIEWS_STAGE_DIR)/7_eco.def
 VIEWS_TEST_DIR := $(VIEWS_DIR)/test
 VIEWS_TEST_PIN := s_axil_bready
 VIEWS_TEST_SCAN_PIN := scan_in[3]
-VIEWS_TEST_SDC := $(VIEWS_TEST_DIR)/$(DESIGN)_func.sdc
+VIEWS_TEST_SDC := $(VIEWS_TEST_DIR)/$(DESIGN)_func_slow.sdc
+VIEWS_TEST_TCL_SDC := $(VIEWS_TEST_DIR)/$(DESIGN)_func_typ.sdc
 
 # views_swap VIEW, BROKEN: the check's arguments with the one view replaced
 views_swap = $(patsubst $(1),$(2),$(VIEWS_CHECK_ARGS))
 
-VIEWS_CASES := lef func_model shift_model chip_sdc stale_slacks parasitics gds dont_use cells netlist
+VIEWS_CASES := lef func_model shift_model chip_sdc chip_sdc_tcl stale_slacks parasitics gds dont_use cells netlist
 
 VIEWS_ARGS_lef = $(call views_swap,$(VIEWS_LEF),$(VIEWS_TEST_DIR)/$(DESIGN).lef)
 VIEWS_FAIL_lef = ^FAIL pins: LEF lacks $(VIEWS_TEST_PIN)$$
@@ -172,14 +192,19 @@ VIEWS_FAIL_func_model = ^FAIL pins: func fast model lacks $(VIEWS_TEST_PIN)$$
 VIEWS_ARGS_shift_model = $(call views_swap,$(VIEWS_DIR)/$(DESIGN)_shift_slow.lib,$(VIEWS_TEST_DIR)/$(DESIGN)_shift_slow.lib)
 VIEWS_FAIL_shift_model = ^FAIL pins: shift slow model lacks scan_in\[3\]$$
 
-# The broken constraints are timed at both corners, and their first slow setup budget is 5 ps off.
-VIEWS_ARGS_chip_sdc = $(patsubst $(VIEWS_DIR)/check/func_%_chip.slacks,$(VIEWS_TEST_DIR)/func_%_chip.slacks,\
-  $(call views_swap,$(VIEWS_DIR)/$(DESIGN)_func.sdc,$(VIEWS_TEST_SDC)))
+# The broken slow constraints have their first setup budget 5 ps off, and are timed in a session of their own.
+VIEWS_ARGS_chip_sdc = $(patsubst $(VIEWS_DIR)/check/func_slow_chip.slacks,$(VIEWS_TEST_DIR)/func_slow_chip.slacks,\
+  $(call views_swap,$(VIEWS_DIR)/$(DESIGN)_func_slow.sdc,$(VIEWS_TEST_SDC)))
 VIEWS_FAIL_chip_sdc = ^FAIL sdc: func slow setup slack of [0-9]+ ports differs
+
+# The typical constraints read their first setup budget from a Tcl variable. They are not timed, so only the
+# text check can refuse them.
+VIEWS_ARGS_chip_sdc_tcl = $(call views_swap,$(VIEWS_DIR)/$(DESIGN)_func_typ.sdc,$(VIEWS_TEST_TCL_SDC))
+VIEWS_FAIL_chip_sdc_tcl = ^FAIL sdc: $(VIEWS_TEST_TCL_SDC) is not plain SDC: 2 commands, first at line [0-9]+: .set. is no SDC command$$
 
 # Slacks timed on other constraints than the ones handed over.
 VIEWS_ARGS_stale_slacks = $(call views_swap,$(VIEWS_DIR)/check/func_slow_chip.slacks,$(VIEWS_TEST_DIR)/func_slow_chip.slacks)
-VIEWS_FAIL_stale_slacks = ^FAIL sdc: func slow slacks .* not the present $(VIEWS_DIR)/$(DESIGN)_func.sdc$$
+VIEWS_FAIL_stale_slacks = ^FAIL sdc: func slow slacks .* not the present $(VIEWS_DIR)/$(DESIGN)_func_slow.sdc$$
 
 VIEWS_ARGS_parasitics = $(call views_swap,$(VIEWS_SPEF_fast),$(VIEWS_TEST_DIR)/$(DESIGN)_fast.spef)
 VIEWS_FAIL_parasitics = ^FAIL parasitics: fast copy .* capacitance unit .1 PF. in place of .0.88 PF.$$
@@ -211,14 +236,15 @@ $(VIEWS_CASE_TARGETS): views-check-case-%: views-test-views
 	       grep '^FAIL' $(VIEWS_DIR)/logs/views_check_test_$*.log || tail -20 $(VIEWS_DIR)/logs/views_check_test_$*.log; exit 1; }
 	@echo "views-check-test: $* refused: $$(grep '^FAIL' $(VIEWS_DIR)/logs/views_check_test_$*.log)"
 
-views-test-views: $(VIEWS_ALL) $(VIEWS_SLACKS) $(VIEWS_STAGE_DIR)/7_eco.def scripts/views_break.tcl scripts/views_drop_pin.tcl
+views-test-views: $(VIEWS_ALL) $(VIEWS_SLACKS) $(VIEWS_SOURCE).def scripts/views_break.tcl scripts/views_drop_pin.tcl
 	@mkdir -p $(VIEWS_TEST_DIR) $(VIEWS_DIR)/logs
 	@start=$$(date +%s); { \
 	  tclsh scripts/views_break.tcl lef $(VIEWS_LEF) $(VIEWS_TEST_DIR)/$(DESIGN).lef $(VIEWS_TEST_PIN) && \
 	  tclsh scripts/views_drop_pin.tcl $(VIEWS_TEST_PIN) $(VIEWS_DIR)/$(DESIGN)_func_fast.lib $(VIEWS_TEST_DIR)/$(DESIGN)_func_fast.lib && \
 	  tclsh scripts/views_drop_pin.tcl '$(VIEWS_TEST_SCAN_PIN)' $(VIEWS_DIR)/$(DESIGN)_shift_slow.lib \
 	    $(VIEWS_TEST_DIR)/$(DESIGN)_shift_slow.lib && \
-	  tclsh scripts/views_break.tcl sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_TEST_SDC) slow && \
+	  tclsh scripts/views_break.tcl sdc $(VIEWS_DIR)/$(DESIGN)_func_slow.sdc $(VIEWS_TEST_SDC) && \
+	  tclsh scripts/views_break.tcl tcl $(VIEWS_DIR)/$(DESIGN)_func_typ.sdc $(VIEWS_TEST_TCL_SDC) && \
 	  tclsh scripts/views_break.tcl spef $(VIEWS_SPEF_fast) $(VIEWS_TEST_DIR)/$(DESIGN)_fast.spef && \
 	  tclsh scripts/views_break.tcl gds $(VIEWS_GDS) $(VIEWS_TEST_DIR)/$(DESIGN).gds $(DESIGN) && \
 	  tclsh scripts/views_break.tcl list $(VIEWS_DONT_USE) $(VIEWS_TEST_DIR)/$(DESIGN)_dont_use.txt && \
@@ -228,5 +254,3 @@ views-test-views: $(VIEWS_ALL) $(VIEWS_SLACKS) $(VIEWS_STAGE_DIR)/7_eco.def scri
 	  echo "views: broken views took $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_DIR)/logs/times.log
 	$(call views_session,test_slacks_func_slow,$(call views_corner_env,slow) VIEWS_SDC_ROLE=chip VIEWS_SDC=$(VIEWS_TEST_SDC) \
 	  VIEWS_SLACKS=$(VIEWS_TEST_DIR)/func_slow_chip.slacks $(PNR) scripts/views_slacks.tcl)
-	$(call views_session,test_slacks_func_fast,$(call views_corner_env,fast) VIEWS_SDC_ROLE=chip VIEWS_SDC=$(VIEWS_TEST_SDC) \
-	  VIEWS_SLACKS=$(VIEWS_TEST_DIR)/func_fast_chip.slacks $(PNR) scripts/views_slacks.tcl)

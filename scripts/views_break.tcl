@@ -1,5 +1,5 @@
 proc usage {} {
-  puts stderr "usage: tclsh views_break.tcl lef|sdc|spef|gds|list|cells|netlist SOURCE COPY \[NAME\]"
+  puts stderr "usage: tclsh views_break.tcl lef|sdc|tcl|spef|gds|list|cells|netlist SOURCE COPY \[NAME\]"
   exit 2
 }
 if {[llength $argv] < 3 || [llength $argv] > 4} {
@@ -44,14 +44,24 @@ switch -- $kind {
     set change "without pin $name"
   }
   sdc {
-    # The first setup budget of the corner is 5 ps later.
-    set at [string first "\n  $name \{\n" $text]
-    if {$at < 0 || ![regexp -indices -start $at -- {-max (-?[0-9.]+)} $text -> value]} {
-      refuse "$source has no $name budget with -max"
+    # The first setup budget is 5 ps later.
+    if {![regexp -line -indices -- {^set_(?:input|output)_delay -clock \S+ -max (-?[0-9.]+) } $text -> value]} {
+      refuse "$source has no setup budget"
     }
     set number [string range $text {*}$value]
     set text [string replace $text {*}$value [format %.4f [expr {$number + 0.005}]]]
-    set change "with its first $name setup budget $number ns moved 5 ps"
+    set change "with its first setup budget $number ns moved 5 ps"
+  }
+  tcl {
+    # The first setup budget is read from a Tcl variable, which only a Tcl interpreter can follow.
+    if {![regexp -line -indices -- {^set_(?:input|output)_delay -clock \S+ -max (-?[0-9.]+) } $text line value]} {
+      refuse "$source has no setup budget"
+    }
+    set number [string range $text {*}$value]
+    set text [string replace $text {*}$value {$budget}]
+    set at [lindex $line 0]
+    set text "[string range $text 0 $at-1]set budget $number\n[string range $text $at end]"
+    set change "with its first setup budget $number ns in a Tcl variable"
   }
   spef {
     # The capacitance unit loses its corner's factor.

@@ -1,12 +1,13 @@
 proc usage {} {
-  puts stderr "usage: tclsh views_check.tcl -top NAME -def DEF -netlist V -lef LEF -gds GDS\
+  puts stderr "usage: tclsh views_check.tcl -top NAME -database ODB -def DEF -netlist V -lef LEF -gds GDS\
     -liberty MODE CORNER LIB ... -parasitics CORNER SPEF FACTOR ... -dont_use COPY LIST -cells REPORT\
-    -sdc MODE MODE_SDC CHIP_SDC ... -slacks MODE CORNER mode|chip FILE ... \[-free_layer LAYER\]"
+    -sdc MODE CORNER MODE_SDC CHIP_SDC ... -slacks MODE CORNER mode|chip FILE ... \[-free_layer LAYER\]"
   exit 2
 }
 
 # SETTINGS
 set top ""
+set database ""
 set def ""
 set netlist ""
 set lef ""
@@ -21,7 +22,7 @@ set free_layers {}
 for {set index 0} {$index < [llength $argv]} {incr index} {
   set option [lindex $argv $index]
   switch -- $option {
-    -top - -def - -netlist - -lef - -gds - -cells {
+    -top - -database - -def - -netlist - -lef - -gds - -cells {
       set [string range $option 1 end] [lindex $argv [incr index]]
     }
     -liberty {
@@ -34,7 +35,8 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
       set dont_use [lrange $argv [incr index] [incr index]]
     }
     -sdc {
-      dict set constraints [lindex $argv [incr index]] [lrange $argv [incr index] [incr index]]
+      dict set constraints [lindex $argv [incr index]] [lindex $argv [incr index]] \
+        [lrange $argv [incr index] [incr index]]
     }
     -slacks {
       dict set slacks [lindex $argv [incr index]] [lindex $argv [incr index]] [lindex $argv [incr index]] \
@@ -51,14 +53,17 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
 
 # Every kind of view must be given: a check that is left out must not read as passed.
 set view_modes {func shift}
+set view_corners {slow typ fast}
 set timed_corners {slow fast}
-if {$top eq "" || $def eq "" || $netlist eq "" || $lef eq "" || $gds eq "" || $cells eq ""
+if {$top eq "" || $database eq "" || $def eq "" || $netlist eq "" || $lef eq "" || $gds eq "" || $cells eq ""
     || [llength $dont_use] != 2 || ![dict exists $parasitics nominal]} {
   usage
 }
 foreach mode $view_modes {
-  if {![dict exists $constraints $mode]} {
-    usage
+  foreach corner $view_corners {
+    if {![dict exists $constraints $mode $corner]} {
+      usage
+    }
   }
   foreach corner $timed_corners {
     if {![dict exists $models $mode $corner] || ![dict exists $parasitics $corner]
@@ -77,8 +82,9 @@ set flush_valid m_axis_flush_tvalid
 set scan_in_prefix scan_in
 set scan_out_prefix scan_out
 
-# Port slacks of the chip's constraints may differ from the mode's by this much (ns).
-set slack_tolerance 0.001
+# Port slacks of the chip's constraints may differ from the mode's by this much (ns). The budgets are written
+# to 0.1 ps, so rounding alone moves a slack by up to 0.05 ps.
+set slack_tolerance 0.0001
 
 # RESULTS
 set failures 0
@@ -618,9 +624,9 @@ proc same_rest {first second} {
 }
 
 # SDC
-# Text with every run of blanks as one space, so that commands compare across their indentation.
+# Text with every run of blanks as one space, so that commands compare across their indentation and line breaks.
 proc squeeze {text} {
-  string trim [regsub -all {\s+} $text " "]
+  string trim [regsub -all {\s+} [regsub -all {\\\n} $text " "] " "]
 }
 
 # Whole commands of an SDC file, a continued or bracketed command as one.
@@ -639,13 +645,129 @@ proc sdc_commands {path} {
   return $commands
 }
 
-# A slack file as a dict: constraints {path digest}, settings {name value} and ports {port {setup hold}}.
+# PLAIN SDC
+# A plain file holds comments and SDC commands whose words are numbers, options, names, braced lists and object
+# queries, one command to a line or continued with a backslash. Variables, control flow and any other command
+# are refused, since a timer that reads SDC without a Tcl interpreter can't follow them.
+set sdc_command_names {create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_uncertainty
+  set_clock_transition set_propagated_clock set_input_delay set_output_delay set_load set_driving_cell
+  set_input_transition set_case_analysis set_false_path set_multicycle_path set_max_delay set_min_delay
+  set_disable_timing set_max_fanout set_max_transition set_max_capacitance set_timing_derate set_units}
+set sdc_query_names {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs
+  all_clocks all_registers current_design}
+
+# Words of a command from index at up to the closing bracket or the end, as {kind text} pairs (literal, braces,
+# or query with its own words as text), and the index after them.
+proc sdc_words {text at close} {
+  set words {}
+  set length [string length $text]
+  while {1} {
+    while {$at < $length && [string is space [string index $text $at]]} {
+      incr at
+    }
+    if {$at >= $length} {
+      if {$close ne ""} {
+        error "a bracket has no end"
+      }
+      return [list $words $at]
+    }
+    set start $at
+    set char [string index $text $at]
+    if {$char eq $close} {
+      return [list $words [expr {$at + 1}]]
+    }
+    if {$char eq "\{"} {
+      set depth 0
+      for {} {$at < $length} {incr at} {
+        set char [string index $text $at]
+        if {$char eq "\{"} {
+          incr depth
+        } elseif {$char eq "\}" && [incr depth -1] == 0} {
+          break
+        }
+      }
+      if {$at >= $length} {
+        error "a brace has no end"
+      }
+      set inner [string range $text $start+1 $at-1]
+      if {[regexp {[$\\"]} $inner]} {
+        error "the braces {[string range $inner 0 30]} hold a \$, a backslash or a quote"
+      }
+      lappend words [list braces $inner]
+      incr at
+    } elseif {$char eq "\["} {
+      lassign [sdc_words $text [expr {$at + 1}] "\]"] inner at
+      lappend words [list query $inner]
+    } else {
+      while {$at < $length && ![regexp {[\s\[\]{}]} [string index $text $at]]} {
+        incr at
+      }
+      set word [string range $text $start $at-1]
+      if {$word eq ""} {
+        error "a stray '$char'"
+      }
+      if {![regexp {^(-?[0-9]*\.?[0-9]+([eE][-+]?[0-9]+)?|-[A-Za-z_]\w*|[A-Za-z_][\w./:]*)$} $word]} {
+        error "'$word' is no number, option or name"
+      }
+      lappend words [list literal $word]
+    }
+    set next [string index $text $at]
+    if {$at < $length && ![string is space $next] && $next ne $close} {
+      error "'[string range $text $start $at]' runs into the next word"
+    }
+  }
+}
+
+proc sdc_plain_words {words names what} {
+  lassign [lindex $words 0] kind name
+  if {$kind ne "literal" || $name ni $names} {
+    error "'[string range [join [lindex $words 0 1]] 0 30]' is no $what"
+  }
+  foreach word [lrange $words 1 end] {
+    if {[lindex $word 0] eq "query"} {
+      sdc_plain_words [lindex $word 1] $::sdc_query_names "object query"
+    }
+  }
+}
+
+# Problems of a file as "line N: reason", one for each command that is not plain.
+proc sdc_plain_problems {path} {
+  set problems {}
+  set command ""
+  set number 0
+  foreach line [split [read_text $path] \n] {
+    incr number
+    if {$command eq ""} {
+      set start $number
+    }
+    if {[string index $line end] eq "\\"} {
+      append command [string range $line 0 end-1] " "
+      continue
+    }
+    append command $line
+    set text [string trim $command]
+    set command ""
+    if {$text eq "" || [string index $text 0] eq "#"} {
+      continue
+    }
+    if {[catch {sdc_plain_words [lindex [sdc_words $text 0 ""] 0] $::sdc_command_names "SDC command"} message]} {
+      lappend problems "line $start: $message"
+    }
+  }
+  if {[string trim $command] ne ""} {
+    lappend problems "line $start: the file ends in a continued line"
+  }
+  return $problems
+}
+
+# A slack file as a dict: constraints {path digest}, database, settings {name value} and ports {port {setup hold}}.
 proc read_slacks {path} {
-  set result [dict create constraints {} settings {} ports {}]
+  set result [dict create constraints {} database "" settings {} ports {}]
   foreach line [split [read_text $path] \n] {
     switch -- [lindex $line 0] {
       "" { continue }
       constraints { dict set result constraints [lrange $line 1 2] }
+      database { dict set result database [lindex $line 1] }
       role { dict set result settings $line }
       port { dict set result ports [lindex $line 1] [lrange $line 2 3] }
       default { error "$path: unknown line [string range $line 0 40]" }
@@ -1048,68 +1170,104 @@ proc check_cells {} {
   }
 }
 
-# The chip's constraints stand alone: written by the script from the mode's own, with no helper, every other
-# command and comment of the mode kept, and the same port slacks as the mode's at the slow and fast corners.
+# The chip's constraints of each corner stand alone: written by the script from the mode's own, for that corner
+# and database, as plain SDC with no helper and every other command and comment of the mode kept. At the slow
+# and fast corners they must give the mode's port slacks.
 proc check_constraints {} {
-  global constraints slacks timed_corners slack_tolerance
-  dict for {mode paths} $constraints {
-    lassign $paths mode_sdc chip_sdc
-    set chip_text [read_text $chip_sdc]
-    set problems {}
-    set first [lindex [split $chip_text \n] 0]
-    if {![regexp {^# Generated by (\S+) from (\S+) } $first -> script source]
-        || [file tail $script] ne "chip_sdc.tcl" || $source ne $mode_sdc} {
-      lappend problems "its first line does not name chip_sdc.tcl and $mode_sdc"
-    }
-    if {[regexp -line {^\s*source\M} $chip_text]} {
-      lappend problems "it sources a file"
-    }
-    foreach word {at_mean_arrival mean_clock_arrival -reference_pin /signoff/} {
-      if {[string first $word $chip_text] >= 0} {
-        lappend problems "it names $word"
+  global constraints timed_corners
+  dict for {mode corners} $constraints {
+    dict for {corner paths} $corners {
+      lassign $paths mode_sdc chip_sdc
+      check_chip_sdc $mode $corner $mode_sdc $chip_sdc
+      if {$corner in $timed_corners} {
+        check_port_slacks $mode $corner $mode_sdc $chip_sdc
+      } else {
+        puts "NOTE sdc: $mode $corner port slacks of $chip_sdc are not compared, only its text is checked"
       }
-    }
-    set squeezed [squeeze $chip_text]
-    set lost {}
-    set helper_variables {}
-    foreach command [sdc_commands $mode_sdc] {
-      if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\M} $command -> variable]} {
-        lappend helper_variables $variable
-        continue
-      }
-      if {$command eq "" || [regexp {^source\M} $command]
-          || [regexp {^set_(input|output)_delay\s+\{\*\}\$(\w+)} $command -> - variable] && $variable in $helper_variables} {
-        continue
-      }
-      # A comment is kept line by line, a command whole.
-      foreach part [expr {[string index $command 0] eq "#" ? [split $command \n] : [list $command]}] {
-        if {[string first [squeeze $part] $squeezed] < 0} {
-          lappend lost [string range [squeeze $part] 0 50]
-        }
-      }
-    }
-    if {[llength $lost]} {
-      lappend problems "it lacks [llength $lost] commands or comments of the mode, first '[lindex $lost 0]'"
-    }
-    foreach corner {slow typ fast} {
-      if {![regexp -line "^\\s*$corner \\\{\\s*\$" $chip_text]} {
-        lappend problems "it has no $corner budgets"
-      }
-    }
-    if {[llength $problems]} {
-      fail sdc "$chip_sdc: [join $problems {; }]"
-    } else {
-      pass sdc "$chip_sdc stands alone and keeps every other command and comment of $mode_sdc"
-    }
-
-    foreach corner $timed_corners {
-      check_port_slacks $mode $corner $mode_sdc $chip_sdc
     }
   }
 }
 
+proc check_chip_sdc {mode corner mode_sdc chip_sdc} {
+  global database
+  set chip_text [read_text $chip_sdc]
+  set problems {}
+  set first [lindex [split $chip_text \n] 0]
+  if {![regexp {^# Generated by (\S+) from (\S+) for the (\S+) corner on (\S+) } $first -> script source found_corner found_database]
+      || [file tail $script] ne "chip_sdc.tcl" || $source ne $mode_sdc} {
+    lappend problems "its first line does not name chip_sdc.tcl, $mode_sdc, a corner and a database"
+  } else {
+    if {$found_corner ne $corner} {
+      lappend problems "it holds the $found_corner corner's budgets"
+    }
+    if {$found_database ne $database} {
+      lappend problems "it was measured on $found_database, not $database"
+    }
+  }
+  if {[regexp -line {^\s*source\M} $chip_text]} {
+    lappend problems "it sources a file"
+  }
+  foreach word {at_mean_arrival mean_clock_arrival -reference_pin /signoff/} {
+    if {[string first $word $chip_text] >= 0} {
+      lappend problems "it names $word"
+    }
+  }
+
+  # A variable of the mode that holds an object query stands in the chip's constraints as the query itself.
+  set squeezed [squeeze $chip_text]
+  set lost {}
+  set helper_variables {}
+  set queries {}
+  set mode_delays 0
+  foreach command [sdc_commands $mode_sdc] {
+    if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\M} $command -> variable]} {
+      lappend helper_variables $variable
+      continue
+    }
+    if {[regexp {^set\s+(\w+)\s+(\[(?:get|all)_\w+\M[^;$]*\])$} $command -> variable query]} {
+      dict set queries $variable $query
+      continue
+    }
+    if {[regexp {^set_(input|output)_delay\M} $command]} {
+      incr mode_delays
+    }
+    if {$command eq "" || [regexp {^source\M} $command]
+        || [regexp {^set_(input|output)_delay\s+\{\*\}\$(\w+)} $command -> - variable] && $variable in $helper_variables} {
+      continue
+    }
+    foreach {variable query} $queries {
+      regsub -all "\\\$(?:$variable\\M|\\{$variable\\})" $command [string map {\\ \\\\ & \\&} $query] command
+    }
+    # A comment is kept line by line, a command whole.
+    foreach part [expr {[string index $command 0] eq "#" ? [split $command \n] : [list $command]}] {
+      if {[string first [squeeze $part] $squeezed] < 0} {
+        lappend lost [string range [squeeze $part] 0 50]
+      }
+    }
+  }
+  if {[llength $lost]} {
+    lappend problems "it lacks [llength $lost] commands or comments of the mode, first '[lindex $lost 0]'"
+  }
+  set chip_delays [llength [lsearch -all -regexp [sdc_commands $chip_sdc] {^set_(input|output)_delay\M}]]
+  if {$chip_delays < $mode_delays} {
+    lappend problems "it has $chip_delays port delays, the mode $mode_delays"
+  }
+  if {[llength $problems]} {
+    fail sdc "$chip_sdc: [join $problems {; }]"
+  } else {
+    pass sdc "$chip_sdc stands alone for the $corner corner and keeps every other command and comment of $mode_sdc"
+  }
+
+  set plain [sdc_plain_problems $chip_sdc]
+  if {[llength $plain]} {
+    fail sdc "$chip_sdc is not plain SDC: [llength $plain] commands, first at [lindex $plain 0]"
+  } else {
+    pass sdc "$chip_sdc is plain SDC"
+  }
+}
+
 proc check_port_slacks {mode corner mode_sdc chip_sdc} {
-  global slacks slack_tolerance
+  global slacks slack_tolerance database
   set runs {}
   foreach {role sdc} [list mode $mode_sdc chip $chip_sdc] {
     set path [dict get $slacks $mode $corner $role]
@@ -1118,6 +1276,9 @@ proc check_port_slacks {mode corner mode_sdc chip_sdc} {
     set problems {}
     if {[dict get $run constraints] ne [list $sdc [digest $sdc]]} {
       lappend problems "it timed [lindex [dict get $run constraints] 0] as it was then, not the present $sdc"
+    }
+    if {[dict get $run database] ne $database} {
+      lappend problems "it timed [dict get $run database], not $database"
     }
     if {[dict get $settings role] ne $role || [dict get $settings corner] ne $corner} {
       lappend problems "it is the [dict get $settings role] run at [dict get $settings corner]"

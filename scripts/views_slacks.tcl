@@ -4,10 +4,10 @@ set sdc $::env(VIEWS_SDC)
 
 # CONSTRAINTS
 # The mode's own constraints find the mean clock arrival with the sign-off helper, on a built tree. The chip's
-# carry it as numbers for each corner and must be read without the helper.
+# carry it as numbers for this corner and are read as they are, without the helper.
 switch -- $role {
   mode { set ::clock_tree_built 1 }
-  chip { set ::sdc_corner $corner }
+  chip {}
   default { error "unknown constraints role $role, expected mode or chip" }
 }
 read_sdc $sdc
@@ -27,6 +27,7 @@ file delete $written
 # The worst setup and hold slack through each port (ns), as the timer reports them.
 set output [open $::env(VIEWS_SLACKS).partial w]
 puts $output [list constraints $sdc [lindex [exec sha256sum $sdc] 0]]
+puts $output [list database $::env(VIEWS_DATABASE)]
 puts $output [list role $role corner $corner helper $helper reference_pins $references]
 foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
   set object [get_ports $port]
