@@ -187,7 +187,7 @@ test-check-slack:
 # Both read the clock tree stage by default; CHECK_STAGE=6_final or 7_eco reads a routed design with its parasitics.
 # Each test hands its check the placed design, which has neither a tree nor hold buffers, and must see it refused.
 CHECK_STAGE ?= 4_cts
-CHECK_SPEF = $(if $(filter 6_final 7_eco,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
+CHECK_SPEF = $(if $(filter 6_final 7_eco 8_saturated,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
 
 .PHONY: clock-report clock-report-test hold-share hold-share-test hold-classes
 
@@ -254,24 +254,46 @@ ci-bench:
 	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(BENCH_DIR).log; \
 	  test $$status -eq 0 && tail -1 $(BENCH_DIR).log | grep -q '^SIGNOFF PARTIAL'
 
+# The benches of both releases run beside release 1.0's flow; then release 1.0's checks run beside release
+# 1.1's ECO and its checks. The second pair takes release 1.0's routed database as built, so that neither
+# rewrites its stage keys while the other reads them.
+.PHONY: ci-release-flow ci-release-checks
+
 ci:
-	$(MAKE) ci-bench
+	$(MAKE) celllist
+	$(MAKE) -j 3 ci-bench ci-bench-eco ci-release-flow
+	$(MAKE) -j 2 ci-release-checks ci-eco
+
+# Make does not hand -o down to the makes below it, so each call takes it again.
+RELEASE_BUILT = -o $(RESULTS_DIR)/7_eco.odb
+
+ci-release-flow:
 	$(MAKE) test-cell-usage test-clock-gate-scan
 	$(MAKE) ci-flow
-	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v
-	$(MAKE) scan-sim scan-sim-test reset-sim reset-sim-rtl reset-sim-test GATE_NETLIST=$(RESULTS_DIR)/7_eco.v
-	$(MAKE) views views-check views-check-test
-	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
+
+ci-release-checks:
+	$(MAKE) $(RELEASE_BUILT) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v
+	$(MAKE) $(RELEASE_BUILT) scan-sim scan-sim-test reset-sim reset-sim-rtl reset-sim-test GATE_NETLIST=$(RESULTS_DIR)/7_eco.v
+	$(MAKE) $(RELEASE_BUILT) views views-check views-check-test
+	$(MAKE) $(RELEASE_BUILT) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
 
 # SIGN-OFF
-# The whole design from its sources to the ECO's GDS, the sign-off command on it, and the project's own clock,
-# hold-buffer, cell-usage, scan shift and reset checks on the routed design, with the hold buffers by class. All
-# of them run; the target fails if any of them does, and names each, so a miss listed in signoff/pending still
-# shows here.
+# Each release from its sources to its GDS, the sign-off command on it with the release's configuration, and the
+# project's own clock, hold-buffer, cell-usage, scan shift and reset checks on the routed design, with the hold
+# buffers by class: release 1.0 here, release 1.1 in eco/eco.mk. All of them run; the target fails if any of
+# them does, and names each, so a miss listed in signoff/pending still shows here.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-release signoff-eco
+
 signoff:
+	@failed=""; \
+	$(MAKE) signoff-release || failed="$$failed release-1.0"; \
+	$(MAKE) signoff-eco || failed="$$failed release-1.1"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both configurations and the own checks passed"
+
+signoff-release:
 	$(MAKE) eco
 	@mkdir -p build/signoff
 	@failed=""; \
@@ -283,8 +305,8 @@ signoff:
 	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed cell-usage"; \
 	$(MAKE) scan-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed reset-sim"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and the own checks passed"
+	if [ -n "$$failed" ]; then echo "signoff-release: failed:$$failed"; exit 1; fi; \
+	echo "signoff-release: the sign-off command and the own checks passed on release 1.0"
 
 # PICTURE
 picture: doc/layout.png
@@ -299,3 +321,6 @@ $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(RESULTS_DIR)/keys $(LOGS_DIR) $(REPORTS_DIR) $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def
+
+# RELEASE 1.1
+include eco/eco.mk

@@ -3,6 +3,7 @@
 CELL_LIST_DIR = build/celllist
 CELL_LIST = $(CELL_LIST_DIR)/dont_use.txt
 CELL_USAGE_NETLIST ?= build/synth/maracas_wfr.v
+CELL_USAGE_REPORT ?= $(CELL_LIST_DIR)/cell_usage.rpt
 
 .PHONY: celllist cell-usage test-cell-usage test-clock-gate-scan
 
@@ -12,9 +13,10 @@ $(CELL_LIST): scripts/cell_list.tcl
 	tclsh scripts/cell_list.tcl -out $(CELL_LIST_DIR)
 
 cell-usage: $(CELL_LIST) $(CELL_USAGE_NETLIST)
-	tclsh scripts/cell_usage.tcl -dont_use $(CELL_LIST) -report $(CELL_LIST_DIR)/cell_usage.rpt $(CELL_USAGE_NETLIST) > /dev/null \
-	    || { tail -3 $(CELL_LIST_DIR)/cell_usage.rpt; exit 1; }
-	tail -1 $(CELL_LIST_DIR)/cell_usage.rpt
+	@mkdir -p $(dir $(CELL_USAGE_REPORT))
+	tclsh scripts/cell_usage.tcl -dont_use $(CELL_LIST) -report $(CELL_USAGE_REPORT) $(CELL_USAGE_NETLIST) > /dev/null \
+	    || { tail -3 $(CELL_USAGE_REPORT); exit 1; }
+	tail -1 $(CELL_USAGE_REPORT)
 
 # Both cases must fail with exit 1: one holds a removed cell, the other a statement that no netlist holds.
 test-cell-usage: $(CELL_LIST)
