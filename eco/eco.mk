@@ -101,13 +101,14 @@ ci-bench-eco: $(ECO_SRC)/applied
 
 ci-eco:
 	$(MAKE) $(RELEASE_BUILT) eco-layout
-	$(MAKE) $(RELEASE_BUILT) check-eco-saturated
+	$(MAKE) $(RELEASE_BUILT) check-eco-saturated loop-slack-test
 	$(MAKE) $(RELEASE_BUILT) cell-usage CELL_USAGE_NETLIST=$(ECO_FLOW)/$(ECO_STAGE).v CELL_USAGE_REPORT=$(ECO_DIR)/cell_usage.rpt
 	$(MAKE) $(RELEASE_BUILT) scan-sim reset-sim $(ECO_GATE)
 	$(MAKE) $(RELEASE_BUILT) eco-views
 	$(MAKE) $(RELEASE_BUILT) eco-equiv
 
 # SIGN-OFF
+# The loop check reads the parasitics of both releases' sign-off runs, so it follows release 1.0's.
 signoff-eco:
 	$(MAKE) eco-layout eco-synth
 	@mkdir -p build/signoff
@@ -121,6 +122,7 @@ signoff-eco:
 	  || failed="$$failed cell-usage"; \
 	$(MAKE) scan-sim $(ECO_GATE) || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim $(ECO_GATE) || failed="$$failed reset-sim"; \
+	$(MAKE) loop-slack || failed="$$failed loop-slack"; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "signoff-eco: the sign-off command and the own checks passed on release 1.1"
 
