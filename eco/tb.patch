@@ -1,6 +1,6 @@
 diff -Naur a/tb/wfr_model.sv b/tb/wfr_model.sv
---- a/tb/wfr_model.sv	2026-12-20 22:18:58.439526969 +0000
-+++ b/tb/wfr_model.sv	2026-12-20 22:53:22.890298852 +0000
+--- a/tb/wfr_model.sv	2026-12-20 23:54:22.495116734 +0000
++++ b/tb/wfr_model.sv	2026-12-20 23:54:27.378157935 +0000
 @@ -15,8 +15,9 @@
    localparam logic [31:0] ST_LONG = 32'h0000_0004;
    localparam logic [31:0] ST_ILLEGAL = 32'h0000_0008;
@@ -136,8 +136,8 @@ diff -Naur a/tb/wfr_model.sv b/tb/wfr_model.sv
  
      // A flushed beat; a first-beat flag opens a tile in the current epoch. Until a core reset has acted
 diff -Naur a/tb/wfr_tb.sv b/tb/wfr_tb.sv
---- a/tb/wfr_tb.sv	2026-12-20 22:18:58.439849583 +0000
-+++ b/tb/wfr_tb.sv	2026-12-20 22:19:47.324069635 +0000
+--- a/tb/wfr_tb.sv	2026-12-20 23:54:22.495233829 +0000
++++ b/tb/wfr_tb.sv	2026-12-20 23:54:27.378267012 +0000
 @@ -560,11 +560,7 @@
            end
            if (strobes[0] && data[1]) m.clear_perf();
@@ -173,9 +173,9 @@ diff -Naur a/tb/wfr_tb.sv b/tb/wfr_tb.sv
        "malformed": watchdog = 160000;
        "coef": watchdog = 100000;
 diff -Naur a/tb/wfr_tests.svh b/tb/wfr_tests.svh
---- a/tb/wfr_tests.svh	2026-12-20 22:18:58.439918601 +0000
-+++ b/tb/wfr_tests.svh	2026-12-20 22:53:22.893812079 +0000
-@@ -48,10 +48,85 @@
+--- a/tb/wfr_tests.svh	2026-12-20 23:54:22.497737971 +0000
++++ b/tb/wfr_tests.svh	2026-12-20 23:54:27.378380755 +0000
+@@ -48,10 +48,131 @@
        column_batch(channel, tile, flush, columns, lows, highs);
      endtask
  
@@ -258,18 +258,66 @@ diff -Naur a/tb/wfr_tests.svh b/tb/wfr_tests.svh
 +      read_expect(REG_STATUS, ST_SATURATED, ST_SATURATED);
 +    endtask
 +
++    // Spans over words A and B, one every three core cycles, so that the histogram counts two saturating
++    // beats in every three cycles and each AXI4-Lite edge takes a saturation event.
++    task saturating_spans(int channel, int tile, int column, int low, int spans);
++      int columns[$];
++      int lows[$];
++      int highs[$];
++      repeat (spans) begin
++        columns.push_back(column);
++        lows.push_back(low);
++        highs.push_back(low + 31);
++      end
++      column_batch(channel, tile, 1'b0, columns, lows, highs);
++    endtask
++
++    // Writes 1 to SATURATED and reads STATUS, whose data is taken the given number of AXI4-Lite edges
++    // after the edge that takes the write. Both start together for 0, and otherwise the read is started
++    // from awready.
++    task clear_beside_read(int later, output logic [31:0] status);
++      longint read_edge;
++      fork
++        write_expect(REG_STATUS, ST_SATURATED, 4'b0001, OKAY, 1'b0);
++        begin
++          if (later > 0) begin
++            do begin
++              @(posedge clk);
++              #(half_ns / 2);
++            end while (!(awvalid && awready));
++            repeat (2 * (later - 1)) begin
++              @(posedge clk);
++              #(half_ns / 2);
++            end
++          end
++          read_reg(REG_STATUS, status);
++        end
++        begin
++          do begin
++            @(posedge clk);
++            #(half_ns / 2);
++          end while (!(arvalid && arready));
++          read_edge = lite_edges + 1;
++        end
++      join
++      if (read_edge - wr_accept_edge != later)
++        fail($sformatf("STATUS data taken %0d AXI4-Lite edges after the clear, meant %0d", read_edge - wr_accept_edge, later));
++    endtask
++
      // WORKLOAD
      task test_workload();
        int words[4] = '{470, 280, 390, 150};
-@@ -278,6 +353,7 @@
+@@ -278,6 +399,9 @@
      // HISTOGRAM HAZARDS, SATURATION AND DECAY
      task test_hazard();
        int decays[6] = '{255, 128, 1, 0, 300, 511};
 +      logic [31:0] beats[3];
++      logic [31:0] beats_first;
++      longint cycle_first;
        setup(8'b0000_0001);
        set_config(0, 1, 1, 0, 255);
  
-@@ -285,20 +361,113 @@
+@@ -285,19 +409,140 @@
        rec_gap_percent = 0;
        for (int b = 0; b < 3; b++) hazard_batch(0, 2, b == 2, 170);
  
@@ -318,8 +366,8 @@ diff -Naur a/tb/wfr_tests.svh b/tb/wfr_tests.svh
 +        one_hit(0, 3, 17, row, row);
 +        saturation_seen(beats[0] + 1);
 +        saturation_check($sformatf("one hit on row %0d", row), 1'b1);
-       end
- 
++      end
++
 +      // The histogram must not wait on a saturated word either.
 +      step = "hits back to back on a saturated word";
 +      clear_perf();
@@ -343,6 +391,34 @@ diff -Naur a/tb/wfr_tests.svh b/tb/wfr_tests.svh
 +      read_reg(REG_PERF_BEATS, beats[1]);
 +      if (beats[1] > beats[0] + 2 * 21 * 38 - 76)
 +        fail($sformatf("only %0d beats of the bursts were left after the STATUS read", beats[0] + 2 * 21 * 38 - beats[1]));
++      quiet();
++      read_expect(REG_STATUS, ST_SATURATED, ST_SATURATED);
++
++      // The set must win over a clear in the same AXI4-Lite cycle. With a saturation event at every edge,
++      // STATUS must read the bit as 1 at the edge of the clear, at the next edge and later on.
++      step = "SATURATED cleared as every edge sets it";
++      read_reg(REG_PERF_BEATS, beats[0]);
++      saturating_spans(0, 3, 17, 96, 170);
++      stream_idle();
++      wait_beats(beats[0] + 40);
++      read_reg(REG_PERF_BEATS, beats[1]);
++      beats_first = beats[1];
++      cycle_first = cycle;
++      for (int later = 0; later < 4; later++) begin
++        logic [31:0] status;
++        clear_beside_read(later, status);
++        if (!status[5])
++          fail($sformatf("STATUS data taken %0d AXI4-Lite edges after a clear of SATURATED reads %h, with an event at every edge",
++                         later, status));
++        read_reg(REG_PERF_BEATS, beats[2]);
++        if (beats[2] <= beats[1] || beats[2] >= beats[0] + 2 * 170)
++          fail($sformatf("saturating spans not under way around the clear: PERF_BEATS at %0d, then %0d of %0d", beats[1] - beats[0],
++                         beats[2] - beats[0], 2 * 170));
++        beats[1] = beats[2];
+       end
++      if (3 * (beats[2] - beats_first) < 2 * (cycle - cycle_first) - 6)
++        fail($sformatf("saturating spans counted at %0d beats in %0d cycles, below two in three", beats[2] - beats_first, cycle - cycle_first));
++      note($sformatf("clears of SATURATED beside saturating spans: %0d beats in %0d cycles", beats[2] - beats_first, cycle - cycle_first));
 +      quiet();
 +      read_expect(REG_STATUS, ST_SATURATED, ST_SATURATED);
 +
@@ -390,11 +466,10 @@ diff -Naur a/tb/wfr_tests.svh b/tb/wfr_tests.svh
 +      hazard_batch(0, 3, 1'b1, 40);
 +      quiet();
 +      saturation_check("flush of a saturated tile", 1'b0);
-+
+ 
        step = "decay";
        foreach (decays[i]) begin
-         quiet();
-@@ -617,6 +786,40 @@
+@@ -617,6 +862,40 @@
        note($sformatf("flush command beside a core reset: %0d of 18 flushes started while the reset was acting",
                       flush_starts_at_reset - starts_before));
        if (flush_starts_at_reset == starts_before) fail("no flush started between the fall of rst_n and the reset acting");
@@ -435,7 +510,7 @@ diff -Naur a/tb/wfr_tests.svh b/tb/wfr_tests.svh
      endtask
  
      // Rewrites one word with the bench's own taps.
-@@ -1026,7 +1229,7 @@
+@@ -1026,7 +1305,7 @@
          for (int i = 0; i < 5; i++) read_reg(REG_PERF_POINTS + 12'(4 * i), perf[i]);
          for (int i = 0; i < 5; i++) write_expect(REG_PERF_POINTS + 12'(4 * i), 32'hFFFF_FFFF, 4'hF, OKAY);
          for (int i = 0; i < 5; i++) read_expect(REG_PERF_POINTS + 12'(4 * i), perf[i]);
