@@ -155,3 +155,48 @@ Second reading
      - medium
      - A third figure, ``draw_rate``, divides the predicted drawing clocks (sum over columns of ``max(S * L / LANES, B)``) by the measured ``PERF_DRAW_CYCLES``, and must be at least 0.98 on long segments.
      - ``workload`` (``FIGURE draw_rate``)
+
+Release 1.1: STATUS.SATURATED as an ECO
+---------------------------------------
+
+The change and its ECO plan were reviewed before the work by a reviewer who
+had no part in the plan and was given the requirements, the plan, the
+interface and the RTL of the histogram bank and the registers, and the
+sign-off command's rules for a frozen layout. The RTL patch follows the plan
+(the event is the row bit with the add suppressed, registered in the bank, and
+ORed through registers on the way north), so no second review was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The 1.0 bench fails on 1.1: the ``hazard`` run's saturation step puts 65,965 hits on each of 16 counts (column 17, rows 96 to 111), 430 of them on a count at 65,535 and mostly back to back, so 1.1 sets bit 5, while the end-of-run STATUS check's sticky mask holds only bits 0 to 4 and 8.
+     - high
+     - Every 1.0 run passes on 1.1 with the patched model, whose sticky mask gains bit 5 and which predicts it per count, marking it unsure only where the interface leaves it free.
+     - all twelve runs on the ECO's RTL and netlist (sign-off ``bench`` and ``gatesim`` of the release 1.1 configuration); the patched bench fails ``hazard`` and ``core_reset`` on the 1.0 RTL
+   * - E2
+     - There is no room for a saturation run: sign-off allows twelve runs, the bench has twelve, and the runs together must stay under 40 seconds, while a run of its own would take about 200,000 cycles.
+     - high
+     - The new cases join existing runs: ``hazard`` (a read at exactly 65,535, one more hit, back-to-back hits, a write-1 clear during hits, an AXI4-Lite reset with the bit set and with hits in flight) and ``core_reset`` (its own saturated count, a core reset in mid-traffic with the bit set, an access in the first cycle after it).
+     - ``design`` and ``bench`` of the release 1.1 configuration; the runs total about 13 s
+   * - E3
+     - An ``except`` entry for a new gate of the event tree matches no change, because placement compares only start cells and the clock tree only its cells and sinks, so the frozen check fails on it; ``except`` also takes one reason for the whole table.
+     - high
+     - ``except`` names only the 13 new registers, which the clock tree prints as added sinks, with one reason; the ``cells_added`` goal bounds the new gates.
+     - ``frozen`` and ``goals`` of the release 1.1 configuration
+   * - E4
+     - A copy of the 16-bit compare would add a pin to every ``base`` net of a count, so "not loading the loop" cannot be met that way.
+     - medium
+     - The event is the row bit with the add suppressed, one new pin a count, registered in the bank; the loop's worst setup at slow must end within 20 ps of 1.0's and stay positive at every corner.
+     - ``make loop-slack`` on both releases' sign-off parasitics (run record Release 1.1 ECO)
+   * - E5
+     - The record check needs the release 1.1 configuration's rows in ``runs/signoff.csv`` before a ``--release`` run. The change's first rationale, a lower ``DECAY``, was wrong, because ``DECAY`` scales counts only as they are flushed.
+     - low
+     - The configuration was recorded once and the file committed before the release run; the rationale now says that firmware flushes sooner.
+     - ``record`` of the release 1.1 ``--release`` run

@@ -207,6 +207,41 @@ Each bank gates its read-data flops with a local flag that marks a flush
 read, and the flush ORs the eight banks' outputs, so no select signal crosses
 the bank array with the data.
 
+Saturation flag (release 1.1)
+-----------------------------
+
+Release 1.1 adds ``STATUS.SATURATED`` (interface, Saturation). Each count's
+add enable is its beat's row bit ANDed with a compare that is high while the
+count, after the bypass mux, is below 65,535. A count's event is the row bit
+with the compare low, so it is judged on the same value as the add, forwarded
+writes included, and it loads the compare with one pin and the bypass mux
+with none. Counted in edges from the beat's acceptance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 4
+     - the bank's event register, beside the write register (either count)
+   * - 5
+     - one OR of four banks, registered beside each half of the bank array
+   * - 6
+     - the OR of both halves, registered on the way north
+   * - 7
+     - the pending flop of bit 6 in the register block
+   * - 8 or 9
+     - the sticky bit, on the next AXI4-Lite edge
+
+The bit is therefore set at most four core cycles after the write commits at
+edge 5, well inside the eight that the interface gives. The event registers
+have no reset. A beat that the banks took before a core reset still sets the
+bit, and the sticky bit follows the AXI4-Lite reset as bits 0 to 4 do. The
+clear of bit 5 is a write of 1 with byte strobe 0, and the set wins over it.
+
+Release 1.1 is made as an ECO on release 1.0's routed database, whose RTL,
+bench, constraints and scripts stay as they are (Release 1.1 ECO below).
+
 Counters
 --------
 
@@ -443,3 +478,36 @@ kit's Liberty at build time and writes the don't-use set. Synthesis,
 placement, the clock tree, hold repair and ECOs all run with it, and a
 cell-usage report of the netlist counts every cell type and fails on any
 removed one.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made on release 1.0's routed database as make rebuilds it, and
+release 1.0 stays buildable: its RTL, testbench, model, constraints and flow
+scripts are not edited. The RTL change and the matching testbench and model
+change are patches in ``eco/``, which make applies to a copy in the build
+folder; the patched RTL is synthesized there with release 1.0's settings, for
+the equivalence checks only.
+
+``flow/eco_saturated.tcl`` edits the routed database. It finds each object by
+query: the row-bit registers and the compare of each count, the pending and
+sticky gates of STATUS bit 8 (whose phase, reset and write-decode nets the new
+bit shares) and the AXI4-Lite ports. It adds 51 cells, 13 of them registers,
+and places only them, with every start cell locked; fillers make room and are
+placed again at the end. Each new register is built as a plain flop, swapped
+to its scan twin and stitched into the chain right after a register of its own
+clock next to it, whose leaf clock, tied reset and scan enable it shares. That
+leaf must have fewer than eight sinks and a clock edge within 0.16 ns at slow.
+The script then routes again only the nets that gained or lost a pin, repairs
+only the new cells and nets (the start's cells and nets are held), fills, and
+writes the netlist, DEF, parasitics and, through make, the GDS.
+
+The ECO's own sign-off configuration includes the locked limits unchanged and
+freezes ports, pins, pin order, outline, placement and clock tree against
+release 1.0's routed DEF. Only the thirteen new registers, as new sinks of the
+tree, are excepted. Its goals hold the start cells unmoved, unresized and
+unremoved, and the cells added and nets routed again within twice the plan of
+the run record Release 1.1 ECO. The loop of each bank must keep its worst setup
+slack at slow within 20 ps of release 1.0's and positive at every corner;
+``make loop-slack`` measures it on the parasitics of each release's sign-off
+run.
