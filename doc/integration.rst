@@ -116,9 +116,9 @@ another offset must be analysed again.
      - worst drop, VSS
      - run
    * - TopMetal2 crossings at 180 um (signed off)
-     - 0.109% (1.30 mV)
      - 0.081% (0.97 mV)
-     - Sixth whole sign-off and release 1.0
+     - 0.109% (1.30 mV)
+     - Sixth whole sign-off and release 1.0 (the same in release 1.1)
    * - both ends of each strap only (bound)
      - 0.405% (4.86 mV)
      - 0.382% (4.59 mV)

@@ -464,7 +464,7 @@ Static IR drop is signed off with the supplies fed where the chip's TopMetal2
 straps are assumed to cross the block's TopMetal1 straps: each net at a 180 um
 pitch, ``VDD`` at y = 45 + 180 k um and ``VSS`` at y = 135 + 180 k um, joined
 by TopVia2 at every crossing (396 ``VDD`` and 360 ``VSS`` points, written by
-``scripts/power_feed.tcl``). The worst drop is 0.109% (1.30 mV, ``VDD``) at the typical corner on
+``scripts/power_feed.tcl``). The worst drop is 0.109% (1.30 mV, ``VSS``) at the typical corner on
 the workload (run record Sixth whole sign-off and release 1.0). Fed only at
 both ends of each strap, as a bound, it is 0.405% VDD (4.86 mV), 0.382% VSS (4.59 mV).
 

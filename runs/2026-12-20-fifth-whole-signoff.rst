@@ -49,7 +49,7 @@ Clock insertion, every sink (own)     1.923 ns
 Clock skew, every sink (own)          0.511 ns
 SRAM offsets (own)                    0.328 to 0.420 ns, narrowest margin 28 ps
 Hold-buffer share (own)               1.10% (2,837 buffers)
-IR drop, TopMetal2 crossings          0.109% VDD, 0.081% VSS
+IR drop, TopMetal2 crossings          0.081% VDD, 0.109% VSS
 Power, workload, typical              103.8 mW
 ===================================== ============================
 

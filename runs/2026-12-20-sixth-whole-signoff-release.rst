@@ -37,7 +37,7 @@ build fed each TopMetal1 strap at its two ends only, as the bound::
          drop/VDD: 0.405 % (at most 3), 4.86 mV at _103123_ (1204.17, 1126.72)
          drop/VSS: 0.38242 % (at most 3), 4.59 mV at _098336_ (822.685, 737.312)
 
-At the chip's crossings the same workload gave 0.109% (1.30 mV) on VDD and 0.081% (0.97 mV) on VSS. The layout is the one of the run record Fifth whole sign-off with the ECO's
+At the chip's crossings the same workload gave 0.081% (0.97 mV) on VDD and 0.109% (1.30 mV) on VSS. The layout is the one of the run record Fifth whole sign-off with the ECO's
 trim of the last commit (port chains whole, 0.15 ns kept on scan shift paths).
 
 ``make views`` on the same build wrote the hand-off views, and the chip-facing constraints give the mean clock

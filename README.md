@@ -36,7 +36,7 @@ that run unless a row names another.
 | hold buffers | under 2% of cell area | 1.49%, 3,856 buffers (hold met at slow and fast) | own hold share |
 | scan shift through every chain | every chain | 8 chains of 1692 or 1693 flops pass | `make scan-sim` |
 | control outputs after reset, four states | none unknown | none over 2816 cycles (netlist and RTL) | `make reset-sim` |
-| static IR drop | within 3% per rail | 0.109% VDD, 0.081% VSS, fed at the chip's TopMetal2 crossings | whole sign-off |
+| static IR drop | within 3% per rail | 0.081% VDD, 0.109% VSS, fed at the chip's TopMetal2 crossings | whole sign-off |
 | slew, capacitance, fanout | Liberty limits | met | whole sign-off |
 | DRC, LVS, router, antennas | clean | clean (kit's extra rules not run) | whole sign-off |
 | removed cells in the netlist | none | none in the synthesized, placed and routed netlists | `make cell-usage` |
