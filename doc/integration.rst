@@ -5,6 +5,15 @@ These notes are for the chip team that places ``maracas_wfr``. The
 interface specification gives the behaviour at the ports and registers. The
 figures below come from the routed design of the run that each names.
 
+Releases
+--------
+
+Release 1.1 adds ``STATUS.SATURATED`` (bit 5) to release 1.0 as an ECO of 51
+cells on release 1.0's routed layout. Pins, outline, placement of every other
+cell and the clock tree are unchanged, and so are the figures below unless a
+row gives both. The views of release 1.1 come from ``make eco-views``, which
+writes them into ``build/eco/views``.
+
 Clocks
 ------
 
@@ -34,8 +43,8 @@ Clocks
      - 1.923 ns
      - Sixth whole sign-off and release 1.0, own clock report
    * - skew over every sink, SRAM clock pins included
-     - 0.511 ns
-     - Sixth whole sign-off and release 1.0, own clock report
+     - 0.511 ns (release 1.1: 0.510 ns)
+     - Sixth whole sign-off and release 1.0, own clock report; Release 1.1 ECO
    * - latency and skew over the registers
      - 1.86 ns latency, 0.37 ns skew
      - Sixth whole sign-off and release 1.0, sign-off
@@ -48,7 +57,7 @@ Clocks
 
 The mean arrivals are those of the port register nearest the mean, late and
 early with the 5% derates. The chip-facing constraints list them for each
-corner.
+corner. In release 1.1 they differ from release 1.0's by 1 ps at most.
 
 Pins
 ----
@@ -212,7 +221,7 @@ seen is 0.05 ps. The typical files are written and checked as text, but their
 slacks are not compared.
 
 The views of another routed database are built into a folder of their own,
-for example for the ECO of release 1.1::
+for example for the ECO of release 1.1 (``make eco-views`` does the same)::
 
     make views views-check VIEWS_STAGE_DIR=build/eco/flow VIEWS_STAGE=8_saturated VIEWS_DIR=build/eco/views
 
