@@ -123,3 +123,11 @@ max = 92
 [[goal]]
 figure = "nets_rerouted"
 max = 274
+
+# FAULTS
+# A saturation event judged on the word read from the macro, not on the word after the bypass mux, misses hits
+# forwarded from a write in flight; the hazard run's back-to-back hits on a word that reaches 65,535 must catch
+# it. The patch plants it in the patched copy in the build folder.
+[[fault]]
+patch = "tests/faults/saturated_stale_compare.patch"
+fails = "bench"
