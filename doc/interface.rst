@@ -362,8 +362,10 @@ not counted. A hit that brings a count to 65,535 does not set it, and neither
 the clear pass nor a flush ever sets it. Every hit is judged on the count as
 it stands after all earlier hits on that word, so back-to-back hits on one
 word set the bit exactly as hits spaced apart do: if 65,537 hits reach a count
-of 0, the last two set it, whatever their spacing. Release 1.0 has no bit 5,
-and reads it as 0. ``ID`` is the same in both releases.
+of 0, the last two set it, whatever their spacing. Firmware can use the bit
+to flush a tile sooner; ``DECAY`` cannot prevent saturation, because it scales
+counts only as they leave. Release 1.0 has no bit 5, and reads it as 0. ``ID``
+is the same in both releases.
 
 The bit is set at most eight core cycles after the edge at which the hit's
 write commits, so a ``STATUS`` read that starts after a batch's last beat has
