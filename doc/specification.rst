@@ -510,4 +510,7 @@ unremoved, and the cells added and nets routed again within twice the plan of
 the run record Release 1.1 ECO. The loop of each bank must keep its worst setup
 slack at slow within 20 ps of release 1.0's and positive at every corner;
 ``make loop-slack`` measures it on the parasitics of each release's sign-off
-run.
+run at slow and fast; at typical the design's worst slacks bound it.
+
+After the ECO the eight scan chains hold 1692, 1693, 1692, 1693, 1692, 1700,
+1697 and 1694 flops, 13,553 in all.
