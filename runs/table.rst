@@ -269,3 +269,13 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,952,302
      - Sixth whole sign-off and release 1.0
+   * - release 1.1 ECO
+     - release 1.0's layout and 51 cells
+     - ECO on the routed database, routed and streamed
+     - +0.535 (sign-off: +0.396)
+     - 0
+     - +0.133 / +0.039 (sign-off: +0.173 / +0.045)
+     - 0
+     - 0
+     - 1,953,528
+     - Release 1.1 ECO

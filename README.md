@@ -12,18 +12,20 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design after the ECO (cell density with fill, macros outlined).
+The picture is release 1.0's routed design after its ECO (cell density with fill, macros
+outlined). Release 1.1 adds 51 cells to it and moves none.
 
 ## Status
 
-The design is signed off and released as 1.0 (see below). `make signoff`
-rebuilt it from a clean checkout of commit `3637342`, from synthesis to the
-ECO's GDS, and ran the sign-off command whole on it with `--record` (run record
-Sixth whole sign-off and release 1.0). It gave SIGNOFF PASS with an empty
-`signoff/pending`, and the project's own clock, hold-buffer, cell-usage, scan
-shift and reset checks passed on the same routed design. `signoff run
---release` on the same build then gave SIGNOFF PASS too. Figures come from
-that run unless a row names another.
+The design is signed off and released as 1.0 and 1.1 (see below). Release 1.1
+adds `STATUS.SATURATED` as an ECO of 51 cells on release 1.0's routed layout.
+`make signoff` rebuilds both from a clean checkout: release 1.0 from synthesis
+to its ECO's GDS, and release 1.1 from that routed database, and runs the
+sign-off command whole with each release's configuration, followed by the
+project's own clock, hold-buffer, cell-usage, scan shift and reset checks on
+each routed design and the loop-slack check of release 1.1. The figures below
+are release 1.0's (run record Sixth whole sign-off and release 1.0) unless a
+row names another; release 1.1's are in its section.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,7 +58,11 @@ grid, scan insertion, placement, clock tree with early SRAM clocks, routing, the
 post-route ECO and GDS, equivalence of the routed netlist to the RTL, the scan
 shift and four-state reset simulations of the routed netlist, the hand-off
 views with stand-alone constraints, the IR drop on the chip's stated feed, and
-the whole sign-off and release runs with the project's own checks.
+the whole sign-off and release runs with the project's own checks. For release
+1.1: the RTL, bench and model patches, the ECO script on the routed database,
+its sign-off configuration with a frozen layout, equivalence of its netlist to
+the patched RTL and to its synthesis, the loop-slack budget, its views, and its
+whole sign-off and release runs.
 
 Open or weak:
 
@@ -76,19 +82,34 @@ Open or weak:
 - The histogram's commit bound is checked by a forced race on one word in
   every run, at the ports. A check on every accepted beat would need
   references inside the design, which the sign-off rules keep out of the bench.
+- Release 1.1: the bench checks that `SATURATED` is set when a STATUS read
+  starts 16 cycles after the `PERF_BEATS` response that shows the hit, not the
+  interface's bound of eight cycles after the commit, which the ports do not
+  show; a set 6 to 16 cycles late would pass. Whether a set wins over a clear in
+  the same cycle is tested on one phase of one event stream. The clear pass over
+  saturated counts with the bit clear is not tested. Release 1.1's
+  configuration plants its own fault (the event judged on the stale read
+  word) in place of release 1.0's extra bank stage, whose patch does not apply
+  over the ECO's.
+- Release 1.1's SRAM offsets are 0.328 to 0.423 ns, narrowest margin 27 ps
+  (bank 0, high side), against 29 ps in release 1.0: the new registers moved
+  their leaves by a few picoseconds.
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone at commit
-`c90e48b` in 38 minutes, and at the released commit `3637342` in 35 minutes,
-beside the whole sign-off run. Later commits change only this file.
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of release 1.1's
+commit `78d144c` in 32 minutes, beside the whole sign-off run, and at release
+1.0's commit `3637342` in 35 minutes. Later commits change only documents and
+run records.
 
 ## Release 1.0
 
 Release 1.0 is commit `3637342`. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--record` and then `signoff run signoff/maracas_wfr.toml
 --release` on the same build both gave SIGNOFF PASS (run record Sixth whole
-sign-off and release 1.0). Later commits change only documents, the layout
-picture, run records (among them `runs/signoff.csv` with this run's figures) and
-`tools/log_excerpts.rst`.
+sign-off and release 1.0). Later commits leave its RTL, bench, model,
+constraints and flow scripts as they were: they add release 1.1 beside it,
+write the chip-facing constraints as plain SDC for each mode and corner, and
+change documents and run records. `make signoff` still rebuilds release 1.0's
+routed database and signs it off with `signoff/maracas_wfr.toml`.
 
 The hand-off views are built from the ECO stage by
 
@@ -96,9 +117,46 @@ The hand-off views are built from the ECO stage by
 
 which writes them into `build/views`: the GDS, the routed netlist, the
 parasitics (nominal, slow and fast copies), the LEF, a timing model for each
-mode and corner, the stand-alone constraints of both modes, the don't-use list
+mode and corner, plain SDC constraints for each mode and corner, the don't-use list
 and the cell-usage report. The integration notes describe each view, the
 clock and supply figures, the pins, and the reset and scan sequences.
+
+## Release 1.1
+
+Release 1.1 adds `STATUS.SATURATED` (interface, Saturation) as an ECO on
+release 1.0's routed database, as the specification's section Release 1.1 ECO
+describes. Release 1.0's sources are unchanged: the RTL and bench patches are
+in `eco/`, `flow/eco_saturated.tcl` edits the routed database, and
+`signoff/maracas_wfr_eco.toml` signs it off with a frozen layout (run record
+Release 1.1 ECO).
+
+Release 1.1 is commit `78d144c`. From a clean checkout of it into an empty
+build folder, `make signoff` rebuilt release 1.0 and then release 1.1 and gave
+SIGNOFF PASS for both configurations (31 and 32 checks, the record check
+comparing 22 figures each), with the own checks and the loop check passing on
+both databases, in 117 minutes. `signoff run signoff/maracas_wfr_eco.toml
+--release` on the same build then gave SIGNOFF PASS (32 checks, 50 minutes) (run record
+Release 1.1 ECO). Later commits change only documents and run records.
+Figures from the clean-checkout run, and release 1.0's from the run record Sixth whole sign-off and release 1.0:
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| cells added / moved / resized / removed | | 51 / 0 / 0 / 0 (goals: at most 92 / 0 / 0 / 0) |
+| nets routed again | | 177 (goal at most 274; the script's own count 153) |
+| setup, slow / typ / fast | +0.396 / +1.510 / +1.694 ns | +0.396 / +1.510 / +1.694 ns |
+| hold, slow / typ / fast | +0.172 / +0.112 / +0.045 ns | +0.173 / +0.111 / +0.045 ns |
+| loop setup at slow / fast, sign-off parasitics | +1.030 / +4.962 ns | +1.021 / +4.958 ns (budget: at most 20 ps less) |
+| loop hold at slow / fast | +0.614 / +0.192 ns | +0.614 / +0.193 ns |
+| worst new path, setup / hold (router's extraction) | | +1.891 ns (pending bit 6, from `lite_phase`) / +0.179 ns (a scan link) |
+| hold buffers | 1.49%, 3,856 | 1.49%, 3,856 (none added) |
+| clock insertion / skew, every sink | 1.923 / 0.511 ns | 1.923 / 0.510 ns |
+| SRAM clock offsets | 0.329 to 0.420 ns | 0.328 to 0.423 ns |
+| static IR drop, VDD / VSS | 0.081% / 0.109% | 0.081% / 0.109% |
+| power, workload at typical | 103.8 mW | 103.9 mW |
+| cell area | 1,952,302 um2 | 1,953,528 um2 |
+| scan chains | 8 of 1692 or 1693 flops | 1692, 1693, 1692, 1693, 1692, 1700, 1697, 1694 |
+
+Open in release 1.1: see the list under Status.
 
 ## RTL freeze
 
@@ -124,11 +182,17 @@ the early sign-off on the placed DEF, the clock tree, routing, the ECO stage
 and GDS, the routed design's slack and router violations, the cell usage of
 the ECO's netlist, the scan shift and four-state reset simulations of it with
 their failing cases, the hand-off views and their check, and the equivalence
-of the ECO's netlist with the RTL. `make` with no target builds the placed
-design, `make eco` the routed design and its GDS, and `make signoff` rebuilds
-everything and runs the sign-off command and the own clock, hold-buffer,
-cell-usage, scan and reset checks on it, with the hold buffers by endpoint class
-(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff run
+of the ECO's netlist with the RTL. For release 1.1 it runs the patched bench
+with its mutants beside release 1.0's flow, and then, beside release 1.0's
+checks, the ECO stage, its slack and router violations, the loop check's
+failing case, the cell usage, scan shift and reset simulations of its netlist,
+its views and check, and its equivalence with the patched RTL. `make` with no
+target builds the placed design, `make eco` the routed design and its GDS,
+`make eco-layout` release 1.1's, and `make signoff` rebuilds everything and
+runs the sign-off command and the own clock, hold-buffer, cell-usage, scan and
+reset checks on both releases, with the hold buffers by endpoint class and
+release 1.1's loop slack (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`;
+`make signoff-release` and `make signoff-eco` run one release each). `signoff run
 signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop bound.
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the
@@ -145,9 +209,12 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 | `make clock-report hold-share hold-classes CHECK_STAGE=7_eco` | the own clock and hold-buffer figures of the routed design, hold buffers by class |
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
-| `make views views-check` | the hand-off views in `build/views/`, and their check |
+| `make views views-check` | the hand-off views of release 1.0 in `build/views/`, and their check |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make picture` | `doc/layout.png` |
+| `make eco-src eco-synth` | release 1.1's patched sources and their synthesis in `build/eco/` |
+| `make eco-layout` | release 1.1's ECO on the routed database, `build/eco/flow/8_saturated.*` |
+| `make eco-equiv eco-views loop-slack` | release 1.1's equivalence, views in `build/eco/views/`, and loop slack against release 1.0 |
 
 Each stage rebuilds only when the content of its inputs changes. `build/` may
 be a link to a cache folder.
