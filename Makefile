@@ -187,7 +187,7 @@ test-check-slack:
 # Both read the clock tree stage by default; CHECK_STAGE=6_final or 7_eco reads a routed design with its parasitics.
 # Each test hands its check the placed design, which has neither a tree nor hold buffers, and must see it refused.
 CHECK_STAGE ?= 4_cts
-CHECK_SPEF = $(if $(filter 6_final 7_eco 8_saturated,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
+CHECK_SPEF = $(if $(filter 6_final 7_eco,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
 
 .PHONY: clock-report clock-report-test hold-share hold-share-test hold-classes
 
@@ -254,15 +254,13 @@ ci-bench:
 	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(BENCH_DIR).log; \
 	  test $$status -eq 0 && tail -1 $(BENCH_DIR).log | grep -q '^SIGNOFF PARTIAL'
 
-# The benches of both releases run beside release 1.0's flow; then release 1.0's checks run beside release
-# 1.1's ECO and its checks. The second pair takes release 1.0's routed database as built, so that neither
-# rewrites its stage keys while the other reads them.
+# The bench runs beside the flow; then the checks of the routed design run.
 .PHONY: ci-release-flow ci-release-checks
 
 ci:
 	$(MAKE) celllist
-	$(MAKE) -j 3 ci-bench ci-bench-eco ci-release-flow
-	$(MAKE) -j 2 ci-release-checks ci-eco
+	$(MAKE) -j 2 ci-bench ci-release-flow
+	$(MAKE) ci-release-checks
 
 # Make does not hand -o down to the makes below it, so each call takes it again.
 RELEASE_BUILT = -o $(RESULTS_DIR)/7_eco.odb
@@ -278,22 +276,14 @@ ci-release-checks:
 	$(MAKE) $(RELEASE_BUILT) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
 
 # SIGN-OFF
-# Each release from its sources to its GDS, the sign-off command on it with the release's configuration, and the
-# project's own clock, hold-buffer, cell-usage, scan shift and reset checks on the routed design, with the hold
-# buffers by class: release 1.0 here, release 1.1 in eco/eco.mk. All of them run; the target fails if any of
-# them does, and names each, so a miss listed in signoff/pending still shows here.
+# The release from its sources to its GDS, the sign-off command on it, and the project's own clock, hold-buffer,
+# cell-usage, scan shift and reset checks on the routed design, with the hold buffers by class. All of them run;
+# the target fails if any of them does, and names each, so a miss listed in signoff/pending still shows here.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-release signoff-eco
+.PHONY: signoff
 
 signoff:
-	@failed=""; \
-	$(MAKE) signoff-release || failed="$$failed release-1.0"; \
-	$(MAKE) signoff-eco || failed="$$failed release-1.1"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both configurations and the own checks passed"
-
-signoff-release:
 	$(MAKE) eco
 	@mkdir -p build/signoff
 	@failed=""; \
@@ -305,8 +295,8 @@ signoff-release:
 	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed cell-usage"; \
 	$(MAKE) scan-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed reset-sim"; \
-	if [ -n "$$failed" ]; then echo "signoff-release: failed:$$failed"; exit 1; fi; \
-	echo "signoff-release: the sign-off command and the own checks passed on release 1.0"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and the own checks passed"
 
 # PICTURE
 picture: doc/layout.png
@@ -322,5 +312,21 @@ $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/3_place.odb
 clean-flow:
 	rm -rf $(RESULTS_DIR)/keys $(LOGS_DIR) $(REPORTS_DIR) $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def
 
-# RELEASE 1.1
-include eco/eco.mk
+# EARLIER RELEASES
+# An earlier release is rebuilt and signed off from its own commit, in a worktree under build/ with a build folder of
+# its own, by that commit's make signoff (release 1.1's also rebuilds and signs off release 1.0, which it starts
+# from). Not in CI: each takes one to two hours.
+RELEASE_1.0 := 3637342
+RELEASE_1.1 := 78d144c
+RELEASES_DIR := build/releases
+
+.PHONY: release-1.0 release-1.1
+
+release-1.0 release-1.1: release-%:
+	@test -n "$(RELEASE_$*)" || { echo "release-$*: no commit for release $*"; exit 1; }
+	@mkdir -p $(RELEASES_DIR)
+	@if [ ! -d $(RELEASES_DIR)/$* ]; then git worktree add --detach $(RELEASES_DIR)/$* $(RELEASE_$*); fi
+	@test "$$(git -C $(RELEASES_DIR)/$* rev-parse --short=7 HEAD)" = "$(RELEASE_$*)" \
+	  || { echo "release-$*: $(RELEASES_DIR)/$* is not at $(RELEASE_$*)"; exit 1; }
+	$(MAKE) -C $(RELEASES_DIR)/$* celllist
+	$(MAKE) -C $(RELEASES_DIR)/$* signoff

@@ -78,6 +78,7 @@ module maracas_wfr #(
   logic        core_ready;
   logic        flush_pending;
   logic        flush_done;
+  logic        saturated;
   logic [4:0]  ingest_event;
   logic [3:0]  perf_points;
   logic        perf_room;
@@ -119,7 +120,7 @@ module maracas_wfr #(
     .coef_done      (coef_done),
     .core_ready     (core_ready),
     .flush_pending  (flush_pending),
-    .status_event   ({flush_done, ingest_event}),
+    .status_event   ({saturated, flush_done, ingest_event}),
     .perf_points    (perf_points),
     .perf_room      (perf_room),
     .perf_beat      (perf_beat),
@@ -326,6 +327,7 @@ module maracas_wfr #(
     .hist_busy     (hist_busy),
     .perf_beat     (perf_beat),
     .perf_draw     (perf_draw),
+    .saturated     (saturated),
     .flush_start   (flush_start),
     .flush_decay   (flush_decay),
     .flush_channel (flush_channel),

@@ -24,6 +24,7 @@ module wfr_hist
   output logic            hist_busy,
   output logic            perf_beat,
   output logic            perf_draw,
+  output logic            saturated,
 
   // FLUSH
   output logic            flush_start,
@@ -158,6 +159,8 @@ module wfr_hist
     end
   end
 
+  logic [7:0]  bank_saturated;
+
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
     wfr_hist_bank u_bank (
       .clk        (clk),
@@ -165,8 +168,19 @@ module wfr_hist
       .mask       (take_points ? input_mask[2 * bank +: 2] : 2'b00),
       .flush      (flush_read && flush_pair == 2'(bank / 2)),
       .clear      (clearing),
-      .flush_data (flush_data[bank])
+      .flush_data (flush_data[bank]),
+      .saturated  (bank_saturated[bank])
     );
+  end
+
+  // SATURATION EVENTS
+  // The banks sit east and the registers north, so the eight events meet in two registered stages.
+  logic [1:0]  saturated_half;
+
+  always_ff @(posedge clk) begin
+    saturated_half[0] <= |bank_saturated[3:0];
+    saturated_half[1] <= |bank_saturated[7:4];
+    saturated <= |saturated_half;
   end
 
   // OUTPUTS

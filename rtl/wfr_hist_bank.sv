@@ -5,7 +5,8 @@ module wfr_hist_bank (
   input  logic [1:0]  mask,         // beat rows of this bank, zero for a bubble
   input  logic        flush,        // read the word out, then clear it
   input  logic        clear,        // clear the word
-  output logic [31:0] flush_data    // word of a flush read, zero in other clocks
+  output logic [31:0] flush_data,   // word of a flush read, zero in other clocks
+  output logic        saturated     // a beat hit a count that held 65,535
 );
 
   // DISTRIBUTION REGISTER
@@ -91,6 +92,13 @@ module wfr_hist_bank (
   assign increment_high = mask_3[1] && base[31:16] != 16'hFFFF;
   assign update[15:0] = base[15:0] + {15'd0, increment_low};
   assign update[31:16] = base[31:16] + {15'd0, increment_high};
+
+  // SATURATION EVENT
+  // Taken from the add's own enables, so each count's compare gains one load and the bypass
+  // mux none.
+  always_ff @(posedge clk) begin
+    saturated <= (mask_3[0] && !increment_low) || (mask_3[1] && !increment_high);
+  end
 
   // WRITE AND HISTORY REGISTERS
   always_ff @(posedge clk) begin

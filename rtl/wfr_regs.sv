@@ -43,7 +43,7 @@ module wfr_regs
   // CORE STATUS
   input  logic                   core_ready,
   input  logic                   flush_pending,
-  input  logic [5:0]             status_event,
+  input  logic [6:0]             status_event,
 
   // COUNT ENABLES
   input  logic [3:0]             perf_points,
@@ -264,12 +264,12 @@ module wfr_regs
 
   // A core event waits in its pending flop until the next AXI4-Lite edge has taken it. The flop clears
   // itself within two core cycles, so it needs no reset.
-  logic [5:0] pending;
-  logic [5:0] sticky;
-  logic [5:0] sticky_clear;
+  logic [6:0] pending;
+  logic [6:0] sticky;
+  logic [6:0] sticky_clear;
 
   always_ff @(posedge clk) begin
-    pending <= status_event | (pending & {6{!lite_phase}});
+    pending <= status_event | (pending & {7{!lite_phase}});
   end
 
   always_comb begin
@@ -277,6 +277,7 @@ module wfr_regs
     if (write_done && write_word == WORD_STATUS) begin
       sticky_clear[4:0] = {5{s_axil_wstrb[0]}} & s_axil_wdata[4:0];
       sticky_clear[5] = s_axil_wstrb[1] && s_axil_wdata[8];
+      sticky_clear[6] = s_axil_wstrb[0] && s_axil_wdata[5];
     end
   end
 
@@ -324,7 +325,7 @@ module wfr_regs
     read_data = '0;
     case (read_word)
       WORD_ID: read_data = {24'h574652, 8'(LANES)};
-      WORD_STATUS: read_data = {13'd0, flush_pending_lite, coef_req, core_ready_lite, 7'd0, sticky[5], 3'd0, sticky[4:0]};
+      WORD_STATUS: read_data = {13'd0, flush_pending_lite, coef_req, core_ready_lite, 7'd0, sticky[5], 2'd0, sticky[6], sticky[4:0]};
       WORD_DECAY: read_data = {23'd0, decay_value};
       WORD_CHANNEL: read_data = channel_word(ch_config[0]);
       WORD_CHANNEL + 10'd1: read_data = channel_word(ch_config[1]);

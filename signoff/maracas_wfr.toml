@@ -71,16 +71,46 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "both resets are held inactive by case analysis while scan shifts"
 
-# THROUGHPUT
-# The drawing rate against the predicted clocks catches a slow span or beat generator that the two locked
+# RELEASE 1.2: POWER
+# Release 1.2 stops clocks, never cycles: the bench takes release 1.1's 27,674 cycles and draws at release 1.1's
+# rates (0.9974 points a lane cycle, 1.0 beats a cycle, 0.9932 of the predicted drawing rate), and the workload
+# takes at most 90% of release 1.1's power (103.9 mW) and energy (22,546 nJ) at typical.
+[[goal]]
+figure = "bench_cycles"
+min = 27674
+max = 27674
+
+[[goal]]
+figure = "bench_points_per_lane_cycle"
+min = 0.9974
+
+[[goal]]
+figure = "bench_beats_per_cycle"
+min = 1.0
+
+# The drawing rate against the predicted clocks also catches a slow span or beat generator that the two locked
 # figures exclude from their own denominators.
 [[goal]]
 figure = "bench_draw_rate"
-min = 0.98
+min = 0.9932
+
+[[goal]]
+figure = "power_mw"
+max = 93.5
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 20290
 
 # FAULTS
 # One more register in front of each histogram bank moves every write commit from edge 5 to edge 6; the bench's
 # commit race must catch it.
 [[fault]]
 patch = "tests/faults/hist_extra_stage.patch"
+fails = "bench"
+
+# A saturation event judged on the word read from the macro, not on the word after the bypass mux, misses hits
+# forwarded from a write in flight; the hazard run's back-to-back hits on a word that reaches 65,535 must catch it.
+[[fault]]
+patch = "tests/faults/saturated_stale_compare.patch"
 fails = "bench"

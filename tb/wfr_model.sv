@@ -15,8 +15,9 @@ package wfr_model;
   localparam logic [31:0] ST_LONG = 32'h0000_0004;
   localparam logic [31:0] ST_ILLEGAL = 32'h0000_0008;
   localparam logic [31:0] ST_FRAMING = 32'h0000_0010;
+  localparam logic [31:0] ST_SATURATED = 32'h0000_0020;
   localparam logic [31:0] ST_FLUSH_DONE = 32'h0000_0100;
-  localparam logic [31:0] ST_STICKY = 32'h0000_011F;
+  localparam logic [31:0] ST_STICKY = 32'h0000_013F;
   localparam logic [31:0] ST_CORE_READY = 32'h0001_0000;
   localparam logic [31:0] ST_COEF_BUSY = 32'h0002_0000;
   localparam logic [31:0] ST_FLUSH_PENDING = 32'h0004_0000;
@@ -110,6 +111,8 @@ package wfr_model;
 
     logic [31:0] status;
     logic [31:0] unsure;       // bits that the specification leaves open for this batch
+    bit saturates;             // a hit finds its count at the limit wherever the flush commands fell
+    bit may_saturate;          // one may, where a flush command was given outside a quiet point
     span_t spans[$];
     int drawn;
     longint points;
@@ -274,6 +277,22 @@ package wfr_model;
       if (b.spans.size() > 0) holds = 1'b1;
       channel = b.channel;
       tile = b.tile;
+    endfunction
+
+    // Counts a batch as the histogram does, and returns 1 where a hit finds its count at the limit.
+    function bit count(batch b);
+      bit saturated = 1'b0;
+      if (holds && (channel != b.channel || tile != b.tile)) clear();
+      foreach (b.spans[i])
+        for (int r = b.spans[i].low; r <= b.spans[i].high; r++) begin
+          if (counts[b.spans[i].column][r] >= COUNT_LIMIT) saturated = 1'b1;
+          else counts[b.spans[i].column][r]++;
+        end
+      if (b.spans.size() > 0) holds = 1'b1;
+      channel = b.channel;
+      tile = b.tile;
+      if (b.flush) clear();
+      return saturated;
     endfunction
 
     function logic [63:0] beat(int index);
@@ -529,6 +548,13 @@ package wfr_model;
     epoch epochs[$];
     bit reset_acting;           // a core reset may not have acted yet
 
+    // The histogram as batches close. The first state counts from the last flush that must have
+    // fallen, the second from the last one that may have, so a saturating hit is sure where both
+    // agree.
+    tile_state counted_most;
+    tile_state counted_least;
+    bit saturated_known;        // SATURATED came from a batch that a quiet point saw counted
+
     // counters since the last clear
     longint perf_points;
     longint perf_beats;
@@ -554,6 +580,9 @@ package wfr_model;
       first = new(0, decay);
       epochs.push_back(first);
       reset_acting = 1'b0;
+      counted_most = new;
+      counted_least = new;
+      saturated_known = 1'b0;
       clear_perf();
     endfunction
 
@@ -597,6 +626,10 @@ package wfr_model;
       epoch e = now();
       current.number = e.batches.size();
       current.decode(lanes);
+      current.may_saturate = counted_most.count(current);
+      current.saturates = counted_least.count(current);
+      if (current.saturates) current.status |= ST_SATURATED;
+      else if (current.may_saturate) current.unsure |= ST_SATURATED;
       events |= current.status;
       unsure |= current.unsure;
       perf_points += current.points;
@@ -650,10 +683,33 @@ package wfr_model;
         if (low < e.quiet_boundary) low = e.quiet_boundary;
         e.floating.push_back('{low, high, time_ns});
       end
+      if (taken_in == epochs.size() - 1) begin
+        if (quiet) counted_most.clear();
+        counted_least.clear();
+      end
     endfunction
 
     function void mark_quiet();
       now().quiet_boundary = batches_now();
+      if (events & ~unsure & ST_SATURATED) saturated_known = 1'b1;
+    endfunction
+
+    // A batch that may not be counted yet may still set SATURATED.
+    function bit saturation_ahead();
+      epoch e = now();
+      for (int k = e.quiet_boundary; k < e.batches.size(); k++)
+        if (e.batches[k].may_saturate) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Sticky bits written with 1.
+    function void status_cleared(logic [31:0] cleared);
+      events &= ~cleared;
+      unsure &= ~cleared;
+      if (cleared & ST_SATURATED) begin
+        saturated_known = 1'b0;
+        if (saturation_ahead()) unsure |= ST_SATURATED;
+      end
     endfunction
 
     // DECAY in force for flushes that start from here on.
@@ -668,8 +724,12 @@ package wfr_model;
       written[address / 32] = 1'b1;
     endfunction
 
+    // SATURATED keeps its value, but the batches that meet the reset may or may not set it.
     function void core_reset();
       epoch next;
+      if (!saturated_known && saturation_ahead()) unsure |= ST_SATURATED;
+      counted_most = new;
+      counted_least = new;
       now().cut = 1'b1;
       next = new(epochs.size(), decay);
       epochs.push_back(next);
@@ -684,6 +744,8 @@ package wfr_model;
       set_decay(256, $realtime);
       events = '0;
       unsure = '0;
+      saturated_known = 1'b0;
+      if (saturation_ahead()) unsure |= ST_SATURATED;
     endfunction
 
     // A flushed beat; a first-beat flag opens a tile in the current epoch. Until a core reset has acted

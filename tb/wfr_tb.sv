@@ -560,11 +560,7 @@ module wfr_tb;
           end
           if (strobes[0] && data[1]) m.clear_perf();
         end
-        REG_STATUS: begin
-          logic [31:0] cleared = merge(32'h0, data, strobes) & ST_STICKY;
-          m.events &= ~cleared;
-          m.unsure &= ~cleared;
-        end
+        REG_STATUS: m.status_cleared(merge(32'h0, data, strobes) & ST_STICKY);
         REG_DECAY: begin
           logic [31:0] value = merge({23'h0, decay_reg}, data, strobes);
           decay_reg = value[8:0];
@@ -869,7 +865,7 @@ module wfr_tb;
       if (lanes != 4 && lanes != 8) fail($sformatf("ID gives %0d lanes", lanes));
       m.lanes = lanes;
       wait_ready();
-      read_expect(REG_STATUS, ST_CORE_READY, 32'h0007_011F | ST_CORE_READY);
+      read_expect(REG_STATUS, ST_CORE_READY, 32'h0007_0000 | ST_STICKY | ST_CORE_READY);
       read_expect(REG_DECAY, 32'd256);
       for (int c = 0; c < 4; c++) read_expect(REG_CONFIG + 12'(4 * c), CONFIG_RESET);
       read_expect(REG_COEF_ADDR, 32'h0);
@@ -981,9 +977,9 @@ module wfr_tb;
     case (test_name)
       "workload": watchdog = 80000;
       "sweep": watchdog = 200000;
-      "hazard": watchdog = 500000;
+      "hazard": watchdog = 600000;
       "flush": watchdog = 160000;
-      "core_reset": watchdog = 140000;
+      "core_reset": watchdog = 700000;
       "lite_reset": watchdog = 120000;
       "malformed": watchdog = 160000;
       "coef": watchdog = 100000;
