@@ -298,6 +298,23 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and the own checks passed"
 
+# POWER BREAKDOWN
+# Power of a sign-off run by class, unit, clock level and clock gate, from its per-instance table, the activity it
+# was computed with and its database. POWER_RUN names the sign-off output folder.
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_OUT ?= build/power
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	POWER_ODB=$(POWER_RUN)/layout/final.odb POWER_CLASSES=$(POWER_OUT)/classes.tsv \
+	  $(OPENROAD) scripts/power_classes.tcl > $(POWER_OUT)/classes.log 2>&1 \
+	  || { tail -5 $(POWER_OUT)/classes.log; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
+	  $(POWER_OUT)/classes.tsv --top 60 > $(POWER_OUT)/breakdown.txt
+	@sed -n '/^BY CLASS/,/^$$/p' $(POWER_OUT)/breakdown.txt
+
 # PICTURE
 picture: doc/layout.png
 
