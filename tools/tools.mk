@@ -29,7 +29,8 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 synth: $(SYNTH_NETLIST)
 
 SYNTH_KEY = $(SYNTH_DIR)/key
-SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl scripts/clock_gate_scan.tcl scripts/cell_usage.tcl
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl scripts/clock_gate_scan.tcl scripts/clock_gate_merge.py \
+    scripts/cell_usage.tcl
 
 # The key changes only with the content of the inputs, not their dates, so that a checkout laid anew
 # over a kept build folder synthesizes nothing.
@@ -48,7 +49,8 @@ $(SYNTH_NETLIST): $(SYNTH_KEY) | $(SYNTH_INPUTS)
 	    $(SYNTH) --run-record $(SYNTH_RUN)/run.json tools/synth.tcl > $(SYNTH_RUN)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_RUN)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(SYNTH_RUN)/synth.log
-	tclsh scripts/clock_gate_scan.tcl $(SYNTH_RUN)/$(TOP).v $@.partial
+	tclsh scripts/clock_gate_scan.tcl $(SYNTH_RUN)/$(TOP).v $(SYNTH_RUN)/$(TOP)_scan.v
+	python3 scripts/clock_gate_merge.py $(SYNTH_RUN)/$(TOP)_scan.v $@.partial $(SYNTH_DIR)/clock_gates.tsv
 	tclsh scripts/cell_usage.tcl -dont_use $(CELL_LIST) -report $(SYNTH_DIR)/cell_usage.rpt $@.partial > /dev/null \
 	    || { tail -3 $(SYNTH_DIR)/cell_usage.rpt; exit 1; }
 	mv $@.partial $@
