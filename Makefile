@@ -7,6 +7,7 @@ include tools/tools.mk
 include scripts/cells.mk
 include tools/check.mk
 include tools/gatesim.mk
+include tools/bench_checks.mk
 include scripts/views.mk
 OPENROAD ?= openroad -exit -no_splash
 
@@ -254,13 +255,19 @@ ci-bench:
 	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(BENCH_DIR).log; \
 	  test $$status -eq 0 && tail -1 $(BENCH_DIR).log | grep -q '^SIGNOFF PARTIAL'
 
-# The bench runs beside the flow; then the checks of the routed design run.
+# The benches run beside the flow; then the checks of the routed design run.
 .PHONY: ci-release-flow ci-release-checks
 
 ci:
 	$(MAKE) celllist
-	$(MAKE) -j 2 ci-bench ci-release-flow
+	$(MAKE) -j 2 ci-benches ci-release-flow
 	$(MAKE) ci-release-checks
+
+# The sign-off command's bench checks, then the enable checks bound into the locked bench with their faults.
+.PHONY: ci-benches
+ci-benches:
+	$(MAKE) ci-bench
+	$(MAKE) bench-checks bench-checks-test
 
 # Make does not hand -o down to the makes below it, so each call takes it again.
 RELEASE_BUILT = -o $(RESULTS_DIR)/7_eco.odb

@@ -56,7 +56,7 @@ proc scan_replace_flops {} {
 # STITCH
 # Flops are ordered by location: the core is cut into one vertical strip per chain with equal counts,
 # and each chain climbs the west half of its strip and comes down the east half, so it starts and
-# ends near the scan ports on the south edge.
+# ends near the scan ports on the south edge. Along that path each clock gate's flops are taken together.
 proc scan_stitch_chains {} {
   set block [ord::get_db_block]
   set band [expr {40 * [$block getDbUnitsPerMicron]}]
@@ -76,9 +76,9 @@ proc scan_stitch_chains {} {
     set last [expr {($chain + 1) * $total / $::scan_chain_count - 1}]
     set strip [lrange $flops $first $last]
     set half [expr {[llength $strip] / 2}]
-    set order [concat \
+    set order [gate_groups [concat \
       [serpentine [lrange $strip 0 [expr {$half - 1}]] $band increasing] \
-      [serpentine [lrange $strip $half end] $band decreasing]]
+      [serpentine [lrange $strip $half end] $band decreasing]]]
 
     # The last flop that is no synchronizer stage moves to the tail.
     set tail [expr {[llength $order] - 1}]
@@ -93,6 +93,37 @@ proc scan_stitch_chains {} {
     stitch_chain $chain $order
   }
   puts "SCAN stitched $total flops into $::scan_chain_count chains"
+}
+
+# The flops behind one clock gate follow each other, in the order of the path, and the groups take the places of
+# their mean positions on it. A link between two gates' flops crosses two subtrees that part high in the tree,
+# which costs hold margin; flops with no gate of their own stand each for itself.
+proc gate_groups {order} {
+  set members {}
+  set positions {}
+  set position 0
+  foreach inst $order {
+    set key [plain_name $inst]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"} {
+        set key "gate [[$driver getInst] getName]"
+      }
+    }
+    dict lappend members $key $inst
+    dict lappend positions $key $position
+    incr position
+  }
+  set keys {}
+  dict for {key list} $positions {
+    lappend keys [list $key [expr {double([tcl::mathop::+ {*}$list]) / [llength $list]}]]
+  }
+  set grouped {}
+  foreach entry [lsort -real -index 1 $keys] {
+    lappend grouped {*}[dict get $members [lindex $entry 0]]
+  }
+  return $grouped
 }
 
 # Bands of rows taken in turn, alternating direction within each band.

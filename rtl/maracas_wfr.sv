@@ -167,6 +167,7 @@ module maracas_wfr #(
   logic                   coef_ready;
   logic [LANES-1:0][3:0]  lane_phase_w;
   logic [3:0]             l_minus1_w;
+  logic [LANES-1:0]       lane_issue_w;
   logic                   span_room;
   logic                   grp_valid;
   kind_t                  grp_kind;
@@ -200,6 +201,7 @@ module maracas_wfr #(
     .coef_ready   (coef_ready),
     .lane_phase_w (lane_phase_w),
     .l_minus1_w   (l_minus1_w),
+    .lane_issue_w (lane_issue_w),
     .span_room    (span_room),
     .grp_valid    (grp_valid),
     .grp_kind     (grp_kind),
@@ -236,6 +238,7 @@ module maracas_wfr #(
     .coef_ready   (coef_ready),
     .lane_phase_w (lane_phase_w),
     .l_minus1_w   (l_minus1_w),
+    .lane_issue_w (lane_issue_w),
     .lane_coef    (lane_coef),
     .lane_weight  (lane_weight)
   );

@@ -19,6 +19,7 @@ module wfr_coef #(
   // LANE SELECT
   input  logic [LANES-1:0][3:0]       lane_phase_w,
   input  logic [3:0]                  l_minus1_w,
+  input  logic [LANES-1:0]            lane_issue_w,
   output logic [LANES-1:0][7:0][11:0] lane_coef,
   output logic [LANES-1:0][10:0]      lane_weight
 );
@@ -132,15 +133,21 @@ module wfr_coef #(
 
   logic [47:0] read_word;
 
+  // Each register of the port loads only for an access: the address and the write word on an issue, the
+  // indexes and the read word as a read moves through the macro.
   always_ff @(posedge clk) begin
     if (reading)
       memory_address <= {active_set, read_count};
-    else
+    else if (write_issue)
       memory_address <= coef_addr;
-    memory_data <= coef_data;
-    arrive_index <= memory_address[4:0];
-    capture_index <= arrive_index;
-    read_word <= memory_out;
+    if (write_issue)
+      memory_data <= coef_data;
+    if (memory_read)
+      arrive_index <= memory_address[4:0];
+    if (read_arrive) begin
+      capture_index <= arrive_index;
+      read_word <= memory_out;
+    end
   end
 
   // ACTIVE SET
@@ -174,10 +181,13 @@ module wfr_coef #(
 
   logic [LANES-1:0][9:0] weight;
 
+  // A lane's taps and weight load only when the lane takes a point; it reads them only then.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_coef[lane] <= active[lane_phase_w[lane]];
-      weight[lane] <= WEIGHT[{l_minus1_w, lane_phase_w[lane]}];
+      if (lane_issue_w[lane]) begin
+        lane_coef[lane] <= active[lane_phase_w[lane]];
+        weight[lane] <= WEIGHT[{l_minus1_w, lane_phase_w[lane]}];
+      end
     end
   end
 

@@ -97,9 +97,11 @@ module wfr_flush (
   // to all 64 bits at the far end of wires that cross the bank array.
   logic [63:0] word;
 
+  // The word loads only with a read's data; the buffer takes it under valid_4.
   always_ff @(posedge clk) begin
-    word <= {flush_data[1] | flush_data[3] | flush_data[5] | flush_data[7],
-             flush_data[0] | flush_data[2] | flush_data[4] | flush_data[6]};
+    if (valid_3)
+      word <= {flush_data[1] | flush_data[3] | flush_data[5] | flush_data[7],
+               flush_data[0] | flush_data[2] | flush_data[4] | flush_data[6]};
   end
 
   // DECAY

@@ -16,9 +16,11 @@ module wfr_hist_bank (
   logic        flush_1;
   logic        zero_1;
 
+  // The address loads only for a read or a clear, the only clocks that use it.
   always_ff @(posedge clk) begin
     read_enable <= |mask || flush;
-    read_address <= address;
+    if (|mask || flush || clear)
+      read_address <= address;
     mask_1 <= mask;
     flush_1 <= flush;
     zero_1 <= flush || clear;
@@ -34,14 +36,19 @@ module wfr_hist_bank (
   logic [31:0] memory_data;
   logic [31:0] read_data;
 
+  // Addresses and read data move only with a read; a bubble leaves them as they were, and
+  // nothing reads them under a bubble.
   always_ff @(posedge clk) begin
-    address_2 <= read_address;
     mask_2 <= mask_1;
     flush_2 <= flush_1;
-    address_3 <= address_2;
     mask_3 <= mask_2;
     flush_3 <= flush_2;
-    read_data <= memory_data;
+    if (|mask_1)
+      address_2 <= read_address;
+    if (|mask_2)
+      address_3 <= address_2;
+    if (|mask_2 || flush_2)
+      read_data <= memory_data;
   end
 
   // FLUSH OUTPUT
@@ -101,21 +108,26 @@ module wfr_hist_bank (
   end
 
   // WRITE AND HISTORY REGISTERS
+  // Each word and address loads only with a write behind it: the enables say when they are read.
   always_ff @(posedge clk) begin
     write_enable <= zero_1 || |mask_3;
     if (zero_1) begin
       write_address <= read_address;
       write_data <= '0;
-    end else begin
+    end else if (|mask_3) begin
       write_address <= address_3;
       write_data <= update;
     end
     history1_enable <= write_enable;
-    history1_address <= write_address;
-    history1_data <= write_data;
     history2_enable <= history1_enable;
-    history2_address <= history1_address;
-    history2_data <= history1_data;
+    if (write_enable) begin
+      history1_address <= write_address;
+      history1_data <= write_data;
+    end
+    if (history1_enable) begin
+      history2_address <= history1_address;
+      history2_data <= history1_data;
+    end
   end
 
   // MEMORY

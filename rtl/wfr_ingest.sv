@@ -233,14 +233,17 @@ module wfr_ingest
     end
   end
 
+  // Address and write word load only for an access of their buffer, the write word only on a write.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       mem_enable_q[index] <= mem_write[index] | mem_read[index];
       mem_write_q[index] <= mem_write[index];
       mem_read_q[index] <= mem_read[index];
-      mem_addr_q[index] <= mem_write[index] ? fill_words[8:0] : rd_addr;
+      if (mem_write[index] | mem_read[index])
+        mem_addr_q[index] <= mem_write[index] ? fill_words[8:0] : rd_addr;
     end
-    mem_data_q <= beat_data;
+    if (stored)
+      mem_data_q <= beat_data;
   end
 
   wfr_sram_1p512x64 u_buf0 (
@@ -265,9 +268,16 @@ module wfr_ingest
 
   // READ DATA
 
-  // Both DOUT buses are captured at the macro pins and chosen after the flops.
+  // Both DOUT buses are captured at the macro pins and chosen after the flops. A bus loads only in the clock
+  // after its buffer sampled a read.
+  logic [1:0] read_arrive;
+
   always_ff @(posedge clk) begin
-    mem_dout_q <= mem_dout;
+    read_arrive <= mem_read_q;
+    for (int index = 0; index < 2; index++) begin
+      if (read_arrive[index])
+        mem_dout_q[index] <= mem_dout[index];
+    end
     read_select[0] <= mem_read_q[1];
     read_select[1] <= read_select[0];
   end

@@ -301,15 +301,18 @@ module wfr_regs
     count_events <= {perf_draw, perf_span, perf_beat, perf_room};
   end
 
-  // The counters also return to zero in an AXI4-Lite reset, as every register does.
+  // The counters also return to zero in an AXI4-Lite reset, as every register does. A counter loads only when
+  // it counts or clears.
   always_ff @(posedge clk) begin
     if (!core_rst_n || !lite_rst_n || perf_clear) begin
       perf_count <= '0;
     end
     else begin
-      perf_count[0] <= perf_count[0] + 32'(count_points);
+      if (|count_points)
+        perf_count[0] <= perf_count[0] + 32'(count_points);
       for (int n = 1; n < 5; n++) begin
-        perf_count[n] <= perf_count[n] + 32'(count_events[n-1]);
+        if (count_events[n-1])
+          perf_count[n] <= perf_count[n] + 32'd1;
       end
     end
   end

@@ -24,6 +24,7 @@ module wfr_window
   input  logic                  coef_ready,
   output logic [LANES-1:0][3:0] lane_phase_w,
   output logic [3:0]            l_minus1_w,
+  output logic [LANES-1:0]      lane_issue_w,
 
   input  logic                  span_room,
 
@@ -396,26 +397,32 @@ module wfr_window
 
   // STAGE W+1
 
+  // Lanes that take a point from the group leaving stage W; the coefficient store loads their taps.
+  assign lane_issue_w = span_room ? w_lane_valid : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grp_valid <= 1'b0;
       lane_valid <= '0;
     end else begin
       grp_valid <= w_issue;
-      lane_valid <= span_room ? w_lane_valid : '0;
+      lane_valid <= lane_issue_w;
     end
   end
 
+  // The group registers load only with a group; readers take them under grp_valid or lane_valid.
   always_ff @(posedge clk) begin
-    grp_kind <= w_kind;
-    grp_batch <= batch;
-    win_data <= w_window;
-    win_pair <= next_pair;
-    lane_offset <= w_offset;
-    col_end <= w_col_end;
-    grp_join <= w_join;
-    seg_first <= w_first;
-    start_col <= w_start;
+    if (w_issue) begin
+      grp_kind <= w_kind;
+      grp_batch <= batch;
+      win_data <= w_window;
+      win_pair <= next_pair;
+      lane_offset <= w_offset;
+      col_end <= w_col_end;
+      grp_join <= w_join;
+      seg_first <= w_first;
+      start_col <= w_start;
+    end
   end
 
   // BATCH SEQUENCE
