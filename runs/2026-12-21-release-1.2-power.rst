@@ -1,0 +1,193 @@
+Release 1.2 power recovery
+==========================
+
+Release 1.2 is release 1.1's function on the same pins and outline, built again from synthesis with less power.
+This record holds the analysis of release 1.1's power, the plan with its estimates, the runs and their failures.
+
+Release 1.1's power
+-------------------
+
+Source: the sign-off run of release 1.1 on a clean checkout of 78d144c (``signoff/maracas_wfr_eco.toml``),
+its ``power/instances.tsv`` (workload run ``test=workload,seed=1`` at typical, 22.63 to 239.59 us) and the
+activity it was computed with (``activity/activity.tcl``). Classes and clock levels come from its database by
+``scripts/power_classes.tcl``; ``make power-breakdown POWER_RUN=<sign-off folder>`` writes all tables below.
+Total 103.92 mW over 249,740 instances.
+
+.. list-table:: Power by class
+   :header-rows: 1
+
+   * - class
+     - instances
+     - mW
+     - share
+   * - flops
+     - 13,553
+     - 41.35
+     - 39.8%
+   * - clock buffers
+     - 4,785
+     - 24.42
+     - 23.5%
+   * - SRAM macros
+     - 11
+     - 21.38
+     - 20.6%
+   * - logic and data buffers
+     - 94,761
+     - 10.79
+     - 10.4%
+   * - clock gates
+     - 1,690
+     - 5.66
+     - 5.5%
+   * - hold buffers
+     - 3,856
+     - 0.32
+     - 0.3%
+
+Flops: 9,821 core-clock flops behind a gate take 21.72 mW (2.21 uW each), 3,519 core-clock flops with no gate
+19.12 mW (5.43 uW each); on ``clk_lite`` 32 flops have a gate of their own behind the AXI4-Lite gate (0.01 mW)
+and 181 have none (0.50 mW).
+
+.. list-table:: Flops by unit (mW; ungated = no gate of its own)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - ungated
+     - mW
+     - ungated mW
+   * - lanes
+     - 5,800
+     - 40
+     - 18.42
+     - 0.19
+   * - ``u_hist``
+     - 1,646
+     - 1,608
+     - 8.89
+     - 8.78
+   * - ``u_coef``
+     - 2,524
+     - 980
+     - 5.49
+     - 5.45
+   * - ``u_window``
+     - 1,146
+     - 309
+     - 2.70
+     - 1.64
+   * - ``u_ingest``
+     - 501
+     - 231
+     - 1.92
+     - 1.21
+   * - ``u_span``
+     - 1,026
+     - 47
+     - 1.71
+     - 0.26
+   * - ``u_regs``
+     - 388
+     - 356
+     - 1.43
+     - 1.42
+   * - ``u_flush``
+     - 518
+     - 125
+     - 0.77
+     - 0.66
+
+Clock network: 1,303 buffers ahead of any gate (levels 1 to 12 of the core clock) take 17.0 mW and 56 on
+``clk_lite`` 0.25 mW; 3,426 buffers behind the 1,689 inferred gates take 6.8 mW. The tree builder put a buffer
+behind nearly every gate: 3,214 leaf buffers behind gates (2,607 ``buf_1``, 407 ``buf_16`` at 2.06 mW), against
+507 leaf buffers of the ungated domain (309 ``buf_4`` at 3.43 mW).
+
+Gate groups: 1,438 of the 1,689 inferred gates drive six flops, 222 five, 28 four, 1 three; they come from 140
+distinct enables, so synthesis splits each enable group over gates of at most eight flops. Enable duty (pulses
+passed over clock cycles, from each gate's output activity): 576 gates with 3,314 flops under 0.1 (the active
+coefficient set, the span FIFOs), 1,083 gates with 6,383 flops between 0.4 and 0.6 (lanes, window: the drawing
+share of the workload), none above 0.8.
+
+Ungated registers that load in few workload cycles (share of cycles in which a bit changes): ``u_coef.lane_coef``
+768 bits, 4.34 mW, 0.030; ``u_regs.perf_count`` 160 bits, 0.83 mW, 0.016; ``u_window.win_data`` 120 bits, 0.66 mW,
+0.058; ``u_ingest.mem_dout_q`` 128 bits, 0.58 mW, 0.010; ``u_ingest.mem_data_q`` 64 bits, 0.44 mW, 0.106;
+``u_coef.weight`` 80 bits, 0.43 mW, 0.008; ``u_flush.word`` 64 bits, 0.34 mW, 0.003; ``u_coef.memory_data`` 48
+bits, 0.27 mW, 0.000; ``u_coef.read_word`` 48 bits, 0.22 mW, 0.001; each histogram bank's ``write_data``,
+``history1_data``, ``history2_data`` and ``read_data``, 32 bits and about 0.18 mW each, 0.010 to 0.018. In all,
+236 ungated registers (3,001 bits, 15.66 mW) change in under 5% of cycles.
+
+SRAM accesses (enable duty at the macro pins): each histogram bank reads on port A and writes on port B in 50.5%
+of cycles, one read and one write per beat that holds a row of the bank (2.58 mW each); the record buffers are
+enabled in 9.2% of cycles with writes in 4.6% (0.37 mW each); the coefficient memory in 0.5%. Every bank access
+serves a beat or a flush: the bank reads only when its two mask bits or the flush ask, so the SRAM enables already
+follow plan item 6 and are left as they are.
+
+Plan and estimates
+------------------
+
+Written from the figures above while the first layout of the plan was placing, before any of its results were
+read. A gated flop costs about 0.27 uW plus 5.16 uW times its enable duty (release 1.1: 0.27 uW at duty 0,
+3.17 uW at 0.48), against 5.43 uW ungated, so a bit saves about 5.16 uW times the share of cycles it stops.
+
+.. list-table:: Changes and estimates
+   :header-rows: 1
+
+   * - change
+     - bits or cells
+     - duty
+     - estimated saving
+   * - histogram banks: read address, addresses 2 and 3, read word, write and history words and addresses load
+       only with a read or a write behind them
+     - 1,456 bits
+     - 0.5
+     - 3.8 mW
+   * - lane taps (``lane_coef``) and weights load only when the lane takes a point
+     - 848 bits
+     - 0.48
+     - 2.3 mW
+   * - window stage W+1 group registers load only with a group
+     - about 210 bits
+     - 0.5
+     - 0.5 mW
+   * - record buffer port: read words only after a read, write word only on a write, addresses only for an access
+     - 210 bits
+     - 0.05 to 0.09
+     - 1.0 mW
+   * - coefficient port: write word on a write issue (P3), read word, address and indexes only for an access
+     - 114 bits
+     - 0.0
+     - 0.6 mW
+   * - PERF counters count only when they count (either reset and ``PERF_CLEAR`` in the enable, P5); flush word
+       only with read data
+     - 224 bits
+     - 0.4; 0.07
+     - 0.8 mW
+   * - one gate per enable group: 1,690 gates to about 210, each with a buffered subtree
+     - about 1,480 gates fewer
+     - 
+     - 5.0 mW of gates, and about 3 mW of the buffers behind them (clusters of eight flops, not six)
+   * - the ungated tree: about 830 sinks (gates, ungated flops, macros) in place of 5,219
+     - 
+     - 
+     - 8 to 12 mW of its 17.0 mW
+   * - clk_lite registers lose their own gates (P4)
+     - 32 bits, 6 gates
+     - 
+     - none; 0.5 ns of insertion on those flops
+   * - scan chains through one gate's flops before the next (P1)
+     - 
+     - 
+     - none; hold buffers
+
+The sum, 22 to 26 mW, is well beyond the 10.4 mW asked; the tree figures are the least sure, because the ungated
+tree must still reach about 210 gates spread over the core. Hold: the gated subtrees part high in the tree, so
+links between two gates' flops lose about 0.13 ns of hold at slow (design review P1); with scan taken gate by gate,
+the estimate is 500 to 1,500 more hold buffers, against room for about 1,500 under the 2% cap. Cells: about 2,900
+fewer gates and merged-gate buffers, 2 new flops (``u_ingest.read_arrive``), and the synthesis' enable logic of
+the new groups.
+
+Left as they are, and why: the histogram, buffer and coefficient SRAM enables (every access is used); the flush
+address and pair registers and the flush tile and channel copies (11 and 10 bits that load every clock, below
+the eight-bit group floor or copies that the interface's stream needs each clock); the pipeline valid flags
+(every clock, one bit each); the lane datapath, which synthesis already gates by its stage valids at duty 0.48.
