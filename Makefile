@@ -8,6 +8,7 @@ include scripts/cells.mk
 include tools/check.mk
 include tools/gatesim.mk
 include tools/bench_checks.mk
+include tools/release_compare.mk
 include scripts/views.mk
 OPENROAD ?= openroad -exit -no_splash
 
