@@ -93,6 +93,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# CLOCK_ARRIVALS names a file for every sink's late arrival at slow, for a closer look.
+if {[setting CLOCK_ARRIVALS ""] ne ""} {
+  set channel [open [setting CLOCK_ARRIVALS ""] w]
+  dict for {iterm arrival} $sinks {
+    puts $channel "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] $arrival"
+  }
+  close $channel
+}
 if {[llength $unclocked]} {
   fail sinks "[llength $unclocked] clock pins get no rising clock edge, first [lindex $unclocked 0]"
 }
