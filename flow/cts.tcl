@@ -345,9 +345,11 @@ for {set round 1} {$round <= 30} {incr round} {
   }
 }
 
+# The best tap goes back only where it still has a load to spare, since another macro may have taken it since.
 dict for {macro hanger} $hangers {
   set tap [lindex [dict get $hanger best] 1]
-  if {$tap ne [dict get $hanger tap]} {
+  if {$tap ne [dict get $hanger tap] && ([lindex $tap 0] eq [lindex [dict get $hanger tap] 0]
+                                         || [dict get $tap_loads [lindex $tap 0]] < 8)} {
     hang $macro {*}$tap
   }
   set_dont_touch [get_cells [[dict get $hanger buffer] getName]]

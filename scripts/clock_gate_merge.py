@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""One clock gate per enable group.
+"""Clock gates by enable group, each wide enough to cost little against what it stops.
 
 Synthesis splits each enable group over gates of at most eight flops, each with the same clock, enable and test
-enable. The gates of a group are one function, so the first keeps every flop and the others go; the layout then
-builds a buffered subtree behind each gate. The AXI4-Lite gate is left as it is.
+enable. The gates of a group are one function, so they are merged, in the netlist's order, into gates of at most
+MAX_FLOPS flops (64 by default: eight leaf buffers of eight flops, the most that one gate drives with a single
+level of buffers behind it, so gated flops sit as deep in the tree as free ones). The AXI4-Lite gate is left as it
+is.
 
-usage: clock_gate_merge.py IN.v OUT.v [REPORT]
-The report lists each kept gate with its enable net, the number of gates merged into it and their names.
+usage: clock_gate_merge.py IN.v OUT.v [REPORT] [--max-flops N]
+The report lists each kept gate with its enable net, its flops, the number of gates merged into it and their names.
 """
 
 import re
@@ -29,12 +31,24 @@ def pin(connections, name):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    arguments = sys.argv[1:]
+    max_flops = 64
+    if "--max-flops" in arguments:
+        index = arguments.index("--max-flops")
+        try:
+            max_flops = int(arguments[index + 1])
+        except (IndexError, ValueError):
+            fail("--max-flops needs a number")
+        del arguments[index:index + 2]
+    if len(arguments) not in (2, 3) or max_flops < 1:
         print(__doc__, file=sys.stderr)
         sys.exit(2)
-    source, target = sys.argv[1:3]
-    report = sys.argv[3] if len(sys.argv) == 4 else None
+    source, target = arguments[:2]
+    report = arguments[2] if len(arguments) == 3 else None
     text = open(source).read()
+    clock_pins = {}
+    for net in re.findall(rf"\.CLK\s*\(\s*({NAME})\s*\)", text):
+        clock_pins[net.strip()] = clock_pins.get(net.strip(), 0) + 1
 
     groups = {}
     gates = 0
@@ -53,12 +67,29 @@ def main():
     renames = {}
     drops = []
     lines = []
-    for key, members in groups.items():
-        kept, kept_output, _ = members[0]
-        for instance, output, span in members[1:]:
+    kept_gates = 0
+
+    def close(chunk, flops):
+        nonlocal kept_gates
+        kept, kept_output, _ = chunk[0]
+        for instance, output, span in chunk[1:]:
             renames[output] = kept_output
             drops.append(span)
-        lines.append("\t".join([kept, key[1], str(len(members))] + [member[0] for member in members[1:]]))
+        lines.append("\t".join([kept, key[1], str(flops), str(len(chunk))] + [member[0] for member in chunk[1:]]))
+        kept_gates += 1
+
+    for key, members in groups.items():
+        chunk = []
+        flops = 0
+        for member in members:
+            count = clock_pins.get(member[1], 0)
+            if chunk and flops + count > max_flops:
+                close(chunk, flops)
+                chunk = []
+                flops = 0
+            chunk.append(member)
+            flops += count
+        close(chunk, flops)
 
     # Drop the merged gates.
     pieces = []
@@ -93,9 +124,9 @@ def main():
         handle.write(text)
     if report:
         with open(report, "w") as handle:
-            handle.write("gate\tenable\tgates merged\tmerged gates\n" + "\n".join(lines) + "\n")
-    print(f"clock_gate_merge: {gates} gates in {len(groups)} enable groups, {len(drops)} merged away, "
-          f"{moved} clock pins moved")
+            handle.write("gate\tenable\tflops\tgates merged\tmerged gates\n" + "\n".join(lines) + "\n")
+    print(f"clock_gate_merge: {gates} gates in {len(groups)} enable groups, {kept_gates} kept with at most "
+          f"{max_flops} flops each, {len(drops)} merged away, {moved} clock pins moved")
 
 
 if __name__ == "__main__":
