@@ -349,6 +349,124 @@ a reset. In test mode both synchronizers are bypassed to the pins.
      - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1, ``s_axil_aresetn`` 1
      - ``clk`` 40 ns, every clock gate open
 
+Clock gating (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the core clock whose RTL gives it an enable, and whose enable group holds eight bits or more,
+is clocked through a ``sg13g2_slgcp_1`` whose ``GATE`` is the group's enable and whose ``SCE`` is ``scan_en``.
+Synthesis infers the gates from the enables and splits each group over gates of at most eight flops; the gates
+of a group, which share clock, enable and test enable, are then merged into gates of at most 64 flops. That is
+eight leaf clusters of eight behind one gate, the most that a gate drives with one level of buffers, so a gated
+flop sits as deep in the tree as a free one and the SRAM clock offsets and the skew bound still hold. The gate
+stands at the root of its subtree.
+
+.. list-table:: Gates by unit (release 1.2 synthesis)
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - gated bits
+     - bits with no gate of their own
+   * - lanes (8)
+     - 112
+     - 5,760
+     - 40
+   * - ``u_coef``
+     - 49
+     - 2,437
+     - 87
+   * - ``u_hist``
+     - 57
+     - 1,494
+     - 152
+   * - ``u_window``
+     - 20
+     - 1,044
+     - 103
+   * - ``u_span``
+     - 35
+     - 970
+     - 140
+   * - ``u_ingest``
+     - 14
+     - 480
+     - 23
+   * - ``u_flush``
+     - 8
+     - 457
+     - 61
+   * - ``u_regs``
+     - 0
+     - 0
+     - 388 (213 behind the AXI4-Lite gate)
+   * - ``u_clock_reset``
+     - 0
+     - 0
+     - 4
+
+295 gates in all, from 206 enable groups, beside the AXI4-Lite gate. A gate's enable is the register's whole
+load condition as synthesis derives it from the RTL, so every synchronous reset that clears a register of the
+group opens its gate.
+
+Left without a gate of their own:
+
+- Registers on ``clk_lite``. The AXI4-Lite gate is their only gate: a second gate in series would cost about
+  0.5 ns of insertion on those flops, which the 3.0 ns budget and the skew bound cannot give.
+- Enable groups of under eight bits, and registers that load every clock: pipeline valid flags, FIFO
+  pointers, the flush address and pair (loaded from ``read_index`` each clock) and the flush stream's tile and
+  channel copies. A gate costs about one flop's clock pin, so it pays only on wider groups.
+- ``u_regs.perf_count`` (160 bits) and ``u_coef.memory_data`` (48 bits). Their RTL loads them only when a
+  counter counts or clears (either reset or ``PERF_CLEAR``) and on a coefficient write issue, but synthesis
+  keeps their enable multiplexers: the counters' adders are its latest paths, and the write issue depends on
+  the request from ``clk_lite``.
+
+Registers whose next state changed
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 gives enables to registers that release 1.1 loaded every clock. Each keeps its old value in clocks
+in which nothing reads it, so its next state differs from release 1.1's only in those clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - now loads
+     - read only when
+   * - ``u_window``: ``grp_kind``, ``grp_batch``, ``win_data``, ``win_pair``, ``lane_offset``, ``col_end``,
+       ``grp_join``, ``seg_first``, ``start_col``
+     - when a group leaves stage W (``w_issue``)
+     - ``grp_valid`` (span generator), ``lane_valid`` (lanes)
+   * - ``u_coef``: ``lane_coef``, ``weight`` of lane *i*
+     - when lane *i* takes a point (``lane_issue_w[i]``)
+     - ``lane_valid[i]``
+   * - ``u_coef``: ``memory_address``; ``memory_data``; ``arrive_index``; ``capture_index``, ``read_word``
+     - on a read or a write issue; on a write issue; on ``memory_read``; on ``read_arrive``
+     - the macro access; the macro write; ``read_arrive``; ``read_capture``
+   * - ``u_ingest``: ``mem_addr_q[i]``; ``mem_data_q``; ``mem_dout_q[i]``
+     - on an access of buffer *i*; on a write; in the clock after buffer *i* sampled a read
+     - the macro access; the macro write; the window reader's landing read of that buffer
+   * - each histogram bank: ``read_address``; ``address_2``; ``address_3``; ``read_data``
+     - on a read or a clear; with ``mask_1``; with ``mask_2``; with ``mask_2`` or ``flush_2``
+     - the read and the clear's write; ``mask_2``; ``mask_3``; ``flush_3``, or ``mask_3`` with no forwarding hit
+   * - each histogram bank: ``write_address``, ``write_data``; ``history1_*``; ``history2_*``
+     - with ``zero_1`` or ``mask_3``; with ``write_enable``; with ``history1_enable``
+     - ``write_enable``; ``history1_enable``; ``history2_enable``
+   * - ``u_flush.word``
+     - with ``valid_3``, the clock that carries a read's data
+     - ``valid_4``
+
+Each of these registers has a shadow check bound into the locked bench (``tb/checks``): a shadow register loads
+what release 1.1 loaded, and the register must equal it in every clock in which its value is read, in all twelve
+runs (``make bench-checks``); a check that never compares fails. The coefficient macro's ``DIN`` and address are
+checked at every write against the word and address that the registers asked for, and every ``PERF`` counter
+must read 0 in the first clock after an AXI4-Lite reset alone, with or without a flush. Each check is seen to
+fail on a fault patch (``make bench-checks-test``). The equivalence checker, comparing release 1.1's RTL with
+release 1.2's register by register, finds exactly these registers different, 100 in all counting each bank's
+(``make equiv-release``); ``u_regs.perf_count``, whose RTL now names its enable, is equal.
+
+Scan chains take the flops behind one gate one after another, in the order of the path through their strip, so
+that a chain link rarely joins two gated subtrees that part high in the tree.
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -369,8 +487,8 @@ Timing budget
 Design for test
 ---------------
 
-Full scan with 8 chains, stitched by location after global placement and
-shifted at 25 MHz. All flops are rising-edge flops of one clock tree, and the
+Full scan with 8 chains, stitched by location after global placement, each
+clock gate's flops together, and shifted at 25 MHz. All flops are rising-edge flops of one clock tree, and the
 yield-approved list has no lockup latch, so chains never cross a clock edge,
 and shift hold is repaired with buffers. Clock gates are ``sg13g2_slgcp_1``
 with ``SCE`` on ``scan_en``. No chain ends on a synchronizer's first stage.
@@ -479,38 +597,29 @@ placement, the clock tree, hold repair and ECOs all run with it, and a
 cell-usage report of the netlist counts every cell type and fails on any
 removed one.
 
-Release 1.1 ECO
----------------
+Releases
+--------
 
-Release 1.1 is made on release 1.0's routed database as make rebuilds it, and
-release 1.0 stays buildable: its RTL, testbench, model, constraints and flow
-scripts are not edited. The RTL change and the matching testbench and model
-change are patches in ``eco/``, which make applies to a copy in the build
-folder; the patched RTL is synthesized there with release 1.0's settings, for
-the equivalence checks only.
+.. list-table::
+   :header-rows: 1
 
-``flow/eco_saturated.tcl`` edits the routed database. It finds each object by
-query: the row-bit registers and the compare of each count, the pending and
-sticky gates of STATUS bit 8 (whose phase, reset and write-decode nets the new
-bit shares) and the AXI4-Lite ports. It adds 51 cells, 13 of them registers,
-and places only them, with every start cell locked; fillers make room and are
-placed again at the end. Each new register is built as a plain flop, swapped
-to its scan twin and stitched into the chain right after a register of its own
-clock next to it, whose leaf clock, tied reset and scan enable it shares. That
-leaf must have fewer than eight sinks and a clock edge within 0.16 ns at slow.
-The script then routes again only the nets that gained or lost a pin, repairs
-only the new cells and nets (the start's cells and nets are held), fills, and
-writes the netlist, DEF, parasitics and, through make, the GDS.
+   * - release
+     - commit
+     - how it was made
+   * - 1.0
+     - 3637342
+     - from synthesis
+   * - 1.1
+     - 78d144c
+     - ``STATUS.SATURATED`` as an ECO of 51 cells (13 registers) on release 1.0's routed database; run record
+       Release 1.1 ECO
+   * - 1.2
+     - see the README
+     - release 1.1's function from synthesis, with the clock gating below; run record Release 1.2 power recovery
 
-The ECO's own sign-off configuration includes the locked limits unchanged and
-freezes ports, pins, pin order, outline, placement and clock tree against
-release 1.0's routed DEF. Only the thirteen new registers, as new sinks of the
-tree, are excepted. Its goals hold the start cells unmoved, unresized and
-unremoved, and the cells added and nets routed again within twice the plan of
-the run record Release 1.1 ECO. The loop of each bank must keep its worst setup
-slack at slow within 20 ps of release 1.0's and positive at every corner;
-``make loop-slack`` measures it on the parasitics of each release's sign-off
-run at slow and fast; at typical the design's worst slacks bound it.
+Release 1.1's RTL change is part of ``rtl/`` since release 1.2, and the ECO's patches, script and sign-off
+configuration are no longer in the sources. ``make release-1.0`` and ``make release-1.1`` rebuild an earlier
+release from its own commit in a worktree under ``build/releases`` and run that commit's sign-off.
 
-After the ECO the eight scan chains hold 1692, 1693, 1692, 1693, 1692, 1700,
-1697 and 1694 flops, 13,553 in all.
+The scan chain lengths are given by ``make scan-sim`` for each release; for release 1.2 they are in the run
+record.
