@@ -200,3 +200,46 @@ ORed through registers on the way north), so no second review was needed.
      - low
      - The configuration was recorded once and the file committed before the release run; the rationale now says that firmware flushes sooner.
      - ``record`` of the release 1.1 ``--release`` run
+
+Release 1.2 (power recovery)
+----------------------------
+
+The plan for release 1.2 was read by a reviewer who had no part in it, with the
+requirements, the released design's documents, RTL, flow scripts and
+constraints. Five faults were shown, none high. Each row names what the
+design does about it and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Chains stitched by location alone link flops under different gates, whose clock paths part high in the tree once each gate roots its own subtree; each such link loses about 0.13 ns of hold at slow, which could take the hold buffers over the 2% cap.
+     - medium
+     - Each chain takes the flops behind one gate one after another, in the order of its path, before the next gate (``flow/scan.tcl``); the hold buffers were estimated before the first run (500 to 1,500 more).
+     - own hold-buffer share and hold by class on the routed design (``make hold-share hold-classes``); run record Release 1.2 power recovery
+   * - P2
+     - Leaf buffers sized to the library's slew limit, or clusters bounded by slew alone, break sign-off's 0.15 ns clock edge at typical or spread a macro's flops wider than its 0.15 ns offset window.
+     - medium
+     - Clusters stay at eight sinks within 150 um; gates drive at most 64 flops, one level of leaf buffers, so gated flops sit as deep as free ones. Leaf sizes are the tree builder's (mostly ``inv_4``); the smallest size per leaf that keeps a 0.2 ns edge at slow was not applied.
+     - sign-off ``clocks``; own clock report with SRAM offsets (``make clock-report``)
+   * - P3
+     - ``u_coef.memory_data`` is the coefficient macro's write word; enabled only after a read, it would store stale data at a software write, and the next batch of that set would draw with wrong taps.
+     - medium
+     - It loads on every write issue; the read register is ``read_word``, which loads when read data arrives.
+     - the coefficient write check bound into the locked bench (``DIN`` and address at every macro write against the request) in all twelve runs, and its two fault patches (``make bench-checks bench-checks-test``); the ``coef`` run
+   * - P4
+     - A group gate on the AXI4-Lite clock puts two gates in series, about 3.2 ns of insertion against the 3.0 ns cap; feeding it from the core clock instead would time the AXI4-Lite ports in one core cycle.
+     - medium
+     - Registers on ``clk_lite`` get no gate of their own (synthesis excepts them); the AXI4-Lite gate stays their only gate. Release 1.1 had six such gates on 32 bits.
+     - own clock report, insertion over every sink
+   * - P5
+     - A gate opened only by a count, ``PERF_CLEAR`` or the core reset leaves a ``PERF`` count after an AXI4-Lite reset alone, where the interface requires 0.
+     - low
+     - Each gate's enable is the register's whole load condition from the RTL, so every reset that clears it opens it; the counters' RTL names both resets and ``PERF_CLEAR`` in their enable (synthesis keeps the counters' enable as a multiplexer).
+     - the PERF check bound into the locked bench (every counter 0 in the first clock after an AXI4-Lite reset alone, with a flush running or not) and its fault patch
