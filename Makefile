@@ -280,7 +280,7 @@ ci-release-flow:
 ci-release-checks:
 	$(MAKE) $(RELEASE_BUILT) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v
 	$(MAKE) $(RELEASE_BUILT) scan-sim scan-sim-test reset-sim reset-sim-rtl reset-sim-test GATE_NETLIST=$(RESULTS_DIR)/7_eco.v
-	$(MAKE) $(RELEASE_BUILT) views views-check views-check-test
+	$(MAKE) $(RELEASE_BUILT) views views-check views-check-test lef-compare-test
 	$(MAKE) $(RELEASE_BUILT) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
 
 # SIGN-OFF
@@ -346,6 +346,35 @@ RELEASE_1.1 := 78d144c
 RELEASES_DIR := build/releases
 
 .PHONY: release-1.0 release-1.1
+
+# Release 1.2 keeps release 1.1's outline and pins: its LEF is compared with 1.1's, which release-1.1-views builds
+# from commit 78d144c in the same worktree (release 1.0's flow, then the ECO and its views).
+LEF_REFERENCE ?= $(RELEASES_DIR)/1.1/build/eco/views/$(DESIGN).lef
+
+.PHONY: release-1.1-views lef-compare lef-compare-test
+
+release-1.1-views:
+	@mkdir -p $(RELEASES_DIR)
+	@if [ ! -d $(RELEASES_DIR)/1.1 ]; then git worktree add --detach $(RELEASES_DIR)/1.1 $(RELEASE_1.1); fi
+	$(MAKE) -C $(RELEASES_DIR)/1.1 celllist
+	$(MAKE) -C $(RELEASES_DIR)/1.1 eco-views
+
+lef-compare: $(VIEWS_LEF)
+	@test -f $(LEF_REFERENCE) || { echo "lef-compare: no reference LEF $(LEF_REFERENCE) (make release-1.1-views)"; exit 1; }
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS_LEF)
+
+# A copy of the LEF with the clock pin moved by 0.48 um must be refused.
+lef-compare-test: $(VIEWS_LEF)
+	@mkdir -p $(VIEWS_DIR)/work
+	@awk '/^  PIN clk$$/ { pin = 1 } /^  END clk$$/ { pin = 0 } \
+	  pin && $$1 == "RECT" { $$2 = sprintf("%.2f", $$2 + 0.48); $$4 = sprintf("%.2f", $$4 + 0.48); $$0 = "        " $$0 } \
+	  { print }' $(VIEWS_LEF) \
+	  > $(VIEWS_DIR)/work/moved_clk.lef
+	@if python3 scripts/lef_compare.py $(VIEWS_LEF) $(VIEWS_DIR)/work/moved_clk.lef > $(VIEWS_DIR)/work/lef_test.out; then \
+	  echo "lef-compare-test: a moved clock pin passed"; exit 1; fi
+	@grep -q '^DIFFERENT pin clk: shapes' $(VIEWS_DIR)/work/lef_test.out \
+	  || { echo "lef-compare-test: refused for another reason"; cat $(VIEWS_DIR)/work/lef_test.out; exit 1; }
+	@echo "lef-compare-test: a moved clock pin was refused"
 
 release-1.0 release-1.1: release-%:
 	@test -n "$(RELEASE_$*)" || { echo "release-$*: no commit for release $*"; exit 1; }
