@@ -338,19 +338,24 @@ for {set round 1} {$round <= 30} {incr round} {
     dict set hangers $macro errors $place [concat [dict get $hangers $macro errors $place] \
       [expr {$arrival - [dict get $hangers $macro promise]}]]
     set score [expr {10 * $miss + abs(($low + $high) / 2 - $offset_goal)}]
-    set best [dict get $hanger best]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      dict set hangers $macro best [list $score [dict get $hanger tap]]
-    }
+    dict set hangers $macro best [lsort -real -index 0 \
+      [concat [dict get $hangers $macro best] [list [list $score [dict get $hanger tap]]]]]
   }
 }
 
-# The best tap goes back only where it still has a load to spare, since another macro may have taken it since.
+# Each macro goes back to the best tap it tried that still has a load to spare, since another macro may have taken
+# its best since; its current tap always has room for it.
 dict for {macro hanger} $hangers {
-  set tap [lindex [dict get $hanger best] 1]
-  if {$tap ne [dict get $hanger tap] && ([lindex $tap 0] eq [lindex [dict get $hanger tap] 0]
-                                         || [dict get $tap_loads [lindex $tap 0]] < 8)} {
-    hang $macro {*}$tap
+  set current [dict get $hanger tap]
+  foreach tried [dict get $hanger best] {
+    set tap [lindex $tried 1]
+    if {$tap eq $current} {
+      break
+    }
+    if {[lindex $tap 0] eq [lindex $current 0] || [dict get $tap_loads [lindex $tap 0]] < 8} {
+      hang $macro {*}$tap
+      break
+    }
   }
   set_dont_touch [get_cells [[dict get $hanger buffer] getName]]
 }
