@@ -263,12 +263,21 @@ proc total_score {} {
 }
 
 # Tries every size of a buffer and keeps the best; a size that fails the guard is not kept.
-set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree builds gated subtrees with inverters as often as with buffers; each keeps to its own kind.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+proc sizes_of {inst} {
+  expr {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]] ? $::inverter_sizes : $::buffer_sizes}
+}
+proc is_clock_repeater {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
 proc size_buffer {buffer guard} {
   set cell [get_cells [$buffer getName]]
   unset_dont_touch $cell
   set best [list [total_score] [[$buffer getMaster] getName]]
-  foreach size $::sizes {
+  foreach size [sizes_of $buffer] {
     if {$size eq [[$buffer getMaster] getName]} {
       continue
     }
@@ -302,7 +311,7 @@ proc leaf_driver {pin} {
 }
 
 proc leaf_inside {buffer} {
-  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+  foreach iterm [[[output_of $buffer] getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
@@ -313,7 +322,7 @@ proc leaf_inside {buffer} {
           || [get_property [pin_of $iterm] slew_max] > $::register_slew_max} {
         return 0
       }
-    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![leaf_inside $inst]} {
+    } elseif {[is_clock_repeater $inst] && ![leaf_inside $inst]} {
       return 0
     }
   }
@@ -323,9 +332,10 @@ proc leaf_inside {buffer} {
 # A leaf already at the end of the size range hands the step to the buffer that drives it.
 proc leaf_step {driver early} {
   set master [[$driver getMaster] getName]
-  if {($early && $master eq [lindex $::sizes 0]) || (!$early && $master eq [lindex $::sizes end])} {
+  set sizes [sizes_of $driver]
+  if {($early && $master eq [lindex $sizes 0]) || (!$early && $master eq [lindex $sizes end])} {
     set parent [[[$driver findITerm A] getNet] getFirstOutput]
-    if {$parent ne "NULL" && [regexp {^sg13g2_buf_} [[[$parent getInst] getMaster] getName]]} {
+    if {$parent ne "NULL" && [is_clock_repeater [$parent getInst]]} {
       return [$parent getInst]
     }
   }
@@ -356,7 +366,7 @@ proc size_clock_buffers {} {
     # The tap that feeds the macro's buffer steps the macro by less than the buffer's own sizes do.
     set tap [[[[lindex $buffers 0] findITerm A] getNet] getFirstOutput]
     if {[lindex [measure $macro] 0] > 0 && $tap ne "NULL"
-        && [regexp {^sg13g2_buf_} [[[$tap getInst] getMaster] getName]]} {
+        && [is_clock_repeater [$tap getInst]]} {
       size_buffer [$tap getInst] leaf_inside
     }
   }
@@ -368,12 +378,11 @@ proc size_clock_buffers {} {
     foreach pin [dict get $hanger flops] {
       set offset [expr {[late_arrival $pin] - $clock}]
       set driver [leaf_driver $pin]
-      if {($offset < $::offset_low || $offset > $::offset_high) && $driver ne "NULL"
-          && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      if {($offset < $::offset_low || $offset > $::offset_high) && $driver ne "NULL" && [is_clock_repeater $driver]} {
         set leaf [leaf_step $driver [expr {$offset < $::offset_low}]]
         dict set leaves $leaf 1
         set parent [[[$leaf findITerm A] getNet] getFirstOutput]
-        if {$parent ne "NULL" && [regexp {^sg13g2_buf_} [[[$parent getInst] getMaster] getName]]} {
+        if {$parent ne "NULL" && [is_clock_repeater [$parent getInst]]} {
           dict set parents [$parent getInst] 1
         }
       }
