@@ -53,7 +53,7 @@ endef
 FLOW_COMMON := flow/setup.tcl
 
 $(RESULTS_DIR)/keys/floorplan: FORCE | $(NETLIST) $(DONT_USE)
-	$(call stage_key,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl $(NETLIST) $(DONT_USE))
+	$(call stage_key,$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(NETLIST) $(DONT_USE))
 
 $(RESULTS_DIR)/keys/pdn: FORCE
 	$(call stage_key,$(FLOW_COMMON) flow/pdn.tcl)

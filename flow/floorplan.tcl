@@ -163,29 +163,20 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-set buffer_channel_low [expr {$buffer0_y + $buffer_height + $halo}]
-set buffer_channel_high [expr {$buffer1_y - $halo}]
-set_io_pin_constraint -pin_names [get_ports s_axis_rec_*] \
-  -region left:$buffer_channel_low-$buffer_channel_high
-
-set_io_pin_constraint -pin_names [get_ports m_axis_flush_*] \
-  -region right:$array_y-$array_top
-
-# The register block sits under the AXI4-Lite pins, east of the coefficient store.
-set lite_x0 [expr {max($die_width / 2 - 150, $coef_x + $coef_width + $halo)}]
-set_io_pin_constraint -pin_names [get_ports s_axil_*] -region top:$lite_x0-[expr {$lite_x0 + 400}]
-
-set clock_x [expr {round($die_width / 2 / 0.48) * 0.48}]
-set pin_step 9.6
-place_pin -pin_name clk -layer Metal2 -location [list $clock_x 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer Metal2 -location [list [expr {$clock_x + $pin_step}] 0] -force_to_die_boundary
-place_pin -pin_name lite_phase -layer Metal2 -location [list [expr {$clock_x + 2 * $pin_step}] 0] \
-  -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] \
-  -region bottom:[expr {$clock_x - 40 - 18 * $pin_step}]-[expr {$clock_x - 40}]
-
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# Release 1.2 keeps release 1.1's pins, so that the chip takes the new views without touching its floorplan: each
+# signal pin goes where release 1.1's abstract has it, on its layer and with its size (flow/pins.tcl, written by
+# scripts/pins_from_lef.py). Release 1.1 had placed them from these constraints: the record stream on the west
+# edge between the two buffers, the flush stream on the east edge beside the bank array, the AXI4-Lite pins on the
+# north edge over the register block, clk, rst_n and lite_phase at the middle of the south edge 9.6 um apart, and
+# the test pins west of them.
+source [file join [file dirname [info script]] pins.tcl]
+set unplaced [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+  $bterm getName
+}]
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] signal pins have no place, first [lindex $unplaced 0]"
+}
 
 # SCAN FLOPS
 scan_replace_flops
