@@ -631,14 +631,51 @@ proc split_net {net index} {
     [llength $loads] $index $x $y]
 }
 
+# Sign-off's extraction reads a long detoured wire far slower than this one: a lane's tap net of 2.5 mm, at
+# 1.50 ns of slew here, read 2.73 ns there against a limit of 2.507 ns. Every net whose slow slew at sign-off's
+# load passes long_slew therefore gets a buffer halfway to its farther loads, whatever drives it, in the first
+# round.
+set long_slew 1.2
+
+proc slow_long_nets {} {
+  set nominal $::results_dir/7_eco_work.spef
+  read_spef $::results_dir/7_eco_work_slow.spef
+  set_max_transition $::long_slew [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators -scene slow }
+  set_max_transition 100 [current_design]
+  read_spef $nominal
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      set inst [$::block findInst [odb_name $inst_name]]
+      if {$inst eq "NULL"} {
+        error "no instance $inst_name behind a slew miss"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {[$net getSigType] eq "SIGNAL"} {
+        dict set nets $net 1
+      }
+    }
+  }
+  dict keys $nets
+}
+
 set split_index 0
 for {set limit_round 1} {$limit_round <= 2} {incr limit_round} {
   set nets [slow_limit_nets]
   puts "ECO [llength $nets] nets miss a limit at sign-off's load"
-  if {![llength $nets]} {
+  set long {}
+  if {$limit_round == 1} {
+    set long [lmap net [slow_long_nets] { if {$net in $nets} continue; set net }]
+    puts "ECO [llength $long] more nets pass $long_slew ns of slew at sign-off's load"
+  }
+  if {![llength $nets] && ![llength $long]} {
     break
   }
   start_edits
+  foreach net $long {
+    split_net $net [incr split_index]
+  }
   foreach net $nets {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
