@@ -329,14 +329,32 @@ proc leaf_inside {buffer} {
   return 1
 }
 
-# A leaf already at the end of the size range hands the step to the buffer that drives it.
+# The repeater above a clock repeater: the one that drives it, or where a clock gate drives it, the one that
+# clocks the gate, which moves the gate's whole group.
+proc clock_parent {inst} {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set above [$driver getInst]
+  if {[$above findITerm GCLK] ne "NULL"} {
+    set driver [[[$above findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set above [$driver getInst]
+  }
+  expr {[is_clock_repeater $above] ? $above : "NULL"}
+}
+
+# A leaf already at the end of the size range hands the step to the repeater above it.
 proc leaf_step {driver early} {
   set master [[$driver getMaster] getName]
   set sizes [sizes_of $driver]
   if {($early && $master eq [lindex $sizes 0]) || (!$early && $master eq [lindex $sizes end])} {
-    set parent [[[$driver findITerm A] getNet] getFirstOutput]
-    if {$parent ne "NULL" && [is_clock_repeater [$parent getInst]]} {
-      return [$parent getInst]
+    set parent [clock_parent $driver]
+    if {$parent ne "NULL"} {
+      return $parent
     }
   }
   return $driver
@@ -381,9 +399,9 @@ proc size_clock_buffers {} {
       if {($offset < $::offset_low || $offset > $::offset_high) && $driver ne "NULL" && [is_clock_repeater $driver]} {
         set leaf [leaf_step $driver [expr {$offset < $::offset_low}]]
         dict set leaves $leaf 1
-        set parent [[[$leaf findITerm A] getNet] getFirstOutput]
-        if {$parent ne "NULL" && [is_clock_repeater [$parent getInst]]} {
-          dict set parents [$parent getInst] 1
+        set parent [clock_parent $leaf]
+        if {$parent ne "NULL"} {
+          dict set parents $parent 1
         }
       }
     }
