@@ -178,7 +178,8 @@ foreach inst [$block getInsts] {
 # Offsets of a macro's flops, lowest and highest, the edge at its clock pins, and the score of the three: the
 # distance outside 0.335 to 0.415 ns, 35 ps inside the window, weighs ten times the distance of the middle from
 # 0.375 ns, and the distances of every flop outside it add up, so that a step which moves only some of the flops
-# still counts. An edge over 0.5 ns rules a size out: the pin allows 0.595 ns at slow, but only 0.476 ns at
+# still counts. A flop outside the window itself weighs a hundred times more: without that term a macro whose few
+# late flops needed it 45 ps later stayed put, because the later clock took its many other flops under 0.335 ns. An edge over 0.5 ns rules a size out: the pin allows 0.595 ns at slow, but only 0.476 ns at
 # typical and 0.38 ns at fast.
 set offset_low 0.335
 set offset_high 0.415
@@ -196,11 +197,14 @@ proc measure {macro} {
   set high [expr {[tcl::mathfunc::max {*}$arrivals] - $clock}]
   set miss [expr {max(0.0, $::offset_low - $low, $high - $::offset_high)}]
   set excess 0.0
+  set outside 0.0
   foreach arrival $arrivals {
     set offset [expr {$arrival - $clock}]
     set excess [expr {$excess + max(0.0, $::offset_low - $offset, $offset - $::offset_high)}]
+    set outside [expr {$outside + max(0.0, $::window_low - $offset, $offset - $::window_high)}]
   }
-  set score [expr {10 * $miss + $excess + abs(($low + $high) / 2 - $::offset_goal) + ($slew > $::macro_slew_max ? 100 : 0)}]
+  set score [expr {10 * $miss + $excess + 100 * $outside + abs(($low + $high) / 2 - $::offset_goal) \
+    + ($slew > $::macro_slew_max ? 100 : 0)}]
   list $score $low $high $slew $clock
 }
 
