@@ -50,15 +50,12 @@ set_keep_registers
 # Inferred clock gates use the scan-enabled gate. gatesyn ties their SCE pin low, and make joins it to
 # scan_en after this run (scripts/clock_gate_scan.tcl), then keeps one gate per enable group
 # (scripts/clock_gate_merge.py), which gatesyn splits over gates of at most eight flops.
-# Clock gating plan (specification, Clock gating): an enable group of under eight bits keeps its multiplexer, the
-# registers on clk_lite get no gate of their own, since the AXI4-Lite gate already stands in front of them, and the
-# record buffers' address registers stay on the free tree, since their gated group came 0.1 ns late against the
-# buffer's other flops and left the SRAM's clock window.
+# Clock gating plan (specification, Clock gating): an enable group of under eight bits keeps its multiplexer, and
+# the registers on clk_lite get no gate of their own, since the AXI4-Lite gate already stands in front of them.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -except {
     u_regs.s_axil_* u_regs.ch_config* u_regs.coef_low* u_regs.coef_high* u_regs.coef_addr* u_regs.coef_req*
     u_regs.coef_done_lite* u_regs.decay* u_regs.sticky* u_regs.clear_request* u_regs.flush_request*
     u_regs.flush_pending_lite* u_regs.core_ready_lite* u_regs.write_ready* u_clock_reset.u_lite_sync.*
-    u_ingest.mem_addr_q*
 }
 
 # DESIGN
