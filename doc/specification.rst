@@ -388,9 +388,9 @@ stands at the root of its subtree.
      - 970
      - 140
    * - ``u_ingest``
-     - 12
-     - 462
-     - 41
+     - 14
+     - 480
+     - 23
    * - ``u_flush``
      - 8
      - 457
@@ -398,13 +398,13 @@ stands at the root of its subtree.
    * - ``u_regs``
      - 0
      - 0
-     - 388 (211 behind the AXI4-Lite gate)
+     - 388 (213 behind the AXI4-Lite gate)
    * - ``u_clock_reset``
      - 0
      - 0
-     - 4 (2 behind the AXI4-Lite gate)
+     - 4
 
-293 gates in all, from 204 enable groups, beside the AXI4-Lite gate. A gate's enable is the register's whole
+295 gates in all, from 206 enable groups, beside the AXI4-Lite gate. A gate's enable is the register's whole
 load condition as synthesis derives it from the RTL, so every synchronous reset that clears a register of the
 group opens its gate.
 
@@ -415,9 +415,6 @@ Left without a gate of their own:
 - Enable groups of under eight bits, and registers that load every clock: pipeline valid flags, FIFO
   pointers, the flush address and pair (loaded from ``read_index`` each clock) and the flush stream's tile and
   channel copies. A gate costs about one flop's clock pin, so it pays only on wider groups.
-- The record buffers' address registers ``u_ingest.mem_addr_q`` (18 bits). Their RTL loads them only for an
-  access, but behind a gate of their own the group of buffer 1 came 0.1 ns later than the buffer's other flops
-  and left the SRAM's clock window, so synthesis keeps their multiplexers (run record Release 1.2 power recovery).
 - ``u_regs.perf_count`` (160 bits) and ``u_coef.memory_data`` (48 bits). Their RTL loads them only when a
   counter counts or clears (either reset or ``PERF_CLEAR``) and on a coefficient write issue, but synthesis
   keeps their enable multiplexers: the counters' adders are its latest paths, and the write issue depends on
