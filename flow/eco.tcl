@@ -582,6 +582,7 @@ for {set round 3} {$round <= 7 && [macros_outside]} {incr round} {
   report_macros "ECO round $round"
 }
 
+
 # LIMITS AT SIGN-OFF'S LOAD
 # Sign-off reads the slow corner with 12% more wire capacitance than this extraction, and a few long nets that
 # repair left just under a limit break it there. repair_design does not see them, because it works from
@@ -714,6 +715,125 @@ for {set limit_round 1} {$limit_round <= 2} {incr limit_round} {
   finish_edits limits$limit_round
 }
 report_macros "ECO limits"
+
+# RESCUE: A MACRO STILL OUTSIDE ITS WINDOW
+# A group behind a gate can stand later than the macro's other flops by more than its leaves' sizes move it, and
+# then only the macro's earliest flops can give way. Every size of the leaf of the earliest flop is tried against
+# every size of the buffer that drives the macro, and the pair that leaves the least outside the window itself is
+# kept (the middle of the offsets decides between equals).
+proc window_miss {macro} {
+  lassign [measure $macro] score low high
+  list [expr {max(0.0, $::window_low - $low, $high - $::window_high)}] [expr {abs(($low + $high) / 2 - $::offset_goal)}]
+}
+
+proc window_outside {} {
+  set outside {}
+  dict for {macro hanger} $::macros {
+    if {[lindex [window_miss $macro] 0] > 0} {
+      lappend outside $macro
+    }
+  }
+  return $outside
+}
+
+# A gated group that stands later than the rest of its macro's flops is clocked one level higher: its gate takes
+# the clock from the net that feeds its own clock buffer, where that net has a load to spare, which brings the whole
+# group one buffer earlier.
+set retapped 0
+set rescued [window_outside]
+if {[llength $rescued]} {
+  start_edits
+  foreach macro $rescued {
+    set hanger [dict get $macros $macro]
+    set latest ""
+    foreach pin [dict get $hanger flops] {
+      set arrival [late_arrival $pin]
+      if {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival $pin]
+      }
+    }
+    set leaf [leaf_driver [lindex $latest 1]]
+    if {$leaf eq "NULL" || ![is_clock_repeater $leaf]} {
+      continue
+    }
+    set gate_pin [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$gate_pin eq "NULL" || [[$gate_pin getInst] findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    set gate [$gate_pin getInst]
+    set clock_pin [$gate findITerm CLK]
+    set feeder [[$clock_pin getNet] getFirstOutput]
+    if {$feeder eq "NULL" || ![is_clock_repeater [$feeder getInst]]} {
+      continue
+    }
+    set upper [[[$feeder getInst] findITerm A] getNet]
+    set loads [llength [lmap iterm [$upper getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+    if {$loads >= 8} {
+      continue
+    }
+    lappend ::rewired $feeder $clock_pin
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    lappend ::rewired $clock_pin
+    incr retapped
+    puts [format "ECO rescue %s: gate %s of %s now clocked from %s" [dict get $hanger name] [$gate getName] \
+      [get_full_name [lindex $latest 1]] [$upper getName]]
+  }
+  if {$retapped} {
+    finish_edits retap
+    report_macros "ECO retap"
+  } else {
+    foreach inst $::placed {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+  }
+}
+
+set rescued [window_outside]
+if {[llength $rescued]} {
+  start_edits
+  foreach macro $rescued {
+    set hanger [dict get $macros $macro]
+    set clock [lindex [measure $macro] 4]
+    set earliest ""
+    foreach pin [dict get $hanger flops] {
+      set arrival [late_arrival $pin]
+      if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival $pin]
+      }
+    }
+    set leaf [leaf_driver [lindex $earliest 1]]
+    set buffer [[[[lindex [dict get $hanger pins] 0] getNet] getFirstOutput] getInst]
+    if {$leaf eq "NULL" || ![is_clock_repeater $leaf]} {
+      continue
+    }
+    foreach inst [list $leaf $buffer] {
+      unset_dont_touch [get_cells [$inst getName]]
+    }
+    set best [list {*}[window_miss $macro] [[$leaf getMaster] getName] [[$buffer getMaster] getName]]
+    foreach leaf_size [sizes_of $leaf] {
+      replace_cell [get_cells [$leaf getName]] $leaf_size
+      foreach buffer_size [sizes_of $buffer] {
+        replace_cell [get_cells [$buffer getName]] $buffer_size
+        lassign [window_miss $macro] miss middle
+        if {[leaf_inside $leaf] && ($miss < [lindex $best 0] - 1e-4
+                                    || (abs($miss - [lindex $best 0]) <= 1e-4 && $middle < [lindex $best 1]))} {
+          set best [list $miss $middle $leaf_size $buffer_size]
+        }
+      }
+    }
+    replace_cell [get_cells [$leaf getName]] [lindex $best 2]
+    replace_cell [get_cells [$buffer getName]] [lindex $best 3]
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "ECO rescue %s: leaf %s of %s to %s, macro buffer %s to %s, %.3f ns outside" [dict get $hanger name] \
+      [$leaf getName] [get_full_name [lindex $earliest 1]] [lindex $best 2] [$buffer getName] [lindex $best 3] \
+      [lindex $best 0]]
+  }
+  repair_timing -hold -hold_margin 0.03
+  finish_edits rescue
+  report_macros "ECO rescue"
+}
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
