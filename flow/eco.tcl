@@ -656,8 +656,8 @@ proc split_net {net index} {
 
 # Sign-off's extraction reads a long detoured wire far slower than this one: a lane's tap net of 2.5 mm, at
 # 1.50 ns of slew here, read 2.73 ns there against a limit of 2.507 ns. Every net whose slow slew at sign-off's
-# load passes long_slew therefore gets a buffer halfway to its farther loads, whatever drives it, in the first
-# round.
+# load passes long_slew therefore gets a buffer halfway to its farther loads, whatever drives it, in both rounds:
+# after one split, the first half of one such net still read 2.55 ns there.
 set long_slew 1.2
 
 proc slow_long_nets {} {
@@ -687,11 +687,8 @@ set split_index 0
 for {set limit_round 1} {$limit_round <= 2} {incr limit_round} {
   set nets [slow_limit_nets]
   puts "ECO [llength $nets] nets miss a limit at sign-off's load"
-  set long {}
-  if {$limit_round == 1} {
-    set long [lmap net [slow_long_nets] { if {$net in $nets} continue; set net }]
-    puts "ECO [llength $long] more nets pass $long_slew ns of slew at sign-off's load"
-  }
+  set long [lmap net [slow_long_nets] { if {$net in $nets} continue; set net }]
+  puts "ECO [llength $long] more nets pass $long_slew ns of slew at sign-off's load"
   if {![llength $nets] && ![llength $long]} {
     break
   }
