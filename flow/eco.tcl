@@ -659,13 +659,17 @@ proc split_net {net index} {
 # load passes long_slew therefore gets a buffer halfway to its farther loads, whatever drives it, in both rounds:
 # after one split, the first half of one such net still read 2.55 ns there.
 set long_slew 1.2
+# The same holds for load: a coefficient register drove 613 fF there, against a limit of 600 fF, after the split.
+set long_load 0.45
 
 proc slow_long_nets {} {
   set nominal $::results_dir/7_eco_work.spef
   read_spef $::results_dir/7_eco_work_slow.spef
   set_max_transition $::long_slew [current_design]
-  with_output_to_variable text { report_check_types -max_slew -violators -scene slow }
+  set_max_capacitance $::long_load [current_design]
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene slow }
   set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
   read_spef $nominal
   set nets {}
   foreach line [split $text \n] {
@@ -688,7 +692,7 @@ for {set limit_round 1} {$limit_round <= 2} {incr limit_round} {
   set nets [slow_limit_nets]
   puts "ECO [llength $nets] nets miss a limit at sign-off's load"
   set long [lmap net [slow_long_nets] { if {$net in $nets} continue; set net }]
-  puts "ECO [llength $long] more nets pass $long_slew ns of slew at sign-off's load"
+  puts "ECO [llength $long] more nets pass $long_slew ns of slew or $long_load pF of load at sign-off's load"
   if {![llength $nets] && ![llength $long]} {
     break
   }
