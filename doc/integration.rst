@@ -8,11 +8,23 @@ figures below come from the routed design of the run that each names.
 Releases
 --------
 
-Release 1.1 adds ``STATUS.SATURATED`` (bit 5) to release 1.0 as an ECO of 51
-cells on release 1.0's routed layout. Pins, outline, placement of every other
-cell and the clock tree are unchanged, and so are the figures below unless a
-row gives both. The views of release 1.1 come from ``make eco-views``, which
-writes them into ``build/eco/views``.
+Release 1.1 added ``STATUS.SATURATED`` (bit 5) to release 1.0 as an ECO of 51
+cells on release 1.0's routed layout. Release 1.2 is release 1.1's function
+built again from synthesis with less power (specification, Clock gating). For
+the chip:
+
+- Unchanged: the outline, the SRAMs' places and orientations, and every pin's
+  name, layer, place, size and order. The LEF of release 1.2 was compared with
+  release 1.1's for outline and pins and found equal (``make lef-compare``,
+  the run record Release 1.2 power recovery), so the chip's floorplan stays as
+  it is. The supply straps, the reset and scan sequences, the port budgets and
+  the register map are unchanged too.
+- New: the netlist, the parasitics, the GDS, the timing models and the
+  chip-facing constraints (the port budgets count from new clock arrivals,
+  given in each file), and the power figure below. Take all views of release
+  1.2 together; none of them mixes with release 1.1's.
+- Scan: the eight chains hold other flops in another order than release 1.1's,
+  and their lengths differ; the chains' ports are the same.
 
 Clocks
 ------
@@ -220,14 +232,12 @@ views-check``). The budgets are written to 0.1 ps, and the largest difference
 seen is 0.05 ps. The typical files are written and checked as text, but their
 slacks are not compared.
 
-The views of another routed database are built into a folder of their own,
-for example for the ECO of release 1.1 (``make eco-views`` does the same)::
-
-    make views views-check VIEWS_STAGE_DIR=build/eco/flow VIEWS_STAGE=8_saturated VIEWS_DIR=build/eco/views
-
-The defaults are ``build/flow``, ``7_eco`` and ``build/views``. A key in the
-views folder names the database files, and every view is rebuilt when they
-change.
+The views of another routed database are built into a folder of their own
+with ``VIEWS_STAGE_DIR``, ``VIEWS_STAGE`` and ``VIEWS_DIR``; the defaults are
+``build/flow``, ``7_eco`` and ``build/views``. A key in the views folder names
+the database files, and every view is rebuilt when they change. Release 1.1's
+views come from its own commit: ``make release-1.1-views`` builds them in a
+worktree under ``build/releases/1.1``.
 
 Not checked
 -----------

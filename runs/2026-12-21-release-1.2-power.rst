@@ -191,3 +191,129 @@ Left as they are, and why: the histogram, buffer and coefficient SRAM enables (e
 address and pair registers and the flush tile and channel copies (11 and 10 bits that load every clock, below
 the eight-bit group floor or copies that the interface's stream needs each clock); the pipeline valid flags
 (every clock, one bit each); the lane datapath, which synthesis already gates by its stage valids at duty 0.48.
+
+Runs
+----
+
+Each layout ran from synthesis to the routed ECO stage (``make eco``, 4 threads, routing on 8), and its power was
+read with ``signoff run --only power`` on a configuration of its own pointed at that build (``make
+power-breakdown`` for the tables).
+
+Synthesis. gatesyn splits every enable group over gates of at most eight flops whatever the settings:
+``-min_bits 16 -max_bits 2048`` gave 1,230 gates for 9,664 bits (groups of five to eight), and ``-free_trees``
+changed nothing (1,230 and 1,235). The 1,656 gates of release 1.2's RTL come from 206 enables, so a script merges
+the gates of each enable after synthesis (``scripts/clock_gate_merge.py``); the merged netlist is proved against
+the RTL with the synthesis hints (``make equiv``, exit 0). The first version of the merge, in Tcl, rewrote the
+40 MB netlist once per merged gate and had not ended after 20 minutes; the Python one takes 3 s.
+
+.. list-table:: Layouts (7_eco stage, router's extraction; power from sign-off's power check)
+   :header-rows: 1
+
+   * - run
+     - gates
+     - power
+     - energy
+     - skew
+     - SRAM offsets
+     - hold buffers
+     - what it showed
+   * - 1: one gate per enable group
+     - 207
+     - 81.58 mW
+     - 
+     - 0.688 ns (fail)
+     - bank buffer 0 at -15 ps
+     - 2,881, 1.15%
+     - groups of over 64 flops get two buffer levels behind the gate: ``u_coef.weight`` of one lane at 2.166 ns
+       against SRAM clocks from 1.478 ns; 132 flops later than 2.05 ns
+   * - 2: at most 64 flops a gate
+     - 295
+     - 84.80 mW
+     - 18,399 nJ
+     - 0.564 ns
+     - all inside, narrowest 1 ps (bank 7)
+     - 3,022, 1.21%
+     - one leaf drove nine pins: two SRAM clock buffers went back to the same best tap
+   * - 3: the best tap only where it has room
+     - 295
+     - 
+     - 
+     - 0.806 ns (fail)
+     - banks 5 and 7 out (-0.39, -0.36 ns)
+     - 
+     - bank 7 could not go back to its best tap and stayed on the last one tried (-0.53 ns at the tree)
+   * - 4: the best tried tap that has room
+     - 295
+     - 
+     - 
+     - 0.580 ns
+     - bank 2 at -2 ps (three ``read_address`` flops)
+     - 
+     - the ECO stage sized only buffer leaves, and the gated subtrees are built with inverters (1,531 ``inv_4``
+       leaves in run 2), so the flops of those leaves could not be moved
+   * - 5: leaves of either kind sized for the SRAM window (ECO stage only)
+     - 295
+     - 84.73 mW
+     - 
+     - 0.580 ns
+     - all inside, narrowest 22 ps (bank 2)
+     - 
+     - a whole sign-off gave SIGNOFF PASS (30 checks; setup +0.162 ns, hold +0.029 ns), but its LEF moved 236 of
+       274 pins against release 1.1's
+   * - 6: release 1.1's pins (``flow/pins.tcl``)
+     - 295
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sign-off's electrical check failed on two lane tap pins at slow: 2.73 and 2.55 ns of slew against 2.507 ns,
+       on a 2.5 mm detoured net that the router's extraction read at 1.50 ns; the ECO stage now buffers every net
+       over 1.2 ns at sign-off's load (548 nets). Record buffer 1 then stood 44 ps out of its SRAM window: its
+       address group sat behind a gate 0.1 ns later than its other flops, and the clock score, which counted every
+       flop outside the inner bounds, kept the SRAM where it was; with flops outside the real window weighted a
+       hundredfold it moved, to 17 ps out (span 0.155 ns, over the window's 0.15 ns)
+   * - 7: the record buffers' address registers without a gate of their own
+     - 293
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a small netlist change, and a chaotic global route: a lane tap net from the coefficient store detoured,
+       and setup at global route went from -1.80 to -6.95 ns over three repair rounds; the change was taken back
+   * - 8: run 6's netlist; a macro still outside its window after the limit repairs is mended last
+     - 295
+     - see the sign-off below
+     - 
+     - 0.585 ns
+     - all inside, narrowest 20 ps (record buffer 1)
+     - 
+     - the limit repairs had moved buffer 1's address group from 0.428 to 0.467 ns; its gate now takes the clock
+       one level higher (one net routed again) and buffer 1 stands 0.320 to 0.404 ns; the release build
+
+Other failures on the way
+-------------------------
+
+- ``make -n signoff`` ran the sign-off command: make runs recipe lines that hold ``$(MAKE)`` even under ``-n``,
+  and the sign-off recipe does. It was stopped.
+- Merging the gates in Tcl rewrote the netlist once per merged gate (20 minutes, unfinished); the Python merge
+  rewrites it in one pass (3 s).
+- The ECO stage's clock sizing handled only buffer leaves; the gated subtrees are built with inverters as often
+  (run 4). Leaves right behind a gate could not hand a step to the gate's own clock buffer (run 6).
+- The own check of the LEF found 236 of 274 pins moved (run 5): the pin placer follows the netlist. The floorplan
+  now places every signal pin from release 1.1's abstract.
+
+Weaknesses
+----------
+
+- The ECO stage's extraction reads detoured nets far faster than sign-off's (1.50 against 2.73 ns of slew), so
+  it buffers every net over 1.2 ns of slow slew, about 800 buffers in two rounds on the release build, where a
+  closer model of sign-off's extraction would place fewer.
+- The rescue's new clock tap assumes that the gate's clock buffer is a buffer; behind an inverter it would invert
+  the gate's clock. It was used once, on a buffer; the routed netlist's equivalence with the RTL and sign-off's
+  ``equiv`` and ``gatesim`` would refuse an inverted clock.
+- Leaf sizes behind the gates are the tree builder's; the smallest size per leaf was not applied (design review
+  P2).
+- Power is estimated here from each run's own sign-off power check; no estimate was made at placement or at the
+  clock tree, so each idea cost a routed layout (about 20 minutes) and a power run (about 12 minutes).

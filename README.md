@@ -13,103 +13,84 @@ macros.
 ![Routed layout](doc/layout.png)
 
 The picture is release 1.0's routed design after its ECO (cell density with fill, macros
-outlined). Release 1.1 adds 51 cells to it and moves none.
+outlined). Release 1.1 adds 51 cells to it and moves none; release 1.2's picture
+comes with its sign-off.
 
 ## Status
 
-The design is signed off and released as 1.0 and 1.1 (see below). Release 1.1
-adds `STATUS.SATURATED` as an ECO of 51 cells on release 1.0's routed layout.
-`make signoff` rebuilds both from a clean checkout: release 1.0 from synthesis
-to its ECO's GDS, and release 1.1 from that routed database, and runs the
-sign-off command whole with each release's configuration, followed by the
-project's own clock, hold-buffer, cell-usage, scan shift and reset checks on
-each routed design and the loop-slack check of release 1.1. The figures below
-are release 1.0's (run record Sixth whole sign-off and release 1.0) unless a
-row names another; release 1.1's are in its section.
+Releases 1.0 (`3637342`) and 1.1 (`78d144c`) are signed off; their figures are
+in their sections below and their run records. Release 1.2 (release 1.1's
+function built again from synthesis with clock gating by plan, on release 1.1's
+pins and outline) is **not yet signed off**: its last clean-checkout sign-off
+(commit `8a9d92d`) fails only the `electrical` check, on four pins of two
+detoured nets from the coefficient store to the lanes (slew up to 3.27 ns
+against 2.507 ns at slow, and 632 fF against 600 fF), which the ECO stage's
+extraction reads far lower than sign-off's; every other check that had run
+passed. The run record Release 1.2 power recovery has the plan, each run and
+its failures.
+
+What release 1.2 has reached (run record Release 1.2 power recovery):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow / typ / fast | met | +0.396 / +1.510 / +1.694 ns | whole sign-off |
-| hold, slow / typ / fast | met | +0.172 / +0.112 / +0.045 ns (shift the same) | whole sign-off |
-| placed setup, slow | within 5% of 7.84 ns, 0 in CI | +0.31 ns (ideal clocks) | placement |
-| clock insertion | at most 3.0 ns | 1.923 ns over every sink | own clock report |
-| clock skew | within 0.6 ns | 0.511 ns over every sink, SRAM pins included | own clock report |
-| SRAM clock pins ahead of their flops | 0.3 to 0.45 ns | 0.329 to 0.420 ns, all 11, narrowest margin 29 ps (bank 4) | own clock report |
-| hold buffers | under 2% of cell area | 1.49%, 3,856 buffers (hold met at slow and fast) | own hold share |
-| scan shift through every chain | every chain | 8 chains of 1692 or 1693 flops pass | `make scan-sim` |
-| control outputs after reset, four states | none unknown | none over 2816 cycles (netlist and RTL) | `make reset-sim` |
-| static IR drop | within 3% per rail | 0.081% VDD, 0.109% VSS, fed at the chip's TopMetal2 crossings | whole sign-off |
-| slew, capacitance, fanout | Liberty limits | met | whole sign-off |
-| DRC, LVS, router, antennas | clean | clean (kit's extra rules not run) | whole sign-off |
-| removed cells in the netlist | none | none in the synthesized, placed and routed netlists | `make cell-usage` |
-| die area | 5.16 to 5.17 mm2 (frozen outline) | 5.17 mm2 (2777.76 x 1859.76 um) | whole sign-off |
-| die width over height | 1.45 to 1.55 | 1.494 | whole sign-off |
-| starting utilization | 62% | 62.0% synthesized, 69.7% routed | whole sign-off |
-| cells | about 105,000 (limit 210,000) | 98,615 synthesized, LANES = 8 (59,346 at LANES = 4) | RTL freeze |
-| points per lane cycle | at least 0.98 | 0.9974 | bench run `workload` |
-| beats per cycle | at least 0.98 | 1.0000 | bench run `workload` |
-| drawing rate against prediction | at least 0.98 | 0.9932 | bench run `workload` |
-| power, workload | | 103.8 mW at typical | whole sign-off |
+| power, workload at typical | at most 93.5 mW | 84.73 mW (release 1.1: 103.9 mW, -18.5%) | run 5, whole sign-off (SIGNOFF PASS, but with pins moved) |
+| energy, workload | at most 20,290 nJ | 18,399 nJ (release 1.1: 22,546) | run 2, sign-off power check |
+| bench cycles and rates | release 1.1's | 27,674 cycles; 0.9974, 1.0, 0.9932 | sign-off bench on release 1.2's RTL |
+| pins and outline | release 1.1's | all 274 signal pins from release 1.1's abstract | floorplan DEF compared with release 1.1's |
+| clock gates | by plan | 295 gates (1,690 in 1.1), 42.9 flops a gate (5.8), 93.3% of flops behind a gate of their own (72.7%) | release netlist |
+| clock skew, insertion, SRAM offsets | 0.6 ns, 3.0 ns, 0.30 to 0.45 ns | 0.585 ns, 2.480 ns, 0.320 to 0.420 ns (narrowest 19 ps) | run 8, own clock report on the router's extraction |
+| hold buffers | under 2% | 1.21% (run 2) | own hold share |
+| setup and hold at every corner | met | met (sign-off `slack` passes) | run 8, sign-off |
 
-Closed: the specification and the review table, the RTL at full size and its
-freeze, the self-checking testbench with coverage, mutants and the histogram's
-commit race, synthesis on the restricted list, the frozen floorplan, power
-grid, scan insertion, placement, clock tree with early SRAM clocks, routing, the
-post-route ECO and GDS, equivalence of the routed netlist to the RTL, the scan
-shift and four-state reset simulations of the routed netlist, the hand-off
-views with stand-alone constraints, the IR drop on the chip's stated feed, and
-the whole sign-off and release runs with the project's own checks. For release
-1.1: the RTL, bench and model patches, the ECO script on the routed database,
-its sign-off configuration with a frozen layout, equivalence of its netlist to
-the patched RTL and to its synthesis, the loop-slack budget, its views, and its
-whole sign-off and release runs.
+Closed for release 1.2: the fold of release 1.1 into `rtl/` and `tb/` (the bench
+equals the locked one), the power analysis of release 1.1 and the plan with its
+estimates, the RTL enables (100 registers, each with a shadow check bound into
+the locked bench, and the register comparison with release 1.1's RTL, which
+finds exactly those registers different), clock gating by plan (synthesis
+settings and the per-group merge), scan chains by gate, the floorplan on
+release 1.1's pins, the ECO stage's SRAM-window repairs for gated subtrees,
+the design review rows P1 to P5, the specification's clock gating plan, the
+LEF comparison and the release rebuild targets.
 
 Open or weak:
 
-- The kit's extra DRC rules and its density rules were not run, and the LEF
-  has not been placed in a chip.
-- The IR drop rests on the TopMetal2 grid assumed in the integration notes.
-  Fed only at both ends of each strap, as a bound, it is 0.405% VDD (4.86 mV), 0.382% VSS (4.59 mV).
-- The SRAM offsets and the skew over every sink are measured on the router's
-  extraction, which sign-off does not measure. Bank 4 stands 29 ps inside the
-  window, 1 ps short of the 30 ps aimed at (run record Closure trials).
-- Sign-off's fast corner reads clock skew between tree branches up to 0.11 ns
-  worse than the router's extraction, so the ECO keeps 0.15 ns of hold in hand
-  on scan shift paths and leaves port paths untrimmed.
-- The timing models' slow and fast parasitics are the nominal extraction with
-  its capacitance scaled by 1.12 and 0.88. The chip-facing constraints were
-  compared with the mode constraints at the slow and fast corners only.
-- The histogram's commit bound is checked by a forced race on one word in
-  every run, at the ports. A check on every accepted beat would need
-  references inside the design, which the sign-off rules keep out of the bench.
-- Release 1.1: the bench checks that `SATURATED` is set when a STATUS read
-  starts 16 cycles after the `PERF_BEATS` response that shows the hit, not the
-  interface's bound of eight cycles after the commit, which the ports do not
-  show; a set 6 to 16 cycles late would pass. Whether a set wins over a clear in
-  the same cycle is tested on one phase of one event stream. The clear pass over
-  saturated counts with the bit clear is not tested. Release 1.1's
-  configuration plants its own fault (the event judged on the stale read
-  word) in place of release 1.0's extra bank stage, whose patch does not apply
-  over the ECO's.
-- Release 1.1's SRAM offsets are 0.328 to 0.423 ns, narrowest margin 27 ps
-  (bank 0, high side), against 29 ps in release 1.0: the new registers moved
-  their leaves by a few picoseconds.
+- Release 1.2's sign-off: the electrical failures above; the ECO stage buffers
+  every net over 1.2 ns or 0.45 pF at its own slow load (about 870 buffers),
+  but on the two worst nets the buffer halfway along a detoured route still
+  reads over the limit at sign-off. Then the whole clean-checkout `make
+  signoff`, the `--release` run, the recorded `runs/signoff.csv` and the
+  before-and-after table against release 1.1 remain to be done, with the LEF
+  comparison on the routed views.
+- Leaf buffers behind the gates are the tree builder's sizes; the smallest size
+  per leaf (design review P2) was not applied.
+- `u_regs.perf_count` and `u_coef.memory_data` keep enable multiplexers in
+  synthesis, so they still clock every cycle.
+- The register comparison with release 1.1 ends with the checker's exit 2 and
+  the one reason `points-left`, every compare point decided (tools note,
+  Release comparison); it needs the repository's history and is not in CI.
+- Release 1.0's and 1.1's open items stand (extra DRC and density rules not
+  run, LEF not placed in a chip, scaled model parasitics, the saturation flag's
+  bench latency and set-over-clear cases).
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of release 1.1's
-commit `78d144c` in 32 minutes, beside the whole sign-off run, and at release
-1.0's commit `3637342` in 35 minutes. Later commits change only documents and
-run records.
+## Releases
+
+| release | commit | what it is | rebuild and sign off |
+|---|---|---|---|
+| 1.0 | `3637342` | from synthesis | `make release-1.0` (a worktree under `build/releases/1.0`, that commit's `make signoff`) |
+| 1.1 | `78d144c` | `STATUS.SATURATED` as an ECO of 51 cells on 1.0's routed database | `make release-1.1` (rebuilds 1.0 and the ECO, signs off both); `make release-1.1-views` builds its views |
+| 1.2 | not yet released | 1.1's function from synthesis with less power, 1.1's pins and outline | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` |
+
+The run records of 1.0 (Sixth whole sign-off and release 1.0) and 1.1
+(Release 1.1 ECO) stay in `runs/`; their figures are in the before-and-after
+table below and in those records.
 
 ## Release 1.0
 
 Release 1.0 is commit `3637342`. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--record` and then `signoff run signoff/maracas_wfr.toml
 --release` on the same build both gave SIGNOFF PASS (run record Sixth whole
-sign-off and release 1.0). Later commits leave its RTL, bench, model,
-constraints and flow scripts as they were: they add release 1.1 beside it,
-write the chip-facing constraints as plain SDC for each mode and corner, and
-change documents and run records. `make signoff` still rebuilds release 1.0's
-routed database and signs it off with `signoff/maracas_wfr.toml`.
+sign-off and release 1.0). `make release-1.0` rebuilds and signs it off from
+that commit; the head's `make signoff` builds release 1.2.
 
 The hand-off views are built from the ECO stage by
 
@@ -126,9 +107,10 @@ clock and supply figures, the pins, and the reset and scan sequences.
 Release 1.1 adds `STATUS.SATURATED` (interface, Saturation) as an ECO on
 release 1.0's routed database, as the specification's section Release 1.1 ECO
 describes. Release 1.0's sources are unchanged: the RTL and bench patches are
-in `eco/`, `flow/eco_saturated.tcl` edits the routed database, and
-`signoff/maracas_wfr_eco.toml` signs it off with a frozen layout (run record
-Release 1.1 ECO).
+were in `eco/`, `flow/eco_saturated.tcl` edited the routed database, and
+`signoff/maracas_wfr_eco.toml` signed it off with a frozen layout (run record
+Release 1.1 ECO); these files are in its commit, and `make release-1.1`
+rebuilds and signs it off from there.
 
 Release 1.1 is commit `78d144c`. From a clean checkout of it into an empty
 build folder, `make signoff` rebuilt release 1.0 and then release 1.1 and gave
@@ -176,24 +158,20 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, the own checks' failing cases, synthesis, floorplan, grid and
-placement at full size, the floorplan and scan check, the placed-slack check,
-the early sign-off on the placed DEF, the clock tree, routing, the ECO stage
-and GDS, the routed design's slack and router violations, the cell usage of
-the ECO's netlist, the scan shift and four-state reset simulations of it with
-their failing cases, the hand-off views and their check, and the equivalence
-of the ECO's netlist with the RTL. For release 1.1 it runs the patched bench
-with its mutants beside release 1.0's flow, and then, beside release 1.0's
-checks, the ECO stage, its slack and router violations, the loop check's
-failing case, the cell usage, scan shift and reset simulations of its netlist,
-its views and check, and its equivalence with the patched RTL. `make` with no
-target builds the placed design, `make eco` the routed design and its GDS,
-`make eco-layout` release 1.1's, and `make signoff` rebuilds everything and
-runs the sign-off command and the own clock, hold-buffer, cell-usage, scan and
-reset checks on both releases, with the hold buffers by endpoint class and
-release 1.1's loop slack (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`;
-`make signoff-release` and `make signoff-eco` run one release each). `signoff run
-signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop bound.
+checks and the enable checks bound into the locked bench with their faults,
+beside synthesis, floorplan, grid and placement at full size, the floorplan
+and scan check, the placed-slack check, the early sign-off on the placed DEF,
+the clock tree, routing, the ECO stage and GDS, and the routed design's slack
+and router violations; then the cell usage of the ECO's netlist, the scan
+shift and four-state reset simulations of it with their failing cases, the
+hand-off views with their check and the LEF comparison's failing case, and the
+equivalence of the ECO's netlist with the RTL. `make` with no target builds
+the placed design, `make eco` the routed design and its GDS, and `make
+signoff` rebuilds everything and runs the sign-off command and the own clock,
+hold-buffer, cell-usage, scan and reset checks, with the hold buffers by
+endpoint class (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff
+run signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop
+bound.
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the
 OpenROAD flow platform for it (`$FLOW_HOME`), OpenROAD, Verilator, KLayout and
@@ -203,25 +181,27 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 
 | target | what it builds |
 |---|---|
-| `make synth` | netlist on the yield-approved list, `build/synth/maracas_wfr.v` |
+| `make synth` | netlist on the yield-approved list with its clock gates merged by group, `build/synth/maracas_wfr.v` |
 | `make floorplan pdn place` | placed database and DEF in `build/flow/` |
-| `make cts route final` | clock tree, routing, routed DEF, netlist, SPEF and GDS |
+| `make cts route final eco` | clock tree, routing, the ECO stage, routed DEF, netlist, SPEF and GDS |
 | `make clock-report hold-share hold-classes CHECK_STAGE=7_eco` | the own clock and hold-buffer figures of the routed design, hold buffers by class |
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
-| `make views views-check` | the hand-off views of release 1.0 in `build/views/`, and their check |
+| `make views views-check` | the hand-off views in `build/views/`, and their check |
+| `make lef-compare` | the LEF's outline and pins against release 1.1's (`make release-1.1-views` first) |
 | `make equiv` | equivalence of a netlist with the RTL |
+| `make equiv-release` | release 1.1's RTL against 1.2's, register by register, against the list of changed registers |
+| `make bench-checks bench-checks-test` | the enable checks bound into the locked bench, and their faults |
+| `make power-breakdown POWER_RUN=...` | power of a sign-off run by class, unit, clock level and gate, `build/power/` |
+| `make release-1.0`, `make release-1.1` | an earlier release rebuilt and signed off from its commit |
 | `make picture` | `doc/layout.png` |
-| `make eco-src eco-synth` | release 1.1's patched sources and their synthesis in `build/eco/` |
-| `make eco-layout` | release 1.1's ECO on the routed database, `build/eco/flow/8_saturated.*` |
-| `make eco-equiv eco-views loop-slack` | release 1.1's equivalence, views in `build/eco/views/`, and loop slack against release 1.0 |
 
 Each stage rebuilds only when the content of its inputs changes. `build/` may
 be a link to a cache folder.
 
 ## Documents
 
-- [Specification](doc/specification.rst): units, pipeline, memories, clocking and floorplan.
+- [Specification](doc/specification.rst): units, pipeline, memories, clocking, clock gating and floorplan.
 - [Interface](doc/interface.rst): ports, record format, drawing arithmetic, registers and resets.
 - [Design review](doc/design_review.rst): the review findings and the tests that cover them.
 - [Integration notes](doc/integration.rst): clock and supply figures, pins, resets, test and the hand-off views.
