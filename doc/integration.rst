@@ -9,16 +9,18 @@ Releases
 --------
 
 Release 1.1 added ``STATUS.SATURATED`` (bit 5) to release 1.0 as an ECO of 51
-cells on release 1.0's routed layout. Release 1.2 is release 1.1's function
-built again from synthesis with less power (specification, Clock gating). For
-the chip:
+cells on release 1.0's routed layout. Release 1.2, not yet signed off, is
+release 1.1's function built again from synthesis with less power
+(specification, Clock gating). The figures in the tables below are release
+1.0's and 1.1's until it is. For the chip:
 
 - Unchanged: the outline, the SRAMs' places and orientations, and every pin's
-  name, layer, place, size and order. The LEF of release 1.2 was compared with
-  release 1.1's for outline and pins and found equal (``make lef-compare``,
-  the run record Release 1.2 power recovery), so the chip's floorplan stays as
-  it is. The supply straps, the reset and scan sequences, the port budgets and
-  the register map are unchanged too.
+  name, layer, place, size and order: the floorplan places each signal pin
+  where release 1.1's abstract has it, and the placed design's pins were
+  compared with release 1.1's routed DEF and found equal. The comparison of
+  release 1.2's LEF with release 1.1's (``make lef-compare``) comes with its
+  sign-off, which is not finished. The supply straps, the reset and scan
+  sequences, the port budgets and the register map are unchanged too.
 - New: the netlist, the parasitics, the GDS, the timing models and the
   chip-facing constraints (the port budgets count from new clock arrivals,
   given in each file), and the power figure below. Take all views of release

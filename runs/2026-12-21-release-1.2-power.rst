@@ -284,13 +284,18 @@ the RTL with the synthesis hints (``make equiv``, exit 0). The first version of 
        and setup at global route went from -1.80 to -6.95 ns over three repair rounds; the change was taken back
    * - 8: run 6's netlist; a macro still outside its window after the limit repairs is mended last
      - 295
-     - see the sign-off below
+     - 
      - 
      - 0.585 ns
      - all inside, narrowest 20 ps (record buffer 1)
      - 
      - the limit repairs had moved buffer 1's address group from 0.428 to 0.467 ns; its gate now takes the clock
-       one level higher (one net routed again) and buffer 1 stands 0.320 to 0.404 ns; the release build
+       one level higher (one net routed again) and buffer 1 stands 0.320 to 0.404 ns. A clean checkout of 4e019cf
+       then failed sign-off's electrical check on one pin (613 fF on a coefficient register against 600 fF), and
+       with loads over 0.45 pF split too (8a9d92d, the checkout moved forward before its ECO stage; the commits
+       differ only in ``flow/eco.tcl``) on four: 3.27 ns of slew at slow on the input of a buffer that the split
+       had put halfway along a detoured lane tap net, and 632 fF on the same register. Every other check that
+       had run passed (slack at every corner, clocks, power, gatesim, sdc, macros).
 
 Other failures on the way
 -------------------------
@@ -317,3 +322,15 @@ Weaknesses
   P2).
 - Power is estimated here from each run's own sign-off power check; no estimate was made at placement or at the
   clock tree, so each idea cost a routed layout (about 20 minutes) and a power run (about 12 minutes).
+
+Where it stands
+---------------
+
+Release 1.2 is not signed off. The power goal is met with room on every layout measured (81.6 to 84.8 mW
+against 93.5 mW), and timing, clocks, SRAM windows and hold buffers close; what is left is a handful of nets from
+the coefficient store to the lanes that the router leads round a crowded channel, which sign-off's extraction
+reads far slower than the ECO stage's. Splitting them halfway does not hold, since the buffer lands beside the
+detour. The next step is to keep those registers near their lanes (placement regions or soft blockages in the
+channel) rather than to mend the nets after routing, then the whole clean-checkout sign-off with
+``SIGNOFF_FLAGS=--record``, the ``--release`` run, the LEF comparison on the routed views and the before-and-after
+table against release 1.1.
