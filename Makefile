@@ -191,7 +191,7 @@ test-check-slack:
 CHECK_STAGE ?= 4_cts
 CHECK_SPEF = $(if $(filter 6_final 7_eco,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
 
-.PHONY: clock-report clock-report-test hold-share hold-share-test hold-classes
+.PHONY: clock-report clock-report-vias clock-report-test hold-share hold-share-test hold-classes
 
 clock-report: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS_DIR)
@@ -199,6 +199,17 @@ clock-report: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	  > $(LOGS_DIR)/clock_report_$(CHECK_STAGE).log 2>&1 \
 	  || { grep -E '^(FAIL|ERROR|Error)|^\[ERROR' $(LOGS_DIR)/clock_report_$(CHECK_STAGE).log; exit 1; }
 	@grep -E '^(PASS|FIGURE)' $(LOGS_DIR)/clock_report_$(CHECK_STAGE).log
+
+# The same report on an extraction with the technology LEF's via resistance, which sign-off extracts with and the
+# flow's extraction does not. It is reported beside the figures above and does not gate, since releases 1.0 to 1.2
+# were closed on the flow's extraction (run record Release 1.2 power recovery). It fails only where the report
+# cannot run.
+clock-report-vias: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(LOGS_DIR)
+	-CLOCK_DATABASE=$< CLOCK_VIAS=lef $(PNR) scripts/clock_report.tcl > $(LOGS_DIR)/clock_report_vias_$(CHECK_STAGE).log 2>&1
+	@grep -q '^FIGURE macro_offset_margin_ns' $(LOGS_DIR)/clock_report_vias_$(CHECK_STAGE).log \
+	  || { echo "clock-report-vias: the report did not run to its end"; tail -20 $(LOGS_DIR)/clock_report_vias_$(CHECK_STAGE).log; exit 1; }
+	@grep -E '^(PASS|FAIL|FIGURE)' $(LOGS_DIR)/clock_report_vias_$(CHECK_STAGE).log | sed 's/^/with sign-off vias: /'
 
 clock-report-test: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)
@@ -285,7 +296,8 @@ ci-release-checks:
 
 # SIGN-OFF
 # The release from its sources to its GDS, the sign-off command on it, and the project's own clock, hold-buffer,
-# cell-usage, scan shift and reset checks on the routed design, with the hold buffers by class. All of them run;
+# cell-usage, scan shift and reset checks on the routed design, with the hold buffers by class and the clock report
+# on sign-off's via resistance (reported only). All of them run;
 # the target fails if any of them does, and names each, so a miss listed in signoff/pending still shows here.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
@@ -298,6 +310,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)' build/signoff/$(DESIGN).log; \
 	$(MAKE) clock-report CHECK_STAGE=7_eco || failed="$$failed clock-report"; \
+	$(MAKE) clock-report-vias CHECK_STAGE=7_eco || failed="$$failed clock-report-vias"; \
 	$(MAKE) hold-share CHECK_STAGE=7_eco || failed="$$failed hold-share"; \
 	$(MAKE) hold-classes CHECK_STAGE=7_eco || failed="$$failed hold-classes"; \
 	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed cell-usage"; \

@@ -584,34 +584,53 @@ for {set round 3} {$round <= 7 && [macros_outside]} {incr round} {
 
 
 # LIMITS AT SIGN-OFF'S LOAD
-# Sign-off reads the slow corner with 12% more wire capacitance than this extraction, and a few long nets that
-# repair left just under a limit break it there. repair_design does not see them, because it works from
-# estimates. The extraction is therefore read back with that factor, and the driver of each net that then
-# misses a slew or load limit takes the next size, two rounds at most. Repair's own buffers there were
+# Sign-off extracts with the technology LEF's via resistance and reads the slow corner with 12% more wire
+# capacitance, and a few long nets that repair left just under a limit break it there. repair_design does not
+# see them, because it works from estimates. The limits are therefore judged on an extraction with the LEF's
+# vias, read back with that factor and 5% more on resistance and capacitance, and the driver of each net that
+# then misses a slew or load limit takes the next size, two rounds at most. Repair's own buffers there were
 # sg13g2_buf_1, whose 0.3 pF the nets round the record buffers exceed. A driver that is no buffer or inverter
-# gets a buffer halfway to the farther half of its loads instead.
+# gets a buffer halfway along its route to the farther half of its loads instead.
+set limit_margin 1.05
+
 proc odb_name {name} {
   string map {[ \\[ ] \\]} $name
 }
 
+proc signoff_extraction {path} {
+  use_lef_via_resistance
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $path
+  source $::platform_dir/setRC.tcl
+}
+
 proc slow_limit_nets {} {
   set nominal $::results_dir/7_eco_work.spef
+  set lef_vias $::results_dir/7_eco_work_vias.spef
   set scaled $::results_dir/7_eco_work_slow.spef
   write_spef $nominal
-  set in [open $nominal]
+  signoff_extraction $lef_vias
+  set in [open $lef_vias]
   set out [open $scaled w]
-  set found 0
+  set units 0
   while {[gets $in line] >= 0} {
-    if {!$found && $line eq "*C_UNIT 1 PF"} {
-      set line "*C_UNIT 1.12 PF"
-      set found 1
+    if {$line eq "*C_UNIT 1 PF"} {
+      set line [format "*C_UNIT %.4f PF" [expr {1.12 * $::limit_margin}]]
+      incr units
+    } elseif {$line eq "*R_UNIT 1 OHM"} {
+      set line [format "*R_UNIT %.4f OHM" $::limit_margin]
+      incr units
     }
     puts $out $line
+    if {$units == 2} {
+      fcopy $in $out
+      break
+    }
   }
   close $in
   close $out
-  if {!$found} {
-    error "the extraction has no capacitance unit of 1 PF to scale"
+  if {$units != 2} {
+    error "the extraction has no capacitance unit of 1 PF or resistance unit of 1 OHM to scale"
   }
   read_spef $scaled
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene slow }
@@ -623,7 +642,10 @@ proc slow_limit_nets {} {
       if {$inst eq "NULL"} {
         error "no instance $inst_name behind a limit miss"
       }
-      dict set nets [[$inst findITerm $pin_name] getNet] 1
+      set net [[$inst findITerm $pin_name] getNet]
+      if {[$net getSigType] eq "SIGNAL"} {
+        dict set nets $net 1
+      }
     }
   }
   dict keys $nets
@@ -632,6 +654,45 @@ proc slow_limit_nets {} {
 proc iterm_point {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# A net led round a macro has its middle far off the straight line, often over the macro, and a buffer placed
+# there legalizes to the wrong side. The buffer therefore goes to the point of the routed wire that lies
+# farthest from both the driver and the centre of the farther loads.
+proc route_middle {net driver_x driver_y load_x load_y} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+  }
+  set best {}
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set x0 [expr {[$shape xMin] / double($::dbu)}]
+    set y0 [expr {[$shape yMin] / double($::dbu)}]
+    set x1 [expr {[$shape xMax] / double($::dbu)}]
+    set y1 [expr {[$shape yMax] / double($::dbu)}]
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set ends [list [list $x0 [expr {($y0 + $y1) / 2}]] [list $x1 [expr {($y0 + $y1) / 2}]]]
+    } else {
+      set ends [list [list [expr {($x0 + $x1) / 2}] $y0] [list [expr {($x0 + $x1) / 2}] $y1]]
+    }
+    foreach point $ends {
+      lassign $point x y
+      set score [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+      if {$best eq "" || $score > [lindex $best 0]} {
+        set best [list $score $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+  }
+  lrange $best 1 2
 }
 
 proc split_net {net index} {
@@ -645,8 +706,9 @@ proc split_net {net index} {
     }
   }
   set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set x [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] + $driver_x) / 2}]
-  set y [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / [llength $far] + $driver_y) / 2}]
+  set load_x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / [llength $far]}]
+  lassign [route_middle $net $driver_x $driver_y $load_x $load_y] x y
   set pins [lmap load $far { pin_of [lindex $load 1] }]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
     -buffer_name eco_limit_$index -net_name eco_limit_${index}_net
@@ -654,52 +716,14 @@ proc split_net {net index} {
     [llength $loads] $index $x $y]
 }
 
-# Sign-off's extraction reads a long detoured wire far slower than this one: a lane's tap net of 2.5 mm, at
-# 1.50 ns of slew here, read 2.73 ns there against a limit of 2.507 ns. Every net whose slow slew at sign-off's
-# load passes long_slew therefore gets a buffer halfway to its farther loads, whatever drives it, in both rounds:
-# after one split, the first half of one such net still read 2.55 ns there.
-set long_slew 1.2
-# The same holds for load: a coefficient register drove 613 fF there, against a limit of 600 fF, after the split.
-set long_load 0.45
-
-proc slow_long_nets {} {
-  set nominal $::results_dir/7_eco_work.spef
-  read_spef $::results_dir/7_eco_work_slow.spef
-  set_max_transition $::long_slew [current_design]
-  set_max_capacitance $::long_load [current_design]
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene slow }
-  set_max_transition 100 [current_design]
-  set_max_capacitance 100 [current_design]
-  read_spef $nominal
-  set nets {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-      set inst [$::block findInst [odb_name $inst_name]]
-      if {$inst eq "NULL"} {
-        error "no instance $inst_name behind a slew miss"
-      }
-      set net [[$inst findITerm $pin_name] getNet]
-      if {[$net getSigType] eq "SIGNAL"} {
-        dict set nets $net 1
-      }
-    }
-  }
-  dict keys $nets
-}
-
 set split_index 0
 for {set limit_round 1} {$limit_round <= 2} {incr limit_round} {
   set nets [slow_limit_nets]
-  puts "ECO [llength $nets] nets miss a limit at sign-off's load"
-  set long [lmap net [slow_long_nets] { if {$net in $nets} continue; set net }]
-  puts "ECO [llength $long] more nets pass $long_slew ns of slew or $long_load pF of load at sign-off's load"
-  if {![llength $nets] && ![llength $long]} {
+  puts "ECO [llength $nets] nets miss a limit at sign-off's load with [expr {round(($limit_margin - 1) * 100)}]% margin"
+  if {![llength $nets]} {
     break
   }
   start_edits
-  foreach net $long {
-    split_net $net [incr split_index]
-  }
   foreach net $nets {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
@@ -872,6 +896,7 @@ foreach scene {slow fast} {
   report_check_types -max_slew -max_capacitance -scene $scene
 }
 report_limits "ECO after"
+puts "ECO after [llength [slow_limit_nets]] nets miss a limit at sign-off's load with [expr {round(($limit_margin - 1) * 100)}]% margin"
 report_macros "ECO after"
 report_tns
 report_tns -min

@@ -16,6 +16,43 @@ foreach cell $macro_cells {
 }
 
 set_thread_count $::env(THREADS)
+
+# VIA RESISTANCE
+# The platform's wire values set every via of Metal1 to Metal5 at 2 ohms, a tenth of the technology LEF's
+# 20 ohms. Sign-off extracts with the LEF's values, and so read long detoured nets at about twice the
+# resistance of the flow's extraction (2.07 against 1.07 ns of slew on a 3.6 mm net). Checks that must
+# foresee sign-off's reading set the LEF's values before they extract.
+proc lef_cut_resistances {path} {
+  set channel [open $path]
+  set layer ""
+  set cut 0
+  set values {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    } elseif {$layer ne "" && [regexp "^END\\s+$layer\$" $line]} {
+      set layer ""
+    }
+  }
+  close $channel
+  if {![dict size $values]} {
+    error "no cut layer resistance in $path"
+  }
+  return $values
+}
+
+proc use_lef_via_resistance {} {
+  dict for {layer ohms} [lef_cut_resistances $::platform_dir/lef/sg13g2_tech.lef] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 file mkdir $results_dir $reports_dir
 
 # STAGE HELPERS

@@ -8,6 +8,8 @@ proc setting {name default} {
 # SETTINGS
 set database [setting CLOCK_DATABASE $::env(RESULTS_DIR)/4_cts.odb]
 set spef [setting CLOCK_SPEF ""]
+# With CLOCK_VIAS=lef the routed design is extracted here with the technology LEF's via resistance, as sign-off
+# extracts it, in place of the flow's extraction.
 set insertion_max [setting CLOCK_INSERTION_MAX 3.0]
 set skew_max [setting CLOCK_SKEW_MAX 0.6]
 set offset_min [setting CLOCK_OFFSET_MIN 0.30]
@@ -39,7 +41,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-if {$spef ne ""} {
+if {[setting CLOCK_VIAS platform] eq "lef"} {
+  use_lef_via_resistance
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} elseif {$spef ne ""} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
