@@ -114,6 +114,8 @@ checks_flush_read_data.runs := test=flush,seed=4
 checks_flush_read_data.check := shadow .*u_bank\.read_data
 checks_join_first_only.runs := test=workload,seed=1 test=sweep,seed=2
 checks_join_first_only.check := shadow .*u_window\.grp_join
+checks_perf_event_increment.runs := test=flush,seed=4
+checks_perf_event_increment.check := shadow .*u_regs\.perf_count
 
 bench-checks-test: $(BENCH_CHECKS_DIR)/runs.txt
 	@test -n "$(BENCH_CHECKS_FAULTS)" || { echo "bench-checks-test: no fault patch in tests/faults"; exit 1; }
