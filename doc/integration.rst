@@ -9,24 +9,23 @@ Releases
 --------
 
 Release 1.1 added ``STATUS.SATURATED`` (bit 5) to release 1.0 as an ECO of 51
-cells on release 1.0's routed layout. Release 1.2, not yet signed off, is
-release 1.1's function built again from synthesis with less power
-(specification, Clock gating). The figures in the tables below are release
-1.0's and 1.1's until it is. For the chip:
+cells on release 1.0's routed layout. Release 1.2 is release 1.1's function
+built again from synthesis with less power (specification, Clock gating), and
+the figures below are release 1.2's unless they say otherwise. For the chip:
 
 - Unchanged: the outline, the SRAMs' places and orientations, and every pin's
-  name, layer, place, size and order: the floorplan places each signal pin
-  where release 1.1's abstract has it, and the placed design's pins were
-  compared with release 1.1's routed DEF and found equal. The comparison of
-  release 1.2's LEF with release 1.1's (``make lef-compare``) comes with its
-  sign-off, which is not finished. The supply straps, the reset and scan
-  sequences, the port budgets and the register map are unchanged too.
+  name, layer, place, size and order. The floorplan places each signal pin
+  where release 1.1's abstract has it, and release 1.2's LEF compared with
+  release 1.1's (``make lef-compare``) has the same outline and all 276 pins
+  equal. The supply straps, the reset and scan sequences, the port budgets and
+  the register map are unchanged too.
 - New: the netlist, the parasitics, the GDS, the timing models and the
-  chip-facing constraints (the port budgets count from new clock arrivals,
-  given in each file), and the power figure below. Take all views of release
-  1.2 together; none of them mixes with release 1.1's.
+  chip-facing constraints. The mean clock arrival at the port registers is
+  0.55 ns later than release 1.1's (table below), and the chip-facing
+  constraints count the port budgets from it. Take all views of release 1.2
+  together; none of them mixes with release 1.1's.
 - Scan: the eight chains hold other flops in another order than release 1.1's,
-  and their lengths differ; the chains' ports are the same.
+  and their lengths differ (1694 or 1695 flops); the chains' ports are the same.
 
 Clocks
 ------
@@ -54,24 +53,31 @@ Clocks
      - value
      - run
    * - insertion delay, clock pin to the latest sink
-     - 1.923 ns
-     - Sixth whole sign-off and release 1.0, own clock report
+     - 2.469 ns (release 1.1: 1.923 ns)
+     - Release 1.2 power recovery, release run, own clock report
    * - skew over every sink, SRAM clock pins included
-     - 0.511 ns (release 1.1: 0.510 ns)
-     - Sixth whole sign-off and release 1.0, own clock report; Release 1.1 ECO
+     - 0.575 ns (release 1.1: 0.510 ns)
+     - Release 1.2 power recovery, release run, own clock report
+   * - the same two on sign-off's via resistance
+     - 2.622 ns and 0.633 ns (release 1.1: 2.088 and 0.597 ns)
+     - Release 1.2 power recovery, release run, ``make clock-report-vias``
    * - latency and skew over the registers
-     - 1.86 ns latency, 0.37 ns skew
-     - Sixth whole sign-off and release 1.0, sign-off
+     - 2.40 ns latency, 0.38 ns skew
+     - Release 1.2 power recovery, release run, sign-off
    * - mean arrival at the port registers, ``clk``
-     - 1.888 ns late, 1.665 ns early
-     - Sixth whole sign-off and release 1.0, chip-facing constraints
+     - 2.439 ns late, 2.160 ns early (release 1.1: 1.888 and 1.665 ns)
+     - Release 1.2 power recovery, release run, chip-facing constraints
    * - mean arrival at the port registers, ``clk_lite``
-     - 1.849 ns late, 1.627 ns early
-     - Sixth whole sign-off and release 1.0, chip-facing constraints
+     - 2.470 ns late, 2.187 ns early (release 1.1: 1.849 and 1.627 ns)
+     - Release 1.2 power recovery, release run, chip-facing constraints
 
 The mean arrivals are those of the port register nearest the mean, late and
 early with the 5% derates. The chip-facing constraints list them for each
-corner. In release 1.1 they differ from release 1.0's by 1 ps at most.
+corner. The own clock report measures on the flow's extraction, whose via
+resistance is a tenth of the technology LEF's; on the LEF's values, as
+sign-off extracts, the skew over every sink is over its 0.6 ns budget in
+release 1.2 and the record buffers' SRAM clocks stand up to 23 ps outside their
+window. This is open.
 
 Pins
 ----
@@ -139,16 +145,23 @@ another offset must be analysed again.
      - worst drop, VSS
      - run
    * - TopMetal2 crossings at 180 um (signed off)
-     - 0.081% (0.97 mV)
-     - 0.109% (1.30 mV)
-     - Sixth whole sign-off and release 1.0 (the same in release 1.1)
+     - 0.135% (1.62 mV)
+     - 0.069% (0.82 mV)
+     - Release 1.2 power recovery, release run (release 1.1: 0.081% and 0.109%)
    * - both ends of each strap only (bound)
      - 0.405% (4.86 mV)
      - 0.382% (4.59 mV)
-     - Sixth whole sign-off and release 1.0, ``-D feed=ends``
+     - Sixth whole sign-off and release 1.0, ``-D feed=ends`` (not run on release 1.2)
 
 The 3% limit per rail is shared between the chip's grid and the block's, so
 the chip's own drop up to the block's straps may take the rest.
+
+Power
+-----
+
+Release 1.2 draws 86.13 mW at the typical corner on the bench's workload run
+(release 1.1: 103.92 mW), and 18,687 nJ over that run (release 1.1: 22,546 nJ),
+from sign-off's power check on the release run, without glitch power.
 
 Resets
 ------

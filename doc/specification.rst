@@ -420,6 +420,38 @@ Left without a gate of their own:
   keeps their enable multiplexers: the counters' adders are its latest paths, and the write issue depends on
   the request from ``clk_lite``.
 
+Power
+^^^^^
+
+On the workload run at the typical corner, release 1.2's routed design draws 86.13 mW against release 1.1's
+103.92 mW, and 18,687 nJ over the run against 22,546 nJ (sign-off's power check on the release run, run record
+Release 1.2 power recovery). The gates take 93.3% of the flops, 42.9 a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1
+     - release 1.2
+   * - flops
+     - 41.35 mW
+     - 34.27 mW
+   * - SRAMs
+     - 21.38 mW
+     - 20.89 mW
+   * - clock buffers
+     - 24.42 mW (4,785)
+     - 18.58 mW (3,267)
+   * - logic
+     - 10.79 mW
+     - 11.00 mW
+   * - clock gates
+     - 5.66 mW (1,690)
+     - 1.20 mW (296, the AXI4-Lite gate included)
+   * - hold buffers
+     - 0.32 mW
+     - 0.20 mW
+
 Registers whose next state changed
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

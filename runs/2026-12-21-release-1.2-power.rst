@@ -199,9 +199,9 @@ Each layout ran from synthesis to the routed ECO stage (``make eco``, 4 threads,
 read with ``signoff run --only power`` on a configuration of its own pointed at that build (``make
 power-breakdown`` for the tables).
 
-Synthesis. gatesyn splits every enable group over gates of at most eight flops whatever the settings:
-``-min_bits 16 -max_bits 2048`` gave 1,230 gates for 9,664 bits (groups of five to eight), and ``-free_trees``
-changed nothing (1,230 and 1,235). The 1,656 gates of release 1.2's RTL come from 206 enables, so a script merges
+Synthesis splits every enable group over gates of at most eight flops whatever its clock gating settings (tools
+note, Synthesis). A wider group bound gave 1,230 gates for 9,664 bits (groups of five to eight), and letting
+the gates' trees free changed nothing (1,230 and 1,235). The 1,656 gates of release 1.2's RTL come from 206 enables, so a script merges
 the gates of each enable after synthesis (``scripts/clock_gate_merge.py``); the merged netlist is proved against
 the RTL with the synthesis hints (``make equiv``, exit 0). The first version of the merge, in Tcl, rewrote the
 40 MB netlist once per merged gate and had not ended after 20 minutes; the Python one takes 3 s.
@@ -296,6 +296,85 @@ the RTL with the synthesis hints (``make equiv``, exit 0). The first version of 
        differ only in ``flow/eco.tcl``) on four: 3.27 ns of slew at slow on the input of a buffer that the split
        had put halfway along a detoured lane tap net, and 632 fF on the same register. Every other check that
        had run passed (slack at every corner, clocks, power, gatesim, sdc, macros).
+   * - 9: limits judged on an extraction with the technology LEF's via resistance (ECO stage only, on run 8's
+       routed design)
+     - 295
+     - 
+     - 
+     - 0.575 ns
+     - all inside, narrowest 21 ps (record buffer 1)
+     - 
+     - the ECO stage found 9 nets and then 1 over a limit with 5% margin and sized their buffers (11 cells, 22
+       nets routed again, no split, against 872 buffers before); setup +0.595 ns and hold +0.161 and +0.077 ns at
+       slow and fast on its extraction. This is the flow of the release run below.
+
+
+Via resistance
+--------------
+
+Run 8's electrical misses came from the extraction, not from the nets. Sign-off extracts with the kit's rules file,
+the same one the flow uses, but first gives every cut layer the technology LEF's resistance (20 ohms on Via1 to
+Via4, 4 and 2.2 ohms on the top vias). The platform's wire values, which every stage sources, set those vias at 2
+ohms, a tenth of that, and extraction takes them from the database. On four nets of run 8 the total resistance
+read 1,418 to 3,171 ohms in the flow's SPEF against 3,887 to 4,994 in sign-off's, at equal capacitance:
+
+.. list-table:: One net of run 8 at slow (``eco_limit_735_net27660``, 3.6 mm, driven by ``sg13g2_buf_8``)
+   :header-rows: 1
+
+   * - extraction
+     - resistance
+     - capacitance
+     - slew at its load
+   * - flow, platform vias, capacitance times 1.12
+     - 1,954 ohms
+     - 0.532 pF
+     - 1.07 ns
+   * - flow, LEF vias, capacitance times 1.12
+     - 4,438 ohms
+     - 0.532 pF
+     - 2.05 ns
+   * - sign-off, slow corner
+     - 4,470 ohms
+     - 0.534 pF
+     - 2.07 ns
+
+With the LEF's vias, sign-off's slow slew over the flow's is 0.95 to 1.04 over the 2,427 pins that pass 1.0 ns
+in both (median 1.00); with the platform's it reached 1.94. The splitting of every net over 1.2 ns (run 6) was a
+blind margin for this, and made things worse: its two rounds put in 872 buffers and routed 1,166 and then 602 nets again, many through the crowded channel
+east of the record buffers, and the incremental route led one of them, whose pins span 0.9 mm, over 6.8 mm of
+wire out to the die's east edge.
+The ECO stage now judges slew and load on an extraction with the LEF's vias (``use_lef_via_resistance`` in
+``flow/setup.tcl``) read at sign-off's 1.12 on capacitance and 5% more on both, sizes or splits only what misses,
+and places a split buffer on the routed wire rather than on the straight line.
+
+The flow's timing and clock work still use the platform's values, as in releases 1.0 and 1.1, because the clock
+tree is balanced on them. The same layouts read worse on the LEF's vias (``make clock-report-vias``, which
+extracts with them):
+
+.. list-table:: Own clock report, slow corner, router's extraction against the LEF's vias
+   :header-rows: 1
+
+   * - layout
+     - skew, platform vias
+     - skew, LEF vias
+     - SRAM offsets, platform vias
+     - SRAM offsets, LEF vias
+   * - release 1.1 (clean checkout of 78d144c, 8_saturated)
+     - 0.510 ns
+     - 0.597 ns
+     - 0.328 to 0.423 ns
+     - 0.344 to 0.502 ns (record buffers 0 and 1 out by 52 and 32 ps)
+   * - release 1.2, run 9
+     - 0.575 ns
+     - 0.633 ns (over 0.6)
+     - 0.321 to 0.429 ns
+     - 0.302 to 0.473 ns (record buffers 0 and 1 out by 19 and 23 ps)
+
+So the clock figures of every release so far hold only on the flow's extraction. A first try of the whole flow
+on the LEF's vias (every stage) routed with setup -0.04 ns before the ECO stage, closed setup and limits there,
+and ended with 0.726 ns of skew and record buffer 0 out by 61 ps: lanes 2 and 3 and the record buffer port
+registers, in the south-west under the record buffers, stood 0.25 ns later than the other lanes. Closing the tree
+on sign-off's vias needs the tree builder and the ECO stage's clock repairs to work on them, and stays open.
 
 Other failures on the way
 -------------------------
@@ -309,12 +388,97 @@ Other failures on the way
 - The own check of the LEF found 236 of 274 pins moved (run 5): the pin placer follows the netlist. The floorplan
   now places every signal pin from release 1.1's abstract.
 
+Release run
+-----------
+
+A clean checkout of bce4ca9 into an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record`` in 57
+minutes: synthesis to the ECO stage's GDS, sign-off and the own checks.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 472 s
+   PASS  slack        30 of 30 items passed, 482 s
+   PASS  clocks       13 of 13 items passed, 807 s
+   PASS  power        3 of 3 items passed, 1164 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 52 s
+   SIGNOFF PASS maracas_wfr: 30 passed; not applicable: frozen, rebuilt, levels, record
+   PASS share: 2561 buffers, 19405 um2 of 1902262 um2 of cells, 1.02%, limit 2.0%
+   PASS skew: 0.575 ns over 13574 sinks, u_hist.gen_bank[2].u_bank.u_ram.u_mem/A_CLK to u_coef.weight[24]$_DFFE_PP_/CLK, limit 0.60 ns
+   PASS scan shift: 8 chains, 3518 shifts
+   signoff: the sign-off command and the own checks passed
+
+Its routed design is the same as run 9's (equal DEF). ``make power-breakdown`` on its sign-off folder gives the
+classes below; the views built from it (``make views views-check``) pass, and ``make lef-compare`` against release
+1.1's LEF, built from 78d144c, reports ``outline and pins equal`` (276 pins, 346 port shapes, outline 2777.76 by
+1859.76 um; the antenna lines, 1,605 against 1,478, and the obstructions are not compared).
+
+.. list-table:: Release 1.1 against release 1.2 (sign-off, slow / typical / fast where three are given)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power, workload at typical
+     - 103.92 mW
+     - 86.13 mW (-17.1%)
+   * - flops / SRAMs / clock buffers / logic / clock gates / hold buffers
+     - 41.35 / 21.38 / 24.42 / 10.79 / 5.66 / 0.32 mW
+     - 34.27 / 20.89 / 18.58 / 11.00 / 1.20 / 0.20 mW
+   * - workload energy
+     - 22,546 nJ
+     - 18,687 nJ
+   * - clock gates beside the AXI4-Lite gate, flops a gate, flops behind a gate of their own
+     - 1,689, 5.8, 72.7%
+     - 295, 42.9, 93.3% (12,642 of 13,555)
+   * - clock buffers
+     - 4,785
+     - 3,267
+   * - insertion, skew over every sink (own report, flow's extraction)
+     - 1.923, 0.510 ns
+     - 2.469, 0.575 ns
+   * - SRAM clock offsets (own report, flow's extraction)
+     - 0.328 to 0.423 ns
+     - 0.321 to 0.429 ns
+   * - hold buffers
+     - 3,856, 1.49%
+     - 2,561, 1.02%
+   * - setup
+     - +0.396 / +1.510 / +1.694 ns
+     - +0.248 / +1.606 / +1.748 ns
+   * - hold
+     - +0.173 / +0.111 / +0.045 ns
+     - +0.173 / +0.099 / +0.040 ns (shift at fast +0.033 ns)
+   * - static IR drop, VDD / VSS
+     - 0.081% / 0.109%
+     - 0.135% / 0.069%
+   * - cell area
+     - 1,953,528 um2
+     - 1,902,262 um2
+   * - synthesized cells
+     - 99,193
+     - 98,677
+   * - wire length
+     - 8.03 m
+     - 8.66 m
+   * - bench cycles and rates
+     - 27,674; 0.9974, 1.0, 0.9932
+     - 27,674; 0.9974, 1.0, 0.9932
+
+Setup at slow is 0.15 ns below release 1.1's, on a lane tap (``u_coef.lane_coef[693]`` to lane 7's
+``filter_coefficient``, 3 mm round the record buffers). The ECO stage read +0.595 ns on the flow's extraction;
+sign-off's via resistance costs the long lane tap nets the rest. Hold at fast in shift mode rests on an AXI4-Lite
+input (``s_axil_rready`` to ``s_axil_rvalid``).
+
 Weaknesses
 ----------
 
-- The ECO stage's extraction reads detoured nets far faster than sign-off's (1.50 against 2.73 ns of slew), so
-  it buffers every net over 1.2 ns of slow slew, about 800 buffers in two rounds on the release build, where a
-  closer model of sign-off's extraction would place fewer.
+- The clock figures hold on the flow's extraction only. With the technology LEF's via resistance, as sign-off
+  extracts, the release design reads 0.633 ns of skew over every sink and record buffers 0 and 1 out of their
+  window by 19 and 23 ps (release 1.1: 0.597 ns, 52 and 32 ps). Sign-off's own clock check passes (register
+  latency 2.40 ns, register skew 0.38 ns), but it does not judge the SRAM window or the skew over the SRAM pins.
+- The flow's timing repairs and tree still work on the platform's via values; only the ECO stage's limit check
+  uses the LEF's.
 - The rescue's new clock tap assumes that the gate's clock buffer is a buffer; behind an inverter it would invert
   the gate's clock. It was used once, on a buffer; the routed netlist's equivalence with the RTL and sign-off's
   ``equiv`` and ``gatesim`` would refuse an inverted clock.
@@ -326,11 +490,6 @@ Weaknesses
 Where it stands
 ---------------
 
-Release 1.2 is not signed off. The power goal is met with room on every layout measured (81.6 to 84.8 mW
-against 93.5 mW), and timing, clocks, SRAM windows and hold buffers close; what is left is a handful of nets from
-the coefficient store to the lanes that the router leads round a crowded channel, which sign-off's extraction
-reads far slower than the ECO stage's. Splitting them halfway does not hold, since the buffer lands beside the
-detour. The next step is to keep those registers near their lanes (placement regions or soft blockages in the
-channel) rather than to mend the nets after routing, then the whole clean-checkout sign-off with
-``SIGNOFF_FLAGS=--record``, the ``--release`` run, the LEF comparison on the routed views and the before-and-after
-table against release 1.1.
+Release 1.2 is signed off on release 1.1's pins and outline at 86.1 mW, 17% under release 1.1 and 7.4 mW under
+the goal, with energy 17% lower, hold buffers down by a third and the bench's cycles and rates unchanged. The clock
+tree's skew and SRAM windows on sign-off's via resistance stay open, for release 1.1's design as for this one.

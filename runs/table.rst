@@ -279,3 +279,23 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,953,528
      - Release 1.1 ECO
+   * - release 1.2 power recovery, runs 1 to 8
+     - release 1.2's RTL, 98,677 cells, 295 clock gates
+     - ECO, routed and streamed
+     - run 5: sign-off +0.162
+     - 
+     - run 5: sign-off +0.029 at fast
+     - 0
+     - 0
+     - 
+     - Release 1.2 power recovery
+   * - release 1.2
+     - the same
+     - ECO, routed and streamed
+     - +0.595 (sign-off: +0.248)
+     - 0
+     - +0.161 / +0.077 (sign-off: +0.173 / +0.033)
+     - 0
+     - 0
+     - 1,902,262
+     - Release 1.2 power recovery, Release run

@@ -12,35 +12,19 @@ macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.0's routed design after its ECO (cell density with fill, macros
-outlined). Release 1.1 adds 51 cells to it and moves none; release 1.2's picture
-comes with its sign-off.
+The picture is release 1.2's routed design after its ECO stage (cell density with
+fill, macros outlined).
 
 ## Status
 
-Releases 1.0 (`3637342`) and 1.1 (`78d144c`) are signed off; their figures are
-in their sections below and their run records. Release 1.2 (release 1.1's
-function built again from synthesis with clock gating by plan, on release 1.1's
-pins and outline) is **not yet signed off**: its last clean-checkout sign-off
-(commit `8a9d92d`) fails only the `electrical` check, on four pins of two
-detoured nets from the coefficient store to the lanes (slew up to 3.27 ns
-against 2.507 ns at slow, and 632 fF against 600 fF), which the ECO stage's
-extraction reads far lower than sign-off's; every other check that had run
-passed. The run record Release 1.2 power recovery has the plan, each run and
-its failures.
-
-What release 1.2 has reached (run record Release 1.2 power recovery):
-
-| target | specification | measured | run |
-|---|---|---|---|
-| power, workload at typical | at most 93.5 mW | 84.73 mW (release 1.1: 103.9 mW, -18.5%) | run 5, whole sign-off (SIGNOFF PASS, but with pins moved) |
-| energy, workload | at most 20,290 nJ | 18,399 nJ (release 1.1: 22,546) | run 2, sign-off power check |
-| bench cycles and rates | release 1.1's | 27,674 cycles; 0.9974, 1.0, 0.9932 | sign-off bench on release 1.2's RTL |
-| pins and outline | release 1.1's | all 274 signal pins from release 1.1's abstract | floorplan DEF compared with release 1.1's |
-| clock gates | by plan | 295 gates (1,690 in 1.1), 42.9 flops a gate (5.8), 93.3% of flops behind a gate of their own (72.7%) | release netlist |
-| clock skew, insertion, SRAM offsets | 0.6 ns, 3.0 ns, 0.30 to 0.45 ns | 0.585 ns, 2.480 ns, 0.320 to 0.420 ns (narrowest 19 ps) | run 8, own clock report on the router's extraction |
-| hold buffers | under 2% | 1.21% (run 2) | own hold share |
-| setup and hold at every corner | met | met (sign-off `slack` passes) | run 8, sign-off |
+Releases 1.0 (`3637342`) and 1.1 (`78d144c`) are signed off. Release 1.2 passed
+`make signoff`, and its release run is still open. Release 1.2
+is release 1.1's function built again from synthesis with clock gating by plan,
+on release 1.1's pins and outline; its layout is that of commit `bce4ca9`, and
+its figures, in the section Release 1.2 below, come from a clean checkout of
+that commit (run record Release 1.2 power recovery, Release run). Later commits
+add a fault patch for the bench checks and change documents, the recorded
+figures and the picture.
 
 Closed for release 1.2: the fold of release 1.1 into `rtl/` and `tb/` (the bench
 equals the locked one), the power analysis of release 1.1 and the plan with its
@@ -48,19 +32,28 @@ estimates, the RTL enables (100 registers, each with a shadow check bound into
 the locked bench, and the register comparison with release 1.1's RTL, which
 finds exactly those registers different), clock gating by plan (synthesis
 settings and the per-group merge), scan chains by gate, the floorplan on
-release 1.1's pins, the ECO stage's SRAM-window repairs for gated subtrees,
-the design review rows P1 to P5, the specification's clock gating plan, the
-LEF comparison and the release rebuild targets.
+release 1.1's pins, the ECO stage's SRAM-window repairs for gated subtrees and
+its limit check on sign-off's via resistance, the design review rows P1 to P5,
+the specification's clock gating plan and power figures, the LEF comparison
+with release 1.1 (outline and pins equal) and the release rebuild targets.
 
 Open or weak:
 
-- Release 1.2's sign-off: the electrical failures above; the ECO stage buffers
-  every net over 1.2 ns or 0.45 pF at its own slow load (about 870 buffers),
-  but on the two worst nets the buffer halfway along a detoured route still
-  reads over the limit at sign-off. Then the whole clean-checkout `make
-  signoff`, the `--release` run, the recorded `runs/signoff.csv` and the
-  before-and-after table against release 1.1 remain to be done, with the LEF
-  comparison on the routed views.
+- Clock figures on sign-off's via resistance. The flow's extraction takes the
+  platform's via values, a tenth of the technology LEF's, which sign-off uses.
+  The own clock report meets its limits on the flow's extraction, as in
+  releases 1.0 and 1.1, but `make clock-report-vias`, which extracts with the
+  LEF's vias, reads 0.633 ns of skew over every sink (limit 0.6 ns) and record
+  buffers 0 and 1 out of their window by 19 and 23 ps; release 1.1's signed-off
+  design reads 0.597 ns and 52 and 32 ps there. Sign-off's clock check, which
+  passes, judges register skew and port skew, not these. Closing them needs the
+  tree and the ECO stage's clock repairs on the LEF's vias (one try in the run
+  record ended at 0.726 ns).
+- Sign-off's mutant draw for release 1.2 has one survivor in its control
+  draw: bit 5 of the PERF event counters' increment inverted, which the locked
+  bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
+  `perf_count` shadow check catches it (a fault patch in
+  `make bench-checks-test`), but that check is not part of sign-off's bench.
 - Leaf buffers behind the gates are the tree builder's sizes; the smallest size
   per leaf (design review P2) was not applied.
 - `u_regs.perf_count` and `u_coef.memory_data` keep enable multiplexers in
@@ -78,7 +71,7 @@ Open or weak:
 |---|---|---|---|
 | 1.0 | `3637342` | from synthesis | `make release-1.0` (a worktree under `build/releases/1.0`, that commit's `make signoff`) |
 | 1.1 | `78d144c` | `STATUS.SATURATED` as an ECO of 51 cells on 1.0's routed database | `make release-1.1` (rebuilds 1.0 and the ECO, signs off both); `make release-1.1-views` builds its views |
-| 1.2 | not yet released | 1.1's function from synthesis with less power, 1.1's pins and outline | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` |
+| 1.2 | `bce4ca9` (layout) | 1.1's function from synthesis with less power, 1.1's pins and outline | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
 
 The run records of 1.0 (Sixth whole sign-off and release 1.0) and 1.1
 (Release 1.1 ECO) stay in `runs/`; their figures are in the before-and-after
@@ -140,6 +133,52 @@ Figures from the clean-checkout run, and release 1.0's from the run record Sixth
 
 Open in release 1.1: see the list under Status.
 
+## Release 1.2
+
+Release 1.2 recovers power on release 1.1's function, pins and outline: the
+RTL gives enables to 100 registers that were loaded every clock, synthesis
+gates every enable group of eight bits or more, and the gates of a group are
+merged into gates of at most 64 flops (specification, Clock gating). The
+flow builds it from synthesis.
+
+From a clean checkout of `bce4ca9` into an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 checks, goals 13 of 13, faults 2
+of 2) with the own clock, hold-buffer, hold-class, cell-usage, scan shift and
+reset checks passing, in 57 minutes, and wrote `runs/signoff.csv`.
+The release run (`signoff run signoff/maracas_wfr.toml --release` on the same
+build) has not yet completed on this layout. The views (`make views views-check`) pass, and `make
+lef-compare` against release 1.1's LEF finds the outline and all 276 pins
+equal. CI on `bce4ca9` passed in 35 minutes.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| power, workload at typical | 103.92 mW | 86.13 mW (-17.1%; goal at most 93.5) |
+| flops / SRAMs / clock buffers / logic / clock gates / hold buffers | 41.35 / 21.38 / 24.42 / 10.79 / 5.66 / 0.32 mW | 34.27 / 20.89 / 18.58 / 11.00 / 1.20 / 0.20 mW |
+| workload energy | 22,546 nJ | 18,687 nJ (goal at most 20,290) |
+| clock gates (beside the AXI4-Lite gate), flops a gate | 1,689, 5.8 | 295, 42.9 |
+| flops behind a gate of their own | 72.7% | 93.3% (12,642 of 13,555) |
+| clock buffers | 4,785 | 3,267 |
+| clock insertion / skew, every sink (own report, flow's extraction) | 1.923 / 0.510 ns | 2.469 / 0.575 ns |
+| the same on sign-off's via resistance (`make clock-report-vias`) | 2.088 / 0.597 ns | 2.622 / 0.633 ns (over 0.6, open) |
+| SRAM clock offsets (flow's extraction) | 0.328 to 0.423 ns | 0.321 to 0.429 ns |
+| the same on sign-off's via resistance | 0.344 to 0.502 ns | 0.302 to 0.473 ns (open) |
+| hold buffers | 3,856, 1.49% | 2,561, 1.02% |
+| setup, slow / typ / fast | +0.396 / +1.510 / +1.694 ns | +0.248 / +1.606 / +1.748 ns |
+| hold, slow / typ / fast | +0.173 / +0.111 / +0.045 ns | +0.173 / +0.099 / +0.040 ns (shift at fast +0.033) |
+| static IR drop, VDD / VSS | 0.081% / 0.109% | 0.135% / 0.069% |
+| cell area | 1,953,528 um2 | 1,902,262 um2 |
+| synthesized cells | 99,193 | 98,677 |
+| wire length | 8.03 m | 8.66 m |
+| bench cycles; points per lane cycle, beats per cycle, draw rate | 27,674; 0.9974, 1.0, 0.9932 | 27,674; 0.9974, 1.0, 0.9932 |
+| scan chains | 1692 to 1700 flops | 1694 or 1695 flops, 8 chains |
+| CI time | 32 min (`78d144c`) | 35 min (`bce4ca9`) |
+
+Release 1.1's figures are from its clean-checkout sign-off (commit `78d144c`);
+its clock figures on sign-off's via resistance were measured on that run's
+database. The mean clock arrival at the port registers moved from 1.888 to
+2.439 ns late at slow, so the chip takes the new chip-facing constraints
+(integration notes). Open in release 1.2: see the list under Status.
+
 ## RTL freeze
 
 The RTL was frozen at commit `56534cc`. Its synthesis on the restricted list
@@ -169,7 +208,7 @@ equivalence of the ECO's netlist with the RTL. `make` with no target builds
 the placed design, `make eco` the routed design and its GDS, and `make
 signoff` rebuilds everything and runs the sign-off command and the own clock,
 hold-buffer, cell-usage, scan and reset checks, with the hold buffers by
-endpoint class (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff
+endpoint class and the clock report on sign-off's via resistance (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff
 run signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop
 bound.
 
@@ -185,6 +224,7 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 | `make floorplan pdn place` | placed database and DEF in `build/flow/` |
 | `make cts route final eco` | clock tree, routing, the ECO stage, routed DEF, netlist, SPEF and GDS |
 | `make clock-report hold-share hold-classes CHECK_STAGE=7_eco` | the own clock and hold-buffer figures of the routed design, hold buffers by class |
+| `make clock-report-vias CHECK_STAGE=7_eco` | the clock report on an extraction with the technology LEF's via resistance (reported, not gating) |
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
 | `make views views-check` | the hand-off views in `build/views/`, and their check |
