@@ -200,10 +200,10 @@ clock-report: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	  || { grep -E '^(FAIL|ERROR|Error)|^\[ERROR' $(LOGS_DIR)/clock_report_$(CHECK_STAGE).log; exit 1; }
 	@grep -E '^(PASS|FIGURE)' $(LOGS_DIR)/clock_report_$(CHECK_STAGE).log
 
-# The same report on an extraction with the technology LEF's via resistance, which sign-off extracts with and the
-# flow's extraction does not. It is reported beside the figures above and does not gate, since releases 1.0 to 1.2
-# were closed on the flow's extraction (run record Release 1.2 power recovery). It fails only where the report
-# cannot run.
+# The same report on a fresh extraction with the technology LEF's via resistance, which sign-off extracts with.
+# The ECO stage writes its SPEF on those vias, so on 7_eco both reports read alike; stages before it, and
+# releases 1.0 and 1.1, were extracted on the platform's vias. It is reported and does not gate, and fails only
+# where the report cannot run.
 clock-report-vias: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS_DIR)
 	-CLOCK_DATABASE=$< CLOCK_VIAS=lef $(PNR) scripts/clock_report.tcl > $(LOGS_DIR)/clock_report_vias_$(CHECK_STAGE).log 2>&1

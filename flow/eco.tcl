@@ -12,6 +12,9 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Set once the stage extracts with the technology LEF's via resistance (CLOCKS ON SIGN-OFF'S VIA RESISTANCE).
+set lef_vias 0
+
 # Violations of the slew and load limits at one scene, by kind.
 proc limit_misses {scene} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene $scene }
@@ -295,7 +298,16 @@ proc size_buffer {buffer guard} {
   set_dont_touch $cell
 }
 
+# On the LEF's vias a macro may not come before the earliest sink, which would widen the skew.
 proc any_buffer {buffer} {
+  if {!$::lef_vias} {
+    return 1
+  }
+  foreach pin [sinks_below $buffer] {
+    if {[late_arrival $pin] < $::register_early} {
+      return 0
+    }
+  }
   return 1
 }
 
@@ -601,16 +613,18 @@ proc signoff_extraction {path} {
   use_lef_via_resistance
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $path
-  source $::platform_dir/setRC.tcl
+  if {!$::lef_vias} {
+    source $::platform_dir/setRC.tcl
+  }
 }
 
 proc slow_limit_nets {} {
   set nominal $::results_dir/7_eco_work.spef
-  set lef_vias $::results_dir/7_eco_work_vias.spef
+  set vias_spef $::results_dir/7_eco_work_vias.spef
   set scaled $::results_dir/7_eco_work_slow.spef
   write_spef $nominal
-  signoff_extraction $lef_vias
-  set in [open $lef_vias]
+  signoff_extraction $vias_spef
+  set in [open $vias_spef]
   set out [open $scaled w]
   set units 0
   while {[gets $in line] >= 0} {
@@ -860,6 +874,137 @@ if {[llength $rescued]} {
   report_macros "ECO rescue"
 }
 
+# CLOCKS ON SIGN-OFF'S VIA RESISTANCE
+# The rounds above measure the clock on the flow's extraction, whose vias have a tenth of the technology LEF's
+# resistance. On the LEF's vias the far leaves of wide gated groups arrive up to 0.15 ns later, the skew over
+# every sink read 0.633 ns, and flops of both record buffers stood 20 ps outside their window. From here on every
+# extraction, the written SPEF included, takes the LEF's vias, as sign-off does. The macro clock buffers and the
+# leaves at their flops are sized again on it, and the leaves above the latest sinks are sped up, three rounds at
+# most, aiming at a skew over every sink of skew_goal, 40 ps inside the 0.6 ns limit. A leaf whose flops read an
+# SRAM keeps its size where a faster one would push them out of the window.
+set lef_vias 1
+set skew_goal 0.56
+use_lef_via_resistance
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_limits "ECO on LEF vias"
+report_macros "ECO on LEF vias"
+
+set sink_pins {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  if {[dict exists $macros $inst]} {
+    lappend sink_pins {*}[dict get $macros $inst clock_pins]
+  } elseif {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend sink_pins [pin_of [$inst findITerm CLK]]
+  }
+}
+
+# Arrivals of every sink, earliest first.
+proc sink_arrivals {} {
+  lsort -real -index 0 [lmap pin $::sink_pins { list [late_arrival $pin] $pin }]
+}
+
+proc report_skew {stage} {
+  set arrivals [sink_arrivals]
+  lassign [lindex $arrivals 0] earliest first
+  lassign [lindex $arrivals end] latest last
+  puts [format "%s skew %.3f ns over %d sinks, %s at %.3f ns to %s at %.3f ns" $stage [expr {$latest - $earliest}] \
+    [llength $arrivals] [get_full_name $first] $earliest [get_full_name $last] $latest]
+  return $arrivals
+}
+
+# Flop and macro clock pins below a clock repeater or gate.
+proc sinks_below {inst} {
+  set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [output_of $inst]}]
+  set found {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[$load findITerm GCLK] ne "NULL" || [is_clock_repeater $load]} {
+      lappend found {*}[sinks_below $load]
+    } elseif {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [pin_of $iterm]
+    }
+  }
+  return $found
+}
+
+# Tries every size of a clock repeater and keeps the one with the earliest latest sink below it. A size is kept
+# only where no sink below it comes before floor, the flops' clock edge stays within register_slew_max, and the
+# macros' windows score no worse.
+proc size_for_skew {buffer floor} {
+  set cell [get_cells [$buffer getName]]
+  set sinks [sinks_below $buffer]
+  unset_dont_touch $cell
+  set original [[$buffer getMaster] getName]
+  set limit [expr {[total_score] + 1e-3}]
+  set best ""
+  foreach size [sizes_of $buffer] {
+    replace_cell $cell $size
+    set arrivals [lmap pin $sinks { late_arrival $pin }]
+    set slew [tcl::mathfunc::max 0.0 {*}[lmap pin $sinks {
+      if {[string match */CLK [get_full_name $pin]]} { get_property $pin slew_max } else continue
+    }]]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set fits [expr {[tcl::mathfunc::min {*}$arrivals] >= $floor && $slew <= $::register_slew_max
+      && [total_score] <= $limit}]
+    if {($fits || $size eq $original) && ($best eq "" || $latest < [lindex $best 0] - 1e-4)} {
+      set best [list $latest $size]
+    }
+  }
+  replace_cell $cell [lindex $best 1]
+  set_dont_touch $cell
+  if {[lindex $best 1] ne $original} {
+    puts [format "ECO skew %s from %s to %s, latest sink below at %.3f ns" [$buffer getName] $original \
+      [lindex $best 1] [lindex $best 0]]
+  }
+}
+
+proc speed_late_sinks {arrivals} {
+  set floor [lindex $arrivals 0 0]
+  set leaves {}
+  foreach item $arrivals {
+    lassign $item arrival pin
+    if {$arrival > $floor + $::skew_goal && [string match */CLK [get_full_name $pin]]} {
+      set driver [leaf_driver $pin]
+      if {$driver ne "NULL" && [is_clock_repeater $driver]} {
+        dict set leaves $driver 1
+      }
+    }
+  }
+  puts "ECO [dict size $leaves] leaves drive sinks later than [format %.3f [expr {$floor + $::skew_goal}]] ns"
+  foreach leaf [dict keys $leaves] {
+    size_for_skew $leaf $floor
+    set late [tcl::mathfunc::max {*}[lmap pin [sinks_below $leaf] { late_arrival $pin }]]
+    set parent [clock_parent $leaf]
+    if {$late > $floor + $::skew_goal && $parent ne "NULL"} {
+      size_for_skew $parent $floor
+    }
+  }
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [report_skew "ECO on LEF vias, round $round,"]
+  set skew [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+  if {![llength [window_outside]] && ![macros_outside] && $skew <= $skew_goal} {
+    break
+  }
+  set register_early [lindex $arrivals 0 0]
+  set register_late [expr {$register_early + $skew_goal}]
+  start_edits
+  size_clock_buffers
+  speed_late_sinks [sink_arrivals]
+  report_skew "ECO sized on LEF vias"
+  repair_timing -hold -hold_margin 0.03
+  finish_edits vias$round
+  report_macros "ECO vias round $round"
+}
+report_skew "ECO on LEF vias, last"
+
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -898,6 +1043,7 @@ foreach scene {slow fast} {
 report_limits "ECO after"
 puts "ECO after [llength [slow_limit_nets]] nets miss a limit at sign-off's load with [expr {round(($limit_margin - 1) * 100)}]% margin"
 report_macros "ECO after"
+report_skew "ECO after"
 report_tns
 report_tns -min
 report_design_area
