@@ -21,7 +21,7 @@ the figures below are release 1.2's unless they say otherwise. For the chip:
   the register map are unchanged too.
 - New: the netlist, the parasitics, the GDS, the timing models and the
   chip-facing constraints. The mean clock arrival at the port registers is
-  0.55 ns later than release 1.1's (table below), and the chip-facing
+  0.65 ns later than release 1.1's (table below), and the chip-facing
   constraints count the port budgets from it. Take all views of release 1.2
   together; none of them mixes with release 1.1's.
 - Scan: the eight chains hold other flops in another order than release 1.1's,
@@ -53,31 +53,33 @@ Clocks
      - value
      - run
    * - insertion delay, clock pin to the latest sink
-     - 2.469 ns (release 1.1: 1.923 ns)
+     - 2.563 ns (release 1.1: 2.088 ns)
      - Release 1.2 power recovery, release run, own clock report
    * - skew over every sink, SRAM clock pins included
-     - 0.575 ns (release 1.1: 0.510 ns)
+     - 0.574 ns (release 1.1: 0.597 ns)
      - Release 1.2 power recovery, release run, own clock report
-   * - the same two on sign-off's via resistance
-     - 2.622 ns and 0.633 ns (release 1.1: 2.088 and 0.597 ns)
-     - Release 1.2 power recovery, release run, ``make clock-report-vias``
+   * - SRAM clock pins ahead of their flops
+     - 0.318 to 0.447 ns (release 1.1: 0.344 to 0.502 ns)
+     - Release 1.2 power recovery, release run, own clock report
    * - latency and skew over the registers
-     - 2.40 ns latency, 0.38 ns skew
+     - 2.40 ns latency, 0.32 ns skew
      - Release 1.2 power recovery, release run, sign-off
    * - mean arrival at the port registers, ``clk``
-     - 2.439 ns late, 2.160 ns early (release 1.1: 1.888 and 1.665 ns)
+     - 2.537 ns late, 2.241 ns early (release 1.1: 1.888 and 1.665 ns)
      - Release 1.2 power recovery, release run, chip-facing constraints
    * - mean arrival at the port registers, ``clk_lite``
-     - 2.470 ns late, 2.187 ns early (release 1.1: 1.849 and 1.627 ns)
+     - 2.587 ns late, 2.290 ns early (release 1.1: 1.849 and 1.627 ns)
      - Release 1.2 power recovery, release run, chip-facing constraints
 
 The mean arrivals are those of the port register nearest the mean, late and
 early with the 5% derates. The chip-facing constraints list them for each
-corner. The own clock report measures on the flow's extraction, whose via
-resistance is a tenth of the technology LEF's; on the LEF's values, as
-sign-off extracts, the skew over every sink is over its 0.6 ns budget in
-release 1.2 and the record buffers' SRAM clocks stand up to 23 ps outside their
-window. This is open.
+corner. The own clock report measures on an extraction with the technology
+LEF's via resistance, as sign-off extracts. Release 1.1's figures in brackets
+are measured the same way on its database, and break the skew and window
+budgets there; release 1.1 was signed off on the platform's via values, a tenth
+of the LEF's (1.923 ns, 0.510 ns and 0.328 to 0.423 ns), and so were its mean
+arrivals. Release 1.2's routed SPEF and chip-facing constraints are on the
+LEF's values.
 
 Pins
 ----
@@ -149,9 +151,9 @@ another offset must be analysed again.
      - 0.069% (0.82 mV)
      - Release 1.2 power recovery, release run (release 1.1: 0.081% and 0.109%)
    * - both ends of each strap only (bound)
-     - 0.405% (4.86 mV)
-     - 0.382% (4.59 mV)
-     - Sixth whole sign-off and release 1.0, ``-D feed=ends`` (not run on release 1.2)
+     - 0.41% (4.87 mV)
+     - 0.33% (3.91 mV)
+     - Release 1.2 power recovery, release run, ``-D feed=ends`` (release 1.0: 0.405% and 0.382%)
 
 The 3% limit per rail is shared between the chip's grid and the block's, so
 the chip's own drop up to the block's straps may take the rest.
@@ -159,8 +161,8 @@ the chip's own drop up to the block's straps may take the rest.
 Power
 -----
 
-Release 1.2 draws 86.13 mW at the typical corner on the bench's workload run
-(release 1.1: 103.92 mW), and 18,687 nJ over that run (release 1.1: 22,546 nJ),
+Release 1.2 draws 86.26 mW at the typical corner on the bench's workload run
+(release 1.1: 103.92 mW), and 18,716 nJ over that run (release 1.1: 22,546 nJ),
 from sign-off's power check on the release run, without glitch power.
 
 Resets

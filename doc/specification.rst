@@ -294,7 +294,11 @@ negative, absorbs the loss, and the offset stays inside the 0.6 ns skew
 target. The tree stage aims each macro at the window's middle, 0.375 ns, and
 the ECO stage sizes the macro's clock buffer and the leaves of its flops on
 the routed extraction until every flop stands 35 ps inside the window where
-the sizes allow it.
+the sizes allow it. The window and the skew over every sink are judged on an
+extraction with the technology LEF's via resistance, as sign-off extracts, and
+the ECO stage's last rounds size the clock buffers again on it and speed the
+leaves of the latest sinks (run record Release 1.2 power recovery, Clocks on
+the LEF's vias).
 
 Hold repair puts in more buffers than an input needs: on one bank data input
 it gave seven where four met both corners. The ECO stage therefore shortens
@@ -423,8 +427,8 @@ Left without a gate of their own:
 Power
 ^^^^^
 
-On the workload run at the typical corner, release 1.2's routed design draws 86.13 mW against release 1.1's
-103.92 mW, and 18,687 nJ over the run against 22,546 nJ (sign-off's power check on the release run, run record
+On the workload run at the typical corner, release 1.2's routed design draws 86.26 mW against release 1.1's
+103.92 mW, and 18,716 nJ over the run against 22,546 nJ (sign-off's power check on the release run, run record
 Release 1.2 power recovery). The gates take 93.3% of the flops, 42.9 a gate.
 
 .. list-table::
@@ -441,7 +445,7 @@ Release 1.2 power recovery). The gates take 93.3% of the flops, 42.9 a gate.
      - 20.89 mW
    * - clock buffers
      - 24.42 mW (4,785)
-     - 18.58 mW (3,267)
+     - 18.69 mW (3,267)
    * - logic
      - 10.79 mW
      - 11.00 mW
@@ -450,7 +454,7 @@ Release 1.2 power recovery). The gates take 93.3% of the flops, 42.9 a gate.
      - 1.20 mW (296, the AXI4-Lite gate included)
    * - hold buffers
      - 0.32 mW
-     - 0.20 mW
+     - 0.22 mW (2,751)
 
 Registers whose next state changed
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -29,7 +29,7 @@ Failures on the way
 - ``set_dont_touch`` on every net ahead of the edits stopped the first connection (ODB-0373); the start's cells
   and nets are now held only around repair.
 - The first sign-off subset (logic, timing, layout) failed ``equiv`` and ``rtl`` on one register,
-  ``u_regs.s_axil_rdata[5]``, and eqcheck showed the same point. Bit 5 had been added through the read decode
+  ``u_regs.s_axil_rdata[5]``, and the equivalence check showed the same point. Bit 5 had been added through the read decode
   that the other sticky bits' read gates share, which is not the decode of address 0x008 alone. The ECO now
   decodes 0x008 from the AXI4-Lite address ports (two OR4, an OR3, a NOR3 and an AND2), 51 cells in all, and
   both checks pass.

@@ -306,7 +306,17 @@ the RTL with the synthesis hints (``make equiv``, exit 0). The first version of 
      - 
      - the ECO stage found 9 nets and then 1 over a limit with 5% margin and sized their buffers (11 cells, 22
        nets routed again, no split, against 872 buffers before); setup +0.595 ns and hold +0.161 and +0.077 ns at
-       slow and fast on its extraction. This is the flow of the release run below.
+       slow and fast on its extraction. A clean checkout of ed231bb repeated it exactly (SIGNOFF PASS, 31 checks
+       with the record check).
+   * - 10: the ECO stage's last rounds on the LEF's vias (ECO stage only, on run 9's routed design)
+     - 295
+     - 86.26 mW
+     - 18,716 nJ
+     - 0.574 ns on the LEF's vias
+     - all inside on the LEF's vias, narrowest 3 ps (record buffer 1)
+     - 2,751, 1.09%
+     - the skew and window repair below; sign-off's timing, power and antenna checks passed (setup +0.247 ns,
+       hold +0.033 ns, register skew 0.32 ns). This is the flow of the release run.
 
 
 Via resistance
@@ -370,11 +380,41 @@ extracts with them):
      - 0.321 to 0.429 ns
      - 0.302 to 0.473 ns (record buffers 0 and 1 out by 19 and 23 ps)
 
-So the clock figures of every release so far hold only on the flow's extraction. A first try of the whole flow
+So the clock figures of releases 1.0 and 1.1 hold only on the flow's extraction. A first try of the whole flow
 on the LEF's vias (every stage) routed with setup -0.04 ns before the ECO stage, closed setup and limits there,
 and ended with 0.726 ns of skew and record buffer 0 out by 61 ps: lanes 2 and 3 and the record buffer port
-registers, in the south-west under the record buffers, stood 0.25 ns later than the other lanes. Closing the tree
-on sign-off's vias needs the tree builder and the ECO stage's clock repairs to work on them, and stays open.
+registers, in the south-west under the record buffers, stood 0.25 ns later than the other lanes.
+
+Clocks on the LEF's vias
+------------------------
+
+On run 9's design the skew over every sink ran from bank 2's SRAM clock (1.988 ns) to ``u_coef.weight[24]``
+(2.622 ns). That flop hangs alone on a ``sg13g2_buf_4`` leaf 155 um away, three buffer levels behind its gate,
+and only 11 sinks stood later than 2.58 ns, all behind that gate (``u_coef.weight`` and ``u_coef.lane_coef``
+bits). Record buffer 0's SRAM clock came 19 ps
+too early for its latest flops, and record buffer 1 spread its flops over 0.144 ns of the 0.15 ns window.
+
+The tree and the earlier ECO rounds stay as they were, since their margins were set on the flow's extraction. The
+ECO stage now ends with up to three rounds on the LEF's vias (``flow/eco.tcl``, clocks on sign-off's via
+resistance): the macro clock buffers and the leaves at their flops are sized again by the same window score, a
+macro buffer may not bring its SRAM ahead of the earliest sink, and the leaf of each sink later than the earliest
+sink plus 0.56 ns tries every size, then its parent does, keeping the size with the earliest latest sink below it
+that moves no sink ahead of the earliest and leaves every window's score as it was. Hold is repaired on the same
+extraction, and every later extraction, the written SPEF too, takes the LEF's vias.
+
+.. code-block:: text
+
+   ECO on LEF vias, round 1, skew 0.633 ns over 13574 sinks, u_hist.gen_bank[2].u_bank.u_ram.u_mem/A_CLK at 1.988 ns to u_coef.weight[24]$_DFFE_PP_/CLK at 2.622 ns
+   ECO skew clkbuf_leaf_8__001751_ from sg13g2_buf_4 to sg13g2_buf_16, latest sink below at 2.516 ns
+   ECO after skew 0.574 ns over 13574 sinks, u_hist.gen_bank[2].u_bank.u_ram.u_mem/A_CLK at 1.988 ns to u_coef.lane_coef[193]$_DFFE_PP_/CLK at 2.563 ns
+   ECO after u_ingest.u_buf1.u_mem                    clock 2.107 ns, edge 0.041 ns, offsets 0.318 to 0.447 ns, margins 0.018 and 0.003 ns, driven by eco_macro_u_ingest_u_buf1_u_mem26347
+
+The three rounds took six minutes and 190 hold buffers. The latest sink is now ``u_coef.lane_coef[193]``, in the
+same gated group as ``u_coef.weight[24]``: its leaf went from ``sg13g2_buf_1`` to ``sg13g2_buf_8``, the size that
+gave it the earliest arrival, and the buffers above it up to the gate are ``sg13g2_buf_16``. What is left is the
+group's three buffer levels behind its gate, so the skew stays at 0.574 ns, 14 ps short of the goal and 26 ps
+inside the limit. Record buffer 1's window is met by 3 ps on this
+extraction, the narrowest of the eleven.
 
 Other failures on the way
 -------------------------
@@ -391,27 +431,37 @@ Other failures on the way
 Release run
 -----------
 
-A clean checkout of bce4ca9 into an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record`` in 57
-minutes: synthesis to the ECO stage's GDS, sign-off and the own checks.
+A clean checkout of ed231bb (run 9's flow) into an empty build folder repeated the recorded figures of bce4ca9
+(``make signoff``, SIGNOFF PASS with the record check, 31 checks); its release run was stopped for run 10. A clean
+checkout of a07f026 (run 10's flow) then ran ``make signoff SIGNOFF_FLAGS=--record`` in 69 minutes: synthesis to
+the ECO stage's GDS, sign-off and the own checks. Its routed design equals run 10's (equal DEF).
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed, 472 s
-   PASS  slack        30 of 30 items passed, 482 s
-   PASS  clocks       13 of 13 items passed, 807 s
-   PASS  power        3 of 3 items passed, 1164 s
-   PASS  goals        13 of 13 items passed, 0 s
-   PASS  faults       2 of 2 items passed, 52 s
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  power        3 of 3 items passed
+   PASS  goals        13 of 13 items passed
+   PASS  faults       2 of 2 items passed
    SIGNOFF PASS maracas_wfr: 30 passed; not applicable: frozen, rebuilt, levels, record
-   PASS share: 2561 buffers, 19405 um2 of 1902262 um2 of cells, 1.02%, limit 2.0%
-   PASS skew: 0.575 ns over 13574 sinks, u_hist.gen_bank[2].u_bank.u_ram.u_mem/A_CLK to u_coef.weight[24]$_DFFE_PP_/CLK, limit 0.60 ns
-   PASS scan shift: 8 chains, 3518 shifts
+   PASS share: 2751 buffers, 20786 um2 of 1904093 um2 of cells, 1.09%, limit 2.0%
+   PASS skew: 0.574 ns over 13574 sinks, u_hist.gen_bank[2].u_bank.u_ram.u_mem/A_CLK to u_coef.lane_coef[193]$_DFFE_PP_/CLK, limit 0.60 ns
+   PASS scan chains: 13555 scan flops of 118463 cells on 8 chains, lengths 1694 1694 1695 1694 1694 1695 1694 1695
    signoff: the sign-off command and the own checks passed
 
-Its routed design is the same as run 9's (equal DEF). ``make power-breakdown`` on its sign-off folder gives the
-classes below; the views built from it (``make views views-check``) pass, and ``make lef-compare`` against release
-1.1's LEF, built from 78d144c, reports ``outline and pins equal`` (276 pins, 346 port shapes, outline 2777.76 by
-1859.76 um; the antenna lines, 1,605 against 1,478, and the obstructions are not compared).
+``signoff run signoff/maracas_wfr.toml --release`` on the same build then passed in 46 minutes:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS maracas_wfr: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make power-breakdown`` on its sign-off folder gives the classes below. The views built from it (``make views
+views-check``) pass, and ``make lef-compare`` against release 1.1's LEF, built again from 78d144c (``make
+release-1.1-views``), reports ``outline and pins equal`` (276 pins, 346 port shapes, outline 2777.76 by 1859.76
+um; the antenna lines, 1,605 against 1,482, and the obstructions are not compared). With the grid fed only at both
+ends of each strap (``--only power,ir -D feed=ends`` on the same build) the drop is 0.41% on VDD and 0.33% on VSS.
 
 .. list-table:: Release 1.1 against release 1.2 (sign-off, slow / typical / fast where three are given)
    :header-rows: 1
@@ -421,40 +471,40 @@ classes below; the views built from it (``make views views-check``) pass, and ``
      - release 1.2
    * - power, workload at typical
      - 103.92 mW
-     - 86.13 mW (-17.1%)
+     - 86.26 mW (-17.0%)
    * - flops / SRAMs / clock buffers / logic / clock gates / hold buffers
      - 41.35 / 21.38 / 24.42 / 10.79 / 5.66 / 0.32 mW
-     - 34.27 / 20.89 / 18.58 / 11.00 / 1.20 / 0.20 mW
+     - 34.27 / 20.89 / 18.69 / 11.00 / 1.20 / 0.22 mW
    * - workload energy
      - 22,546 nJ
-     - 18,687 nJ
+     - 18,716 nJ
    * - clock gates beside the AXI4-Lite gate, flops a gate, flops behind a gate of their own
      - 1,689, 5.8, 72.7%
      - 295, 42.9, 93.3% (12,642 of 13,555)
    * - clock buffers
      - 4,785
      - 3,267
-   * - insertion, skew over every sink (own report, flow's extraction)
-     - 1.923, 0.510 ns
-     - 2.469, 0.575 ns
-   * - SRAM clock offsets (own report, flow's extraction)
-     - 0.328 to 0.423 ns
-     - 0.321 to 0.429 ns
+   * - insertion, skew over every sink, own report
+     - 1.923, 0.510 ns (platform's vias); 2.088, 0.597 ns (LEF's vias)
+     - 2.563, 0.574 ns (LEF's vias)
+   * - SRAM clock offsets, own report
+     - 0.328 to 0.423 ns (platform's vias); 0.344 to 0.502 ns (LEF's vias)
+     - 0.318 to 0.447 ns (LEF's vias)
    * - hold buffers
      - 3,856, 1.49%
-     - 2,561, 1.02%
+     - 2,751, 1.09%
    * - setup
      - +0.396 / +1.510 / +1.694 ns
-     - +0.248 / +1.606 / +1.748 ns
+     - +0.247 / +1.606 / +1.748 ns
    * - hold
      - +0.173 / +0.111 / +0.045 ns
-     - +0.173 / +0.099 / +0.040 ns (shift at fast +0.033 ns)
+     - +0.157 / +0.114 / +0.056 ns (shift at fast +0.033 ns)
    * - static IR drop, VDD / VSS
      - 0.081% / 0.109%
      - 0.135% / 0.069%
    * - cell area
      - 1,953,528 um2
-     - 1,902,262 um2
+     - 1,904,093 um2
    * - synthesized cells
      - 99,193
      - 98,677
@@ -466,30 +516,35 @@ classes below; the views built from it (``make views views-check``) pass, and ``
      - 27,674; 0.9974, 1.0, 0.9932
 
 Setup at slow is 0.15 ns below release 1.1's, on a lane tap (``u_coef.lane_coef[693]`` to lane 7's
-``filter_coefficient``, 3 mm round the record buffers). The ECO stage read +0.595 ns on the flow's extraction;
-sign-off's via resistance costs the long lane tap nets the rest. Hold at fast in shift mode rests on an AXI4-Lite
-input (``s_axil_rready`` to ``s_axil_rvalid``).
+``filter_coefficient``, 3 mm round the record buffers). The ECO stage read +0.59 ns on its extraction, which
+has no corner factor; sign-off's slow corner takes 1.12 times every wire's capacitance, and the long lane tap nets
+lose most of the difference there (not traced path by path). Hold at fast in
+shift mode rests on an AXI4-Lite input (``s_axil_rready`` to ``s_axil_rvalid``).
 
 Weaknesses
 ----------
 
-- The clock figures hold on the flow's extraction only. With the technology LEF's via resistance, as sign-off
-  extracts, the release design reads 0.633 ns of skew over every sink and record buffers 0 and 1 out of their
-  window by 19 and 23 ps (release 1.1: 0.597 ns, 52 and 32 ps). Sign-off's own clock check passes (register
-  latency 2.40 ns, register skew 0.38 ns), but it does not judge the SRAM window or the skew over the SRAM pins.
-- The flow's timing repairs and tree still work on the platform's via values; only the ECO stage's limit check
-  uses the LEF's.
+- The clock tree and the ECO stage's rounds before the last are balanced on the platform's via values; only the
+  last rounds and the written SPEF use the LEF's. Record buffer 1 meets its window by 3 ps on the LEF's vias, and
+  the skew over every sink (0.574 ns) misses the stage's own 0.56 ns aim, because one gated group keeps three
+  buffer levels behind its gate.
+- Legalization in the last rounds moved one resized clock leaf (``clkbuf_leaf_2__001357_``) 74 um from its
+  place, since no site was free nearer; the clock report and sign-off passed on the result, but the stage does
+  not stop such a move.
+- Sign-off's own clock check passes (register latency 2.40 ns, register skew 0.32 ns), but it does not judge the
+  SRAM window or the skew over the SRAM pins; those rest on the own clock report.
 - The rescue's new clock tap assumes that the gate's clock buffer is a buffer; behind an inverter it would invert
   the gate's clock. It was used once, on a buffer; the routed netlist's equivalence with the RTL and sign-off's
   ``equiv`` and ``gatesim`` would refuse an inverted clock.
-- Leaf sizes behind the gates are the tree builder's; the smallest size per leaf was not applied (design review
-  P2).
+- Leaf sizes behind the gates are the tree builder's, apart from those the ECO stage sized for windows and skew;
+  the smallest size per leaf was not applied (design review P2).
 - Power is estimated here from each run's own sign-off power check; no estimate was made at placement or at the
   clock tree, so each idea cost a routed layout (about 20 minutes) and a power run (about 12 minutes).
 
 Where it stands
 ---------------
 
-Release 1.2 is signed off on release 1.1's pins and outline at 86.1 mW, 17% under release 1.1 and 7.4 mW under
-the goal, with energy 17% lower, hold buffers down by a third and the bench's cycles and rates unchanged. The clock
-tree's skew and SRAM windows on sign-off's via resistance stay open, for release 1.1's design as for this one.
+Release 1.2 is signed off on release 1.1's pins and outline at 86.3 mW, 17% under release 1.1 and 7.2 mW under
+the goal, with energy 17% lower, hold buffers down by 29% and the bench's cycles and rates unchanged. Its clock
+budgets hold on sign-off's via resistance: skew over every sink 0.574 ns and every SRAM window met, the narrowest
+by 3 ps.

@@ -289,7 +289,7 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 
      - Release 1.2 power recovery
-   * - release 1.2
+   * - release 1.2 power recovery, run 9 (bce4ca9)
      - the same
      - ECO, routed and streamed
      - +0.595 (sign-off: +0.248)
@@ -298,4 +298,14 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 0
      - 1,902,262
+     - Release 1.2 power recovery, Via resistance
+   * - release 1.2 (a07f026)
+     - the same
+     - ECO with its last rounds on the LEF's vias, routed and streamed
+     - +0.593 (sign-off: +0.247)
+     - 0
+     - +0.149 / +0.074 (sign-off: +0.157 / +0.033)
+     - 0
+     - 0
+     - 1,904,093
      - Release 1.2 power recovery, Release run

@@ -17,14 +17,12 @@ fill, macros outlined).
 
 ## Status
 
-Releases 1.0 (`3637342`) and 1.1 (`78d144c`) are signed off. Release 1.2 passed
-`make signoff`, and its release run is still open. Release 1.2
-is release 1.1's function built again from synthesis with clock gating by plan,
-on release 1.1's pins and outline; its layout is that of commit `bce4ca9`, and
-its figures, in the section Release 1.2 below, come from a clean checkout of
-that commit (run record Release 1.2 power recovery, Release run). Later commits
-add a fault patch for the bench checks and change documents, the recorded
-figures and the picture.
+Releases 1.0 (`3637342`), 1.1 (`78d144c`) and 1.2 (`a07f026`) are signed off.
+Release 1.2 is release 1.1's function built again from synthesis with clock
+gating by plan, on release 1.1's pins and outline. Its figures, in the section
+Release 1.2 below, come from a clean checkout of `a07f026` (run record Release
+1.2 power recovery, Release run). Later commits change documents, the recorded
+figures, the picture and the tools note.
 
 Closed for release 1.2: the fold of release 1.1 into `rtl/` and `tb/` (the bench
 equals the locked one), the power analysis of release 1.1 and the plan with its
@@ -32,23 +30,22 @@ estimates, the RTL enables (100 registers, each with a shadow check bound into
 the locked bench, and the register comparison with release 1.1's RTL, which
 finds exactly those registers different), clock gating by plan (synthesis
 settings and the per-group merge), scan chains by gate, the floorplan on
-release 1.1's pins, the ECO stage's SRAM-window repairs for gated subtrees and
-its limit check on sign-off's via resistance, the design review rows P1 to P5,
-the specification's clock gating plan and power figures, the LEF comparison
-with release 1.1 (outline and pins equal) and the release rebuild targets.
+release 1.1's pins, the ECO stage's SRAM-window repairs for gated subtrees, its
+limit check and last clock rounds on sign-off's via resistance, the design
+review rows P1 to P5, the specification's clock gating plan and power figures,
+the LEF comparison with release 1.1 and the release rebuild targets.
 
 Open or weak:
 
-- Clock figures on sign-off's via resistance. The flow's extraction takes the
-  platform's via values, a tenth of the technology LEF's, which sign-off uses.
-  The own clock report meets its limits on the flow's extraction, as in
-  releases 1.0 and 1.1, but `make clock-report-vias`, which extracts with the
-  LEF's vias, reads 0.633 ns of skew over every sink (limit 0.6 ns) and record
-  buffers 0 and 1 out of their window by 19 and 23 ps; release 1.1's signed-off
-  design reads 0.597 ns and 52 and 32 ps there. Sign-off's clock check, which
-  passes, judges register skew and port skew, not these. Closing them needs the
-  tree and the ECO stage's clock repairs on the LEF's vias (one try in the run
-  record ended at 0.726 ns).
+- The clock tree and the ECO stage's earlier rounds are balanced on the flow's
+  extraction, whose via resistance is the platform's, a tenth of the technology
+  LEF's that sign-off uses. Only the ECO stage's last rounds and its SPEF use
+  the LEF's values. On them release 1.2 meets the clock budgets (skew over every
+  sink 0.574 ns, SRAM offsets 0.318 to 0.447 ns), but record buffer 1 keeps only
+  3 ps of its window. Releases 1.0 and 1.1 were measured on the platform's vias;
+  on the LEF's, release 1.1's design reads 0.597 ns of skew and record buffers 0
+  and 1 out of their window by 52 and 32 ps (run record Release 1.2 power
+  recovery, Via resistance).
 - Sign-off's mutant draw for release 1.2 has one survivor in its control
   draw: bit 5 of the PERF event counters' increment inverted, which the locked
   bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
@@ -71,7 +68,7 @@ Open or weak:
 |---|---|---|---|
 | 1.0 | `3637342` | from synthesis | `make release-1.0` (a worktree under `build/releases/1.0`, that commit's `make signoff`) |
 | 1.1 | `78d144c` | `STATUS.SATURATED` as an ECO of 51 cells on 1.0's routed database | `make release-1.1` (rebuilds 1.0 and the ECO, signs off both); `make release-1.1-views` builds its views |
-| 1.2 | `bce4ca9` (layout) | 1.1's function from synthesis with less power, 1.1's pins and outline | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
+| 1.2 | `a07f026` | 1.1's function from synthesis with less power, 1.1's pins and outline | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
 
 The run records of 1.0 (Sixth whole sign-off and release 1.0) and 1.1
 (Release 1.1 ECO) stay in `runs/`; their figures are in the before-and-after
@@ -141,43 +138,47 @@ gates every enable group of eight bits or more, and the gates of a group are
 merged into gates of at most 64 flops (specification, Clock gating). The
 flow builds it from synthesis.
 
-From a clean checkout of `bce4ca9` into an empty build folder, `make signoff
+From a clean checkout of `a07f026` into an empty build folder, `make signoff
 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 checks, goals 13 of 13, faults 2
 of 2) with the own clock, hold-buffer, hold-class, cell-usage, scan shift and
-reset checks passing, in 57 minutes, and wrote `runs/signoff.csv`.
-The release run (`signoff run signoff/maracas_wfr.toml --release` on the same
-build) has not yet completed on this layout. The views (`make views views-check`) pass, and `make
-lef-compare` against release 1.1's LEF finds the outline and all 276 pins
-equal. CI on `bce4ca9` passed in 35 minutes.
+reset checks passing, in 69 minutes, and wrote `runs/signoff.csv`. `signoff run
+signoff/maracas_wfr.toml --release` on the same build then gave SIGNOFF PASS (31 checks; the record check compared 22 figures with the
+`runs/signoff.csv` just written) in 46 minutes. The
+views (`make views views-check`) pass, and `make lef-compare` against release
+1.1's LEF, built again from `78d144c`, finds the outline and all 276 pins (346 port
+shapes) equal. CI on `a07f026` passed in 39 minutes.
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
-| power, workload at typical | 103.92 mW | 86.13 mW (-17.1%; goal at most 93.5) |
-| flops / SRAMs / clock buffers / logic / clock gates / hold buffers | 41.35 / 21.38 / 24.42 / 10.79 / 5.66 / 0.32 mW | 34.27 / 20.89 / 18.58 / 11.00 / 1.20 / 0.20 mW |
-| workload energy | 22,546 nJ | 18,687 nJ (goal at most 20,290) |
+| power, workload at typical | 103.92 mW | 86.26 mW (-17.0%; goal at most 93.5) |
+| flops / SRAMs / clock buffers / logic / clock gates / hold buffers | 41.35 / 21.38 / 24.42 / 10.79 / 5.66 / 0.32 mW | 34.27 / 20.89 / 18.69 / 11.00 / 1.20 / 0.22 mW |
+| workload energy | 22,546 nJ | 18,716 nJ (goal at most 20,290) |
 | clock gates (beside the AXI4-Lite gate), flops a gate | 1,689, 5.8 | 295, 42.9 |
 | flops behind a gate of their own | 72.7% | 93.3% (12,642 of 13,555) |
 | clock buffers | 4,785 | 3,267 |
-| clock insertion / skew, every sink (own report, flow's extraction) | 1.923 / 0.510 ns | 2.469 / 0.575 ns |
-| the same on sign-off's via resistance (`make clock-report-vias`) | 2.088 / 0.597 ns | 2.622 / 0.633 ns (over 0.6, open) |
-| SRAM clock offsets (flow's extraction) | 0.328 to 0.423 ns | 0.321 to 0.429 ns |
-| the same on sign-off's via resistance | 0.344 to 0.502 ns | 0.302 to 0.473 ns (open) |
-| hold buffers | 3,856, 1.49% | 2,561, 1.02% |
-| setup, slow / typ / fast | +0.396 / +1.510 / +1.694 ns | +0.248 / +1.606 / +1.748 ns |
-| hold, slow / typ / fast | +0.173 / +0.111 / +0.045 ns | +0.173 / +0.099 / +0.040 ns (shift at fast +0.033) |
+| clock insertion / skew, every sink, own report | 1.923 / 0.510 ns (platform's vias) | 2.563 / 0.574 ns (LEF's vias) |
+| the same on the LEF's vias (`make clock-report-vias`) | 2.088 / 0.597 ns | 2.563 / 0.574 ns |
+| SRAM clock offsets, own report | 0.328 to 0.423 ns (platform's vias) | 0.318 to 0.447 ns (LEF's vias) |
+| the same on the LEF's vias | 0.344 to 0.502 ns | 0.318 to 0.447 ns |
+| sign-off's register latency / skew | 1.86 / 0.37 ns (release 1.0's run) | 2.40 / 0.32 ns |
+| hold buffers | 3,856, 1.49% | 2,751, 1.09% |
+| setup, slow / typ / fast | +0.396 / +1.510 / +1.694 ns | +0.247 / +1.606 / +1.748 ns |
+| hold, slow / typ / fast | +0.173 / +0.111 / +0.045 ns | +0.157 / +0.114 / +0.056 ns (shift at fast +0.033) |
 | static IR drop, VDD / VSS | 0.081% / 0.109% | 0.135% / 0.069% |
-| cell area | 1,953,528 um2 | 1,902,262 um2 |
+| cell area | 1,953,528 um2 | 1,904,093 um2 |
 | synthesized cells | 99,193 | 98,677 |
 | wire length | 8.03 m | 8.66 m |
 | bench cycles; points per lane cycle, beats per cycle, draw rate | 27,674; 0.9974, 1.0, 0.9932 | 27,674; 0.9974, 1.0, 0.9932 |
 | scan chains | 1692 to 1700 flops | 1694 or 1695 flops, 8 chains |
-| CI time | 32 min (`78d144c`) | 35 min (`bce4ca9`) |
+| CI time | 32 min (`78d144c`) | 39 min (`a07f026`) |
 
 Release 1.1's figures are from its clean-checkout sign-off (commit `78d144c`);
-its clock figures on sign-off's via resistance were measured on that run's
-database. The mean clock arrival at the port registers moved from 1.888 to
-2.439 ns late at slow, so the chip takes the new chip-facing constraints
-(integration notes). Open in release 1.2: see the list under Status.
+its clock figures on the LEF's vias were measured on that run's database.
+Release 1.2's own clock report reads the ECO stage's SPEF, which is extracted
+with the LEF's vias, so both of its rows agree. The mean clock arrival at the port registers moved from
+1.888 to 2.537 ns late at slow, so the chip takes the new chip-facing
+constraints (integration notes). Open in release 1.2: see
+the list under Status.
 
 ## RTL freeze
 
