@@ -21,6 +21,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # INPUTS
 NETLIST ?= build/synth/$(DESIGN).v
 SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 DONT_USE ?= build/celllist/dont_use.txt
 
 # LAYOUT
@@ -29,7 +30,7 @@ THREADS := 4
 RESULTS_DIR ?= build/flow
 REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOGS_DIR := $(RESULTS_DIR)/logs
-export DESIGN NETLIST SDC DONT_USE THREADS PLATFORM_DIR SRAM_DIR RESULTS_DIR REPORTS_DIR
+export DESIGN NETLIST SDC SHIFT_SDC DONT_USE THREADS PLATFORM_DIR SRAM_DIR RESULTS_DIR REPORTS_DIR
 
 .PHONY: all floorplan pdn place check-floorplan check-floorplan-test check-slack check-final check-eco test-check-slack signoff-early ci-flow ci-bench ci picture clean-flow FORCE
 FORCE:
@@ -92,14 +93,14 @@ cts: $(RESULTS_DIR)/4_cts.odb
 route: $(RESULTS_DIR)/5_route.odb
 final: $(RESULTS_DIR)/6_final.gds
 
-$(RESULTS_DIR)/keys/cts: FORCE | $(SDC)
-	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/cts.tcl $(SDC))
+$(RESULTS_DIR)/keys/cts: FORCE | $(SDC) $(SHIFT_SDC)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/cts.tcl $(SDC) $(SHIFT_SDC))
 
-$(RESULTS_DIR)/keys/route: FORCE | $(SDC)
-	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/route.tcl $(SDC))
+$(RESULTS_DIR)/keys/route: FORCE | $(SDC) $(SHIFT_SDC)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/route.tcl $(SDC) $(SHIFT_SDC))
 
-$(RESULTS_DIR)/keys/final: FORCE | $(SDC)
-	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/finish.tcl $(SDC))
+$(RESULTS_DIR)/keys/final: FORCE | $(SDC) $(SHIFT_SDC)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/finish.tcl $(SDC) $(SHIFT_SDC))
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/keys/cts
 	$(call run_stage,4_cts,flow/cts.tcl)
@@ -124,8 +125,8 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb scripts/merge_gds.py
 .PHONY: eco
 eco: $(RESULTS_DIR)/7_eco.gds
 
-$(RESULTS_DIR)/keys/eco: FORCE | $(SDC)
-	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/eco.tcl $(SDC))
+$(RESULTS_DIR)/keys/eco: FORCE | $(SDC) $(SHIFT_SDC)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/eco.tcl scripts/signoff_rc.tcl $(SDC) $(SHIFT_SDC))
 
 $(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/keys/eco
 	$(call run_stage,7_eco,flow/eco.tcl)
@@ -183,7 +184,9 @@ test-check-slack:
 	  echo "test-check-slack: negative slack passed"; exit 1; fi
 	@if tclsh scripts/check_slack.tcl tests/cases/router_violations.log /dev/null > /dev/null; then \
 	  echo "test-check-slack: router violations passed"; exit 1; fi
-	@echo "test-check-slack: negative slack and router violations refused"
+	@if tclsh scripts/check_slack.tcl tests/cases/negative_shift_hold.log /dev/null > /dev/null; then \
+	  echo "test-check-slack: negative hold in scan shift passed"; exit 1; fi
+	@echo "test-check-slack: negative slack, negative hold in scan shift and router violations refused"
 
 # CLOCK AND HOLD CHECKS
 # Both read the clock tree stage by default; CHECK_STAGE=6_final or 7_eco reads a routed design with its parasitics.
@@ -210,6 +213,39 @@ clock-report-vias: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	@grep -q '^FIGURE macro_offset_margin_ns' $(LOGS_DIR)/clock_report_vias_$(CHECK_STAGE).log \
 	  || { echo "clock-report-vias: the report did not run to its end"; tail -20 $(LOGS_DIR)/clock_report_vias_$(CHECK_STAGE).log; exit 1; }
 	@grep -E '^(PASS|FAIL|FIGURE)' $(LOGS_DIR)/clock_report_vias_$(CHECK_STAGE).log | sed 's/^/with sign-off vias: /'
+
+# The same report on sign-off's extraction: OpenROAD's extractor on the stage's DEF, with the technology LEF's
+# vias and the slow corner's capacitance factor, as sign-off extracts. The release's clock figures and the
+# hand-off goals (skew at most CLOCK_SKEW_GOAL, every SRAM window met by CLOCK_MARGIN_GOAL) are read here.
+CLOCK_SKEW_GOAL ?= 0.57
+CLOCK_MARGIN_GOAL ?= 0.020
+$(RESULTS_DIR)/$(CHECK_STAGE)_signoff_slow.spef: $(RESULTS_DIR)/$(CHECK_STAGE).def scripts/signoff_rc.tcl
+	@mkdir -p $(LOGS_DIR)
+	RC_LEFS="$(LAYOUT_LEFS)" RC_DEF=$< RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_SPEF=$@.partial RC_FACTOR=1.12 \
+	  $(OPENROAD) -threads $(THREADS) scripts/signoff_rc.tcl > $(LOGS_DIR)/signoff_rc_$(CHECK_STAGE).log 2>&1 \
+	  || { tail -5 $(LOGS_DIR)/signoff_rc_$(CHECK_STAGE).log; exit 1; }
+	mv $@.partial $@
+
+# Setup and hold of a routed stage on sign-off's RC corners, with the setup paths by class (scripts/path_classes.py).
+TIMING_SLACK_MAX ?= 1.2
+.PHONY: timing-rc
+timing-rc: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(LOGS_DIR) $(REPORTS_DIR)
+	TIMING_DATABASE=$< TIMING_STEM=$(REPORTS_DIR)/$(CHECK_STAGE)_rc TIMING_SLACK_MAX=$(TIMING_SLACK_MAX) \
+	  $(PNR) scripts/timing_rc.tcl > $(LOGS_DIR)/timing_rc_$(CHECK_STAGE).log 2>&1 \
+	  || { tail -20 $(LOGS_DIR)/timing_rc_$(CHECK_STAGE).log; exit 1; }
+	@grep '^TIMING' $(LOGS_DIR)/timing_rc_$(CHECK_STAGE).log
+	@python3 scripts/path_classes.py $(REPORTS_DIR)/$(CHECK_STAGE)_rc_paths.tsv | head -25
+	@rm -f $(REPORTS_DIR)/$(CHECK_STAGE)_rc*.spef
+
+.PHONY: clock-report-signoff
+clock-report-signoff: $(RESULTS_DIR)/$(CHECK_STAGE).odb $(RESULTS_DIR)/$(CHECK_STAGE)_signoff_slow.spef
+	@mkdir -p $(LOGS_DIR)
+	CLOCK_DATABASE=$< CLOCK_SPEF=$(RESULTS_DIR)/$(CHECK_STAGE)_signoff_slow.spef CLOCK_SKEW_GOAL=$(CLOCK_SKEW_GOAL) \
+	  CLOCK_MARGIN_GOAL=$(CLOCK_MARGIN_GOAL) $(PNR) scripts/clock_report.tcl \
+	  > $(LOGS_DIR)/clock_report_signoff_$(CHECK_STAGE).log 2>&1 \
+	  || { grep -E '^(FAIL|ERROR|Error)|^\[ERROR' $(LOGS_DIR)/clock_report_signoff_$(CHECK_STAGE).log; exit 1; }
+	@grep -E '^(PASS|FIGURE|GOAL)' $(LOGS_DIR)/clock_report_signoff_$(CHECK_STAGE).log | sed 's/^/on sign-off extraction: /'
 
 clock-report-test: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)
@@ -296,8 +332,8 @@ ci-release-checks:
 
 # SIGN-OFF
 # The release from its sources to its GDS, the sign-off command on it, and the project's own clock, hold-buffer,
-# cell-usage, scan shift and reset checks on the routed design, with the hold buffers by class and the clock report
-# on sign-off's via resistance (reported only). All of them run;
+# cell-usage, scan shift and reset checks on the routed design, with the hold buffers by class, and the clock report
+# again on sign-off's own extractor, where the release's clock figures and hand-off goals are read. All of them run;
 # the target fails if any of them does, and names each, so a miss listed in signoff/pending still shows here.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
@@ -310,7 +346,8 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)' build/signoff/$(DESIGN).log; \
 	$(MAKE) clock-report CHECK_STAGE=7_eco || failed="$$failed clock-report"; \
-	$(MAKE) clock-report-vias CHECK_STAGE=7_eco || failed="$$failed clock-report-vias"; \
+	$(MAKE) -o $(RESULTS_DIR)/7_eco.odb -o $(RESULTS_DIR)/7_eco.def clock-report-signoff CHECK_STAGE=7_eco \
+	  || failed="$$failed clock-report-signoff"; \
 	$(MAKE) hold-share CHECK_STAGE=7_eco || failed="$$failed hold-share"; \
 	$(MAKE) hold-classes CHECK_STAGE=7_eco || failed="$$failed hold-classes"; \
 	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed cell-usage"; \
@@ -324,6 +361,8 @@ signoff:
 # was computed with and its database. POWER_RUN names the sign-off output folder.
 POWER_RUN ?= build/signoff/$(DESIGN)
 POWER_OUT ?= build/power
+# The core clock's period of the sign-off run, from design.json unless given.
+POWER_PERIOD ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 .PHONY: power-breakdown
 
@@ -333,7 +372,7 @@ power-breakdown:
 	  $(OPENROAD) scripts/power_classes.tcl > $(POWER_OUT)/classes.log 2>&1 \
 	  || { tail -5 $(POWER_OUT)/classes.log; exit 1; }
 	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
-	  $(POWER_OUT)/classes.tsv --top 60 > $(POWER_OUT)/breakdown.txt
+	  $(POWER_OUT)/classes.tsv --period $(POWER_PERIOD) --top 60 > $(POWER_OUT)/breakdown.txt
 	@sed -n '/^BY CLASS/,/^$$/p' $(POWER_OUT)/breakdown.txt
 
 # PICTURE
@@ -356,15 +395,17 @@ clean-flow:
 # from). Not in CI: each takes one to two hours.
 RELEASE_1.0 := 3637342
 RELEASE_1.1 := 78d144c
+RELEASE_1.2 := a07f026
 RELEASES_DIR := build/releases
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-1.2
 
-# Release 1.2 keeps release 1.1's outline and pins: its LEF is compared with 1.1's, which release-1.1-views builds
-# from commit 78d144c in the same worktree (release 1.0's flow, then the ECO and its views).
-LEF_REFERENCE ?= $(RELEASES_DIR)/1.1/build/eco/views/$(DESIGN).lef
+# Release 1.3 keeps release 1.2's outline and pins: its LEF is compared with 1.2's, which release-1.2-views builds
+# from commit a07f026 in the same worktree (release 1.2's flow and its views). Release 1.2's LEF was compared so
+# with release 1.1's (release-1.1-views, commit 78d144c).
+LEF_REFERENCE ?= $(RELEASES_DIR)/1.2/build/views/$(DESIGN).lef
 
-.PHONY: release-1.1-views lef-compare lef-compare-test
+.PHONY: release-1.1-views release-1.2-views lef-compare lef-compare-test
 
 release-1.1-views:
 	@mkdir -p $(RELEASES_DIR)
@@ -372,8 +413,14 @@ release-1.1-views:
 	$(MAKE) -C $(RELEASES_DIR)/1.1 celllist
 	$(MAKE) -C $(RELEASES_DIR)/1.1 eco-views
 
+release-1.2-views:
+	@mkdir -p $(RELEASES_DIR)
+	@if [ ! -d $(RELEASES_DIR)/1.2 ]; then git worktree add --detach $(RELEASES_DIR)/1.2 $(RELEASE_1.2); fi
+	$(MAKE) -C $(RELEASES_DIR)/1.2 celllist
+	$(MAKE) -C $(RELEASES_DIR)/1.2 eco views
+
 lef-compare: $(VIEWS_LEF)
-	@test -f $(LEF_REFERENCE) || { echo "lef-compare: no reference LEF $(LEF_REFERENCE) (make release-1.1-views)"; exit 1; }
+	@test -f $(LEF_REFERENCE) || { echo "lef-compare: no reference LEF $(LEF_REFERENCE) (make release-1.2-views)"; exit 1; }
 	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS_LEF)
 
 # A copy of the LEF with the clock pin moved by 0.48 um must be refused.
@@ -389,7 +436,7 @@ lef-compare-test: $(VIEWS_LEF)
 	  || { echo "lef-compare-test: refused for another reason"; cat $(VIEWS_DIR)/work/lef_test.out; exit 1; }
 	@echo "lef-compare-test: a moved clock pin was refused"
 
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-1.2: release-%:
 	@test -n "$(RELEASE_$*)" || { echo "release-$*: no commit for release $*"; exit 1; }
 	@mkdir -p $(RELEASES_DIR)
 	@if [ ! -d $(RELEASES_DIR)/$* ]; then git worktree add --detach $(RELEASES_DIR)/$* $(RELEASE_$*); fi

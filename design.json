@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.84,
-      "target_ns": 7.84
+      "period_ns": 7.40,
+      "target_ns": 7.40
     }
   ],
   "reset": {

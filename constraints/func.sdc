@@ -1,6 +1,6 @@
 # CLOCKS
 
-create_clock -name clk -period 7.84 [get_ports clk]
+create_clock -name clk -period 7.40 [get_ports clk]
 
 # The AXI4-Lite clock is the core clock with every other pulse removed by the clock gate, whose enable is lite_phase.
 create_generated_clock -name clk_lite -source [get_ports clk] -master_clock clk -edges {1 2 5} \

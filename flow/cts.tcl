@@ -404,6 +404,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+add_shift_scene
+signoff_rc_estimates [dict keys $rc_scenes]
 estimate_parasitics -placement
 report_clock_latency
 report_worst_slack -max
@@ -424,6 +426,10 @@ foreach scene {slow fast} {
   report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
     > $reports_dir/4_cts_hold_$scene.rpt
 }
+report_checks -path_delay min -scenes shift_fast -group_path_count 5 -format full_clock_expanded \
+  > $reports_dir/4_cts_hold_shift_fast.rpt
+puts [format "CTS hold %.3f ns at slow, %.3f ns at fast, %.3f ns in shift at fast" \
+  [worst_slack -min -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast]]
 report_failing_paths -format tsv -slack_max 0.5 -file $reports_dir/4_cts_paths.tsv
 report_clock_latency
 report_worst_slack -max

@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 
+set eco_script [info script]
 read_stage 6_final
 apply_dont_use
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+add_shift_scene
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
@@ -35,14 +37,44 @@ proc report_limits {stage} {
   foreach scene {slow fast} {
     puts "$stage $scene limit misses: [limit_misses $scene]"
   }
-  puts [format "%s setup %.3f ns at slow, hold %.3f ns at slow, %.3f ns at fast" $stage \
-    [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+  puts [format "%s setup %.3f ns at slow, hold %.3f ns at slow, %.3f ns at fast, %.3f ns in shift at fast" $stage \
+    [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast] \
+    [worst_slack -min -scene shift_fast]]
 }
 
 # ROUTED PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# Every extraction of the stage is sign-off's: the LEF's vias, and each corner's capacitance factor.
+signoff_parasitics $results_dir/7_eco_rc
 report_check_types -max_slew -max_capacitance -violators -scene slow
 report_limits "ECO before"
+
+# LANE TAP LAYERS
+# Placement kept the lane tap nets and their repeaters to Metal4 and Metal5 so that the global router would not
+# lead them round the crowded column east of the record buffers. Routed, they keep their wires; a net that a
+# round below routes again may take any layer, since a resized repeater on those two layers left the router
+# with ten Metal5 spacing faults over record buffer 1 that 46 passes did not clear.
+proc tap_tree_nets {} {
+  set front [get_pins -hierarchical {u_coef.lane_coef*/Q}]
+  set nets {}
+  while {[llength $front]} {
+    set next {}
+    foreach pin $front {
+      set net [get_nets -of_objects $pin]
+      lappend nets $net
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction==output"]
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+set tap_nets [tap_tree_nets]
+set_net_routing -reset $tap_nets
+puts "ECO lane tap nets free of their layer range: [llength $tap_nets]"
 
 # EDIT ROUNDS
 # Each round locks the placed cells, so that legalization moves only new and resized cells, then routes again
@@ -103,13 +135,18 @@ proc finish_edits {round} {
   }
   puts "ECO round $round: $changed new, resized or moved cells, [dict size $touched] nets routed again"
   global_route -end_incremental
+  # A round that changed nothing leaves the routes and the extraction as they are.
+  if {!$changed} {
+    return 0
+  }
 
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $::reports_dir/7_eco_route_drc_$round.rpt -verbose 1 -droute_time_limit 1800
   set_thread_count $::env(THREADS)
   finish_route
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+  signoff_parasitics $::results_dir/7_eco_rc
   report_limits "ECO round $round"
+  return $changed
 }
 
 # MACRO CLOCKS
@@ -451,9 +488,11 @@ start_edits
 size_clock_buffers
 report_macros "ECO sized"
 
-# Sign-off's extraction reads the lane phase selects about 0.26 ns slower than the router's, so setup repair
-# aims for 0.3 ns. It leaves the clock tree alone, which the sizing above has just set.
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+# The stage extracts on sign-off's corners, whose setup at slow read within 9 ps of sign-off's on release 1.2's
+# design (run record Release 1.3 speed grade); release 1.2 aimed for 0.3 ns on nominal capacitance. Setup repair
+# aims for setup_margin. It leaves the clock tree alone, which the sizing above has just set.
+set setup_margin 0.1
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # A later macro clock takes hold slack from the macro's inputs.
 repair_timing -hold -hold_margin 0.03
@@ -590,7 +629,9 @@ for {set round 3} {$round <= 7 && [macros_outside]} {incr round} {
   size_clock_buffers
   report_macros "ECO sized again"
   repair_timing -hold -hold_margin 0.03
-  finish_edits $round
+  if {![finish_edits $round]} {
+    break
+  }
   report_macros "ECO round $round"
 }
 
@@ -609,21 +650,9 @@ proc odb_name {name} {
   string map {[ \\[ ] \\]} $name
 }
 
-proc signoff_extraction {path} {
-  use_lef_via_resistance
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $path
-  if {!$::lef_vias} {
-    source $::platform_dir/setRC.tcl
-  }
-}
-
 proc slow_limit_nets {} {
-  set nominal $::results_dir/7_eco_work.spef
-  set vias_spef $::results_dir/7_eco_work_vias.spef
+  set vias_spef $::rc_stem.spef
   set scaled $::results_dir/7_eco_work_slow.spef
-  write_spef $nominal
-  signoff_extraction $vias_spef
   set in [open $vias_spef]
   set out [open $scaled w]
   set units 0
@@ -648,7 +677,7 @@ proc slow_limit_nets {} {
   }
   read_spef $scaled
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scene slow }
-  read_spef $nominal
+  read_signoff_parasitics
   set nets {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
@@ -749,7 +778,7 @@ for {set limit_round 1} {$limit_round <= 2} {incr limit_round} {
       split_net $net [incr split_index]
     }
   }
-  repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin 0.03
   finish_edits limits$limit_round
 }
@@ -879,15 +908,43 @@ if {[llength $rescued]} {
 # resistance. On the LEF's vias the far leaves of wide gated groups arrive up to 0.15 ns later, the skew over
 # every sink read 0.633 ns, and flops of both record buffers stood 20 ps outside their window. From here on every
 # extraction, the written SPEF included, takes the LEF's vias, as sign-off does. The macro clock buffers and the
-# leaves at their flops are sized again on it, and the leaves above the latest sinks are sped up, three rounds at
+# leaves at their flops are sized again on it, and the leaves above the latest sinks are sped up, five rounds at
 # most, aiming at a skew over every sink of skew_goal, 40 ps inside the 0.6 ns limit. A leaf whose flops read an
 # SRAM keeps its size where a faster one would push them out of the window.
 set lef_vias 1
 set skew_goal 0.56
-use_lef_via_resistance
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_limits "ECO on LEF vias"
 report_macros "ECO on LEF vias"
+
+# SIGN-OFF'S EXTRACTOR FOR THE LAST ROUNDS
+# The stage's own extractor reads the clock trunks with about 18% more capacitance than sign-off's, which
+# moved release 1.2's SRAM clock offsets by up to 35 ps against the clock report on sign-off's parasitics,
+# and read hold at the slow corner 21 ps better (run record Release 1.3 correlation). The rounds below
+# therefore time every scene on sign-off's extractor, run by scripts/signoff_rc.tcl on the DEF of the
+# database as it stands, with each corner's capacitance factor.
+proc signoff_clock_rc {tag} {
+  set def $::results_dir/7_eco_rounds.def
+  set stem $::results_dir/7_eco_rounds_rc
+  set log $::reports_dir/7_eco_signoff_rc_$tag.log
+  write_def $def
+  set lefs [list $::platform_dir/lef/sg13g2_tech.lef $::platform_dir/lef/sg13g2_stdcell.lef]
+  foreach cell $::macro_cells {
+    lappend lefs $::sram_dir/lef/$cell.lef
+  }
+  set script [file join [file dirname $::eco_script] .. scripts signoff_rc.tcl]
+  if {[catch {exec env RC_LEFS=$lefs RC_DEF=$def RC_RULES=$::platform_dir/rcx_patterns.rules RC_SPEF=$stem.spef \
+      RC_FACTOR=1 openroad -exit -no_splash -threads $::env(THREADS) $script >& $log}]} {
+    error "sign-off's extraction failed, see $log"
+  }
+  dict for {corner factor} $::rc_scale {
+    scaled_spef $stem.spef ${stem}_$corner.spef $factor
+  }
+  set ::rc_stem $stem
+  read_signoff_parasitics
+  puts "ECO timed on sign-off's extraction, $tag"
+}
+signoff_clock_rc start
+report_macros "ECO on sign-off's extraction"
 
 set sink_pins {}
 foreach inst [$block getInsts] {
@@ -977,17 +1034,137 @@ proc speed_late_sinks {arrivals} {
     }
   }
   puts "ECO [dict size $leaves] leaves drive sinks later than [format %.3f [expr {$floor + $::skew_goal}]] ns"
+  # A leaf that stays late hands the step to the repeaters above it, up to three levels: in the first runs at
+  # 7.40 ns the south-west branch's leaves were at their largest size and their parents alone gained too little.
   foreach leaf [dict keys $leaves] {
     size_for_skew $leaf $floor
-    set late [tcl::mathfunc::max {*}[lmap pin [sinks_below $leaf] { late_arrival $pin }]]
-    set parent [clock_parent $leaf]
-    if {$late > $floor + $::skew_goal && $parent ne "NULL"} {
-      size_for_skew $parent $floor
+    set inst $leaf
+    for {set level 1} {$level <= 3} {incr level} {
+      set late [tcl::mathfunc::max {*}[lmap pin [sinks_below $leaf] { late_arrival $pin }]]
+      set inst [clock_parent $inst]
+      if {$late <= $floor + $::skew_goal || $inst eq "NULL"} {
+        break
+      }
+      size_for_skew $inst $floor
     }
   }
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# A gated group whose leaves are already at their largest size, such as the record stream's input registers
+# behind their gate in the south-west, stays late whatever the leaves do (0.2 ns after the median in the first
+# run at 7.40 ns). Its gate then takes the clock one level higher, from the net that feeds its own clock buffer,
+# where that net has a load to spare, as the rescue above does for a macro's flops. Each gate moves once.
+set retapped_gates {}
+proc gate_above {pin} {
+  set inst [leaf_driver $pin]
+  for {set level 0} {$level < 4 && $inst ne "NULL"} {incr level} {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return $inst
+    }
+    if {![is_clock_repeater $inst]} {
+      return NULL
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  }
+  return NULL
+}
+
+proc retap_late_gates {arrivals} {
+  set floor [lindex $arrivals 0 0]
+  set count 0
+  foreach item [lreverse $arrivals] {
+    lassign $item arrival pin
+    if {$arrival <= $floor + $::skew_goal} {
+      break
+    }
+    if {![string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set gate [gate_above $pin]
+    if {$gate eq "NULL" || [dict exists $::retapped_gates $gate]} {
+      continue
+    }
+    dict set ::retapped_gates $gate 1
+    set clock_pin [$gate findITerm CLK]
+    set feeder [[$clock_pin getNet] getFirstOutput]
+    if {$feeder eq "NULL" || ![is_clock_repeater [$feeder getInst]]} {
+      continue
+    }
+    set upper [[[$feeder getInst] findITerm A] getNet]
+    set loads [llength [lmap iterm [$upper getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+    if {$loads >= 8} {
+      continue
+    }
+    lappend ::rewired $feeder $clock_pin
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    lappend ::rewired $clock_pin
+    incr count
+    puts [format "ECO skew: gate %s of %s at %.3f ns now clocked from %s" [$gate getName] [get_full_name $pin] \
+      $arrival [$upper getName]]
+  }
+  return $count
+}
+
+# A late leaf that drives no flop of a macro, at its largest size and with parents that can't be sped without
+# moving a macro's window, such as the leaf of u_window.arrived in the south-west, takes its clock one level
+# higher in the same way. Leaves of a macro's flops keep their place, since their macro would not follow.
+set retapped_leaves {}
+proc retap_late_leaves {arrivals} {
+  set floor [lindex $arrivals 0 0]
+  set macro_flops {}
+  dict for {macro hanger} $::macros {
+    foreach pin [dict get $hanger flops] {
+      dict set macro_flops [get_full_name $pin] 1
+    }
+  }
+  set count 0
+  foreach item [lreverse $arrivals] {
+    lassign $item arrival pin
+    if {$arrival <= $floor + $::skew_goal} {
+      break
+    }
+    if {![string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set leaf [leaf_driver $pin]
+    if {$leaf eq "NULL" || ![is_clock_repeater $leaf] || [dict exists $::retapped_leaves $leaf]} {
+      continue
+    }
+    dict set ::retapped_leaves $leaf 1
+    if {[llength [lmap sink [sinks_below $leaf] {
+          if {[dict exists $macro_flops [get_full_name $sink]]} { set sink } else continue }]]} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set feeder [[$input getNet] getFirstOutput]
+    if {$feeder eq "NULL" || ![is_clock_repeater [$feeder getInst]]} {
+      continue
+    }
+    set upper [[[$feeder getInst] findITerm A] getNet]
+    set loads [llength [lmap iterm [$upper getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+    if {$loads >= 8} {
+      continue
+    }
+    lappend ::rewired $feeder $input
+    $input disconnect
+    $input connect $upper
+    lappend ::rewired $input
+    incr count
+    puts [format "ECO skew: leaf %s of %s at %.3f ns now clocked from %s" [$leaf getName] [get_full_name $pin] \
+      $arrival [$upper getName]]
+  }
+  return $count
+}
+
+# The macros are aimed nearer the window's early side here, 20 ps inside it, so that the earliest sinks, which are
+# macro clock pins, come later and the skew over every sink shrinks.
+set offset_low [expr {$window_low + 0.02}]
+set offset_high [expr {$window_high - 0.02}]
+set offset_goal 0.35
+
+for {set round 1} {$round <= 5} {incr round} {
   set arrivals [report_skew "ECO on LEF vias, round $round,"]
   set skew [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
   if {![llength [window_outside]] && ![macros_outside] && $skew <= $skew_goal} {
@@ -998,9 +1175,14 @@ for {set round 1} {$round <= 3} {incr round} {
   start_edits
   size_clock_buffers
   speed_late_sinks [sink_arrivals]
+  retap_late_gates [sink_arrivals]
+  retap_late_leaves [sink_arrivals]
   report_skew "ECO sized on LEF vias"
   repair_timing -hold -hold_margin 0.03
-  finish_edits vias$round
+  if {![finish_edits vias$round]} {
+    break
+  }
+  signoff_clock_rc round$round
   report_macros "ECO vias round $round"
 }
 report_skew "ECO on LEF vias, last"
@@ -1025,9 +1207,7 @@ puts "ECO router violations $violations, antenna violations $antennas, wiring fa
 write_stage 7_eco
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/7_eco.spef
-read_spef $results_dir/7_eco.spef
+signoff_parasitics $results_dir/7_eco
 
 # TIMING
 foreach scene {slow fast} {

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+add_shift_scene
 source $platform_dir/setRC.tcl
 
 # FILL
@@ -29,9 +30,7 @@ puts "FINAL router violations $violations, antenna violations $antennas, wiring 
 write_stage 6_final
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-read_spef $results_dir/6_final.spef
+signoff_parasitics $results_dir/6_final
 
 # TIMING
 foreach scene {slow fast} {
@@ -41,9 +40,9 @@ foreach scene {slow fast} {
     > $reports_dir/6_final_hold_$scene.rpt
 }
 report_failing_paths -format tsv -slack_max 0.2 -file $reports_dir/6_final_paths.tsv
-puts [format "FINAL setup %.3f ns at slow, %.3f ns at fast, hold %.3f ns at slow, %.3f ns at fast" \
+puts [format "FINAL setup %.3f ns at slow, %.3f ns at fast, hold %.3f ns at slow, %.3f ns at fast, %.3f ns in shift at fast" \
   [worst_slack -max -scene slow] [worst_slack -max -scene fast] \
-  [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+  [worst_slack -min -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast]]
 report_tns
 report_tns -min
 report_design_area

@@ -5,10 +5,22 @@ read_stage 2_pdn
 apply_dont_use
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
+signoff_rc_estimates {}
 
 # scan_en is left free here, so that it gets a buffer tree and the shift paths into SCD are timed and
 # repaired with the functional ones.
 unset_case_analysis [get_ports scan_en]
+
+# SYNTHESIS BUFFERS
+# Synthesis builds the trees of nets with many readers out of buffers and leaves them for placement to build
+# anew. Kept, they ran as chains: each decoded phase line of the coefficient store passed about ten small
+# buffers in series at fan-out 6, 3.4 ns of the phase select's 6.1 ns. They are taken out here, and repair
+# builds each tree on the placed readers.
+set synthesis_buffers [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {
+  [$inst getMaster] getName }] {^sg13g2_buf_}]]
+remove_buffers
+puts "PLACE removed the buffers of synthesis: $synthesis_buffers before, [llength [lsearch -all -regexp \
+  [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }] {^sg13g2_buf_}]] left"
 
 source [file join [file dirname [info script]] regions.tcl]
 
@@ -57,6 +69,18 @@ foreach unit [dict keys $groups] {
 scan_stitch_chains
 
 # REPAIR
+# LANE TAPS
+# Each lane's tap word runs from its register in the coefficient store, in the north-west, to the lane, up to
+# 3 mm away round the record buffers. On the lower layers the global router led these nets round the crowded
+# column east of the record buffers, and setup repair at global route then lost up to 6.6 ns on one of them.
+# They keep to Metal4 and Metal5, which pass the column and, on Metal5, the record buffers themselves, at a
+# quarter of Metal2's resistance. Their repeaters take the same layers.
+set tap_nets [get_nets -of_objects [get_pins -hierarchical {u_coef.lane_coef*/Q}]]
+if {[llength $tap_nets] != 768} {
+  error "expected 768 lane tap nets, found [llength $tap_nets]"
+}
+set_net_routing -layers Metal4-Metal5 $tap_nets
+
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -7,7 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+add_shift_scene
 source $platform_dir/setRC.tcl
+signoff_rc_estimates [dict keys $rc_scenes]
 
 # GLOBAL ROUTE
 # Crowding Metal2 slows the detailed router most, so its capacity is cut furthest.
@@ -28,7 +30,10 @@ global_route -end_incremental
 check_antennas -report_file $reports_dir/5_route_antennas_global.rpt
 
 # TIMING AFTER GLOBAL ROUTE
+# Slew and load are repaired first on the routed lengths, where a net led round a crowded channel outgrew
+# its driver.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -56,7 +61,8 @@ foreach scene {slow fast} {
     > $reports_dir/5_route_global_hold_$scene.rpt
 }
 set global_setup [worst_slack -max -scene slow]
-set global_hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+set global_hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast], \
+  [worst_slack -min -scene shift_fast])}]
 puts [format "ROUTE global setup %.3f ns at slow, hold %.3f ns" $global_setup $global_hold]
 report_tns
 report_design_area
@@ -89,16 +95,15 @@ check_antennas -report_file $reports_dir/5_route_antennas.rpt
 write_stage 5_route
 
 # TIMING AFTER ROUTING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_route.spef
-read_spef $results_dir/5_route.spef
+signoff_parasitics $results_dir/5_route
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
     > $reports_dir/5_route_timing_$scene.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
     > $reports_dir/5_route_hold_$scene.rpt
 }
-puts [format "ROUTE routed setup %.3f ns at slow, hold %.3f ns at slow, %.3f ns at fast" \
-  [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+puts [format "ROUTE routed setup %.3f ns at slow, hold %.3f ns at slow, %.3f ns at fast, %.3f ns in shift at fast" \
+  [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast] \
+  [worst_slack -min -scene shift_fast]]
 report_tns
 report_design_area

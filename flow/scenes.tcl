@@ -10,5 +10,22 @@ foreach cell $macro_cells {
 foreach lib $fast_libs {
   read_liberty $lib
 }
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
+set_mode func
+define_scene slow -mode func -liberty $slow_libs
+define_scene fast -mode func -liberty $fast_libs
+# The extracted corner that each scene reads (SIGN-OFF'S RC CORNERS in setup.tcl).
+set rc_scenes {slow slow fast fast}
+
+# SCAN SHIFT
+# Sign-off's worst hold is in scan shift at the fast corner, where the input delays count from the mean arrival
+# of all port registers, not of those of one clock. Once the functional constraints are read, the routed stages
+# add the shift mode at the fast corner as a scene of its own, so that hold is repaired and reported in both
+# modes. Commands then go back to the functional mode and its slow scene.
+proc add_shift_scene {} {
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  define_scene shift_fast -mode shift -liberty $::fast_libs
+  dict set ::rc_scenes shift_fast fast
+  set_mode func
+}

@@ -53,6 +53,114 @@ proc use_lef_via_resistance {} {
   }
 }
 
+# SIGN-OFF'S RC CORNERS
+# Sign-off extracts the routed layout once with the kit's rules and the technology LEF's via resistance, and
+# times the slow corner on that capacitance times 1.12 and the fast corner on it times 0.88, the typical one
+# as extracted. The routed stages time both corners so, and write the three files beside their database.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc scaled_spef {from to factor} {
+  set in [open $from]
+  set out [open $to w]
+  set done 0
+  while {[gets $in line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      set line [format "*C_UNIT %.4f PF" $factor]
+      set done 1
+    }
+    puts $out $line
+    if {$done} {
+      fcopy $in $out
+      break
+    }
+  }
+  close $in
+  close $out
+  if {!$done} {
+    error "$from has no capacitance unit of 1 PF to scale"
+  }
+}
+
+# Estimates before routing take the platform's wire values with each corner's capacitance factor and the LEF's
+# vias. A session with the two scenes sets each scene's values; a session of the slow views alone takes the slow
+# corner's factor for its one corner.
+proc platform_wire_values {} {
+  set channel [open $::platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set layers {}
+  set wires {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+      dict set layers $layer [list $r $c]
+    } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind r c]} {
+      dict set wires $kind [list $r $c]
+    }
+  }
+  if {[dict size $layers] < 5 || [dict size $wires] != 2} {
+    error "the platform's wire values could not be read from $::platform_dir/setRC.tcl"
+  }
+  list $layers $wires
+}
+
+proc signoff_rc_estimates {{scenes {}}} {
+  lassign [platform_wire_values] layers wires
+  set vias [lef_cut_resistances $::platform_dir/lef/sg13g2_tech.lef]
+  set targets [expr {[llength $scenes] ? $scenes : {""}}]
+  foreach scene $targets {
+    set factor [dict get $::rc_scale [expr {$scene eq "" ? "slow" : [dict get $::rc_scenes $scene]}]]
+    set corner [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    dict for {layer rc} $layers {
+      lassign $rc r c
+      set_layer_rc {*}$corner -layer $layer -resistance $r -capacitance [expr {$c * $factor}]
+    }
+    dict for {kind rc} $wires {
+      lassign $rc r c
+      set_wire_rc {*}$corner -$kind -resistance $r -capacitance [expr {$c * $factor}]
+    }
+    dict for {layer ohms} $vias {
+      if {$layer ne "Cont"} {
+        set_layer_rc {*}$corner -via $layer -resistance [expr {$ohms / 1000.0}]
+      }
+    }
+  }
+}
+
+# Extracts the routed layout as sign-off does into STEM.spef, writes STEM_slow.spef and STEM_fast.spef with
+# the corners' factors, and reads each into its scene.
+proc signoff_parasitics {stem} {
+  use_lef_via_resistance
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $stem.spef
+  dict for {scene factor} $::rc_scale {
+    scaled_spef $stem.spef ${stem}_$scene.spef $factor
+  }
+  set ::rc_stem $stem
+  read_signoff_parasitics
+}
+
+# Reads a routed stage's parasitics: where signoff_parasitics left the corners' files beside the nominal SPEF,
+# each scene its corner's file; otherwise the one file for every scene, as stages before release 1.3 wrote it.
+proc read_stage_parasitics {spef} {
+  set stem [file rootname $spef]
+  if {[file exists ${stem}_slow.spef] && [file exists ${stem}_fast.spef]} {
+    dict for {scene corner} $::rc_scenes {
+      read_spef -corner $scene ${stem}_$corner.spef
+    }
+    puts "PARASITICS each corner's file beside $spef"
+  } else {
+    read_spef $spef
+    puts "PARASITICS $spef for every corner, no corner files beside it"
+  }
+}
+
+# Reads the last files of signoff_parasitics again, each scene its corner's file.
+proc read_signoff_parasitics {} {
+  dict for {scene corner} $::rc_scenes {
+    read_spef -corner $scene ${::rc_stem}_$corner.spef
+  }
+}
+
 file mkdir $results_dir $reports_dir
 
 # STAGE HELPERS

@@ -5,22 +5,25 @@ if {$log_file eq "" || $pending_file eq "" || $hold_option ni {"" -hold_repaired
 }
 
 # STAGE FIGURES
-# A placed stage reports its worst setup slack; the finished and ECO stages report setup and hold and the
-# router's violations.
+# A placed stage reports its worst setup slack; the finished and ECO stages report setup and hold, hold in scan
+# shift at the fast corner too, and the router's violations.
 set channel [open $log_file]
 set figures [dict create]
 while {[gets $channel line] >= 0} {
   if {[regexp {^worst slack max (-?[0-9.]+(?:e-?[0-9]+)?)\s*$} $line -> value]} {
     dict set figures setup $value
   }
-  if {[regexp {^(?:FINAL|ECO after) setup (-?[0-9.]+) ns at slow,(?: (-?[0-9.]+) ns at fast,)? hold (-?[0-9.]+) ns at slow, (-?[0-9.]+) ns at fast\s*$} \
-      $line -> setup_slow setup_fast hold_slow hold_fast]} {
+  if {[regexp {^(?:FINAL|ECO after) setup (-?[0-9.]+) ns at slow,(?: (-?[0-9.]+) ns at fast,)? hold (-?[0-9.]+) ns at slow, (-?[0-9.]+) ns at fast(?:, (-?[0-9.]+) ns in shift at fast)?\s*$} \
+      $line -> setup_slow setup_fast hold_slow hold_fast hold_shift]} {
     dict set figures setup_slow $setup_slow
     if {$setup_fast ne ""} {
       dict set figures setup_fast $setup_fast
     }
     dict set figures hold_slow $hold_slow
     dict set figures hold_fast $hold_fast
+    if {$hold_shift ne ""} {
+      dict set figures hold_shift_fast $hold_shift
+    }
   }
   if {[regexp {^(?:FINAL|ECO) router violations ([0-9]+),} $line -> count]} {
     dict set figures router $count

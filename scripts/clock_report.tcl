@@ -9,7 +9,8 @@ proc setting {name default} {
 set database [setting CLOCK_DATABASE $::env(RESULTS_DIR)/4_cts.odb]
 set spef [setting CLOCK_SPEF ""]
 # With CLOCK_VIAS=lef the routed design is extracted here with the technology LEF's via resistance, as sign-off
-# extracts it, in place of the flow's extraction.
+# extracts it, in place of the flow's extraction. With CLOCK_RC=signoff it is extracted as sign-off extracts it,
+# vias and the slow corner's capacitance factor included; the report times the slow scene.
 set insertion_max [setting CLOCK_INSERTION_MAX 3.0]
 set skew_max [setting CLOCK_SKEW_MAX 0.6]
 set offset_min [setting CLOCK_OFFSET_MIN 0.30]
@@ -41,11 +42,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-if {[setting CLOCK_VIAS platform] eq "lef"} {
+if {[setting CLOCK_RC nominal] eq "signoff"} {
+  signoff_parasitics [file rootname $database]_clock_rc
+} elseif {[setting CLOCK_VIAS platform] eq "lef"} {
   use_lef_via_resistance
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 } elseif {$spef ne ""} {
-  read_spef $spef
+  read_stage_parasitics $spef
 } else {
   estimate_parasitics -placement
 }
@@ -267,6 +270,20 @@ if {[llength $offsets_all]} {
   figure macro_offset_min_ns [format %.3f [tcl::mathfunc::min {*}$offsets_all]]
   figure macro_offset_max_ns [format %.3f [tcl::mathfunc::max {*}$offsets_all]]
   figure macro_offset_margin_ns [format %.3f [tcl::mathfunc::min {*}$margins_all]]
+}
+
+# HAND-OFF GOALS
+# Tighter than the limits, for a hand-off with margin: reported, and not counted as failures.
+set skew_goal [setting CLOCK_SKEW_GOAL ""]
+set margin_goal [setting CLOCK_MARGIN_GOAL ""]
+if {$skew_goal ne ""} {
+  puts [format "GOAL skew %s: %.3f ns, goal at most %.3f ns" [expr {$skew <= $skew_goal ? "met" : "missed"}] \
+    $skew $skew_goal]
+}
+if {$margin_goal ne "" && [llength $margins_all]} {
+  set narrowest [tcl::mathfunc::min {*}$margins_all]
+  puts [format "GOAL window margin %s: %.3f ns, goal at least %.3f ns" \
+    [expr {$narrowest >= $margin_goal ? "met" : "missed"}] $narrowest $margin_goal]
 }
 
 if {$failures} {

@@ -29,7 +29,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {$spef ne ""} {
-  read_spef $spef
+  read_stage_parasitics $spef
 } else {
   estimate_parasitics -placement
 }

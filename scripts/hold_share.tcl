@@ -80,7 +80,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 if {$spef ne ""} {
-  read_spef $spef
+  read_stage_parasitics $spef
 } else {
   estimate_parasitics -placement
 }

@@ -79,7 +79,7 @@ def main():
     parser.add_argument("instances")
     parser.add_argument("activity")
     parser.add_argument("classes")
-    parser.add_argument("--period", type=float, default=7.84, help="core clock period in ns")
+    parser.add_argument("--period", type=float, required=True, help="core clock period in ns")
     parser.add_argument("--top", type=int, default=40, help="rows of the register tables")
     args = parser.parse_args()
 

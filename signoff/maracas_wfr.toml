@@ -71,10 +71,19 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "both resets are held inactive by case analysis while scan shifts"
 
-# RELEASE 1.2: POWER
-# Release 1.2 stops clocks, never cycles: the bench takes release 1.1's 27,674 cycles and draws at release 1.1's
-# rates (0.9974 points a lane cycle, 1.0 beats a cycle, 0.9932 of the predicted drawing rate), and the workload
-# takes at most 90% of release 1.1's power (103.9 mW) and energy (22,546 nJ) at typical.
+# RELEASE 1.3: SPEED GRADE
+# Release 1.3 is the 135 MHz grade: the core clock's period is at most 7.40 ns. The locked limits' 7.84 ns is
+# the longest period allowed.
+[[goal]]
+figure = "period_ns"
+max = 7.40
+
+# RELEASES 1.2 AND 1.3: CYCLES, POWER AND ENERGY
+# Release 1.2 stops clocks, never cycles, and release 1.3 adds none: the bench takes release 1.1's 27,674 cycles
+# and draws at release 1.1's rates (0.9974 points a lane cycle, 1.0 beats a cycle, 0.9932 of the predicted
+# drawing rate). The workload's energy stays within release 1.2's goal, 90% of release 1.1's 22,546 nJ at
+# typical. Its power, at the 7.40 ns clock that sign-off runs the workload at, is held to release 1.2's 93.5 mW
+# times 135 / 127.5; with the cycles fixed, the two goals agree.
 [[goal]]
 figure = "bench_cycles"
 min = 27674
@@ -96,7 +105,7 @@ min = 0.9932
 
 [[goal]]
 figure = "power_mw"
-max = 93.5
+max = 99.0
 
 [[goal]]
 figure = "workload_energy_nj"
