@@ -170,8 +170,15 @@ signoff-early: $(RESULTS_DIR)/3_place.odb
 # Negative slack or router violations fail unless signoff/pending lists them; the test cases must be refused.
 # Hold of the routed stage before the ECO is only reported: its repair ran on global-route estimates, and the
 # ECO repairs hold on the extraction, where check-eco holds it to 0.
+# The placed stage is judged with the clocking plan's SRAM lead at the early edge of its window (0.30 ns), on which
+# the bank reads rest from release 1.3's 7.40 ns on (scripts/placed_slack.tcl).
+PLACED_MACRO_LEAD ?= 0.30
 check-slack: $(RESULTS_DIR)/3_place.odb
-	tclsh scripts/check_slack.tcl $(LOGS_DIR)/3_place.log signoff/pending
+	@mkdir -p $(LOGS_DIR)
+	PLACED_DATABASE=$< PLACED_MACRO_LEAD=$(PLACED_MACRO_LEAD) $(PNR) scripts/placed_slack.tcl \
+	  > $(LOGS_DIR)/placed_slack.log 2>&1 || { tail -20 $(LOGS_DIR)/placed_slack.log; exit 1; }
+	@grep '^PLACED' $(LOGS_DIR)/placed_slack.log
+	tclsh scripts/check_slack.tcl $(LOGS_DIR)/placed_slack.log signoff/pending
 
 check-final: $(RESULTS_DIR)/6_final.odb
 	tclsh scripts/check_slack.tcl $(LOGS_DIR)/6_final.log signoff/pending -hold_repaired_later

@@ -1096,6 +1096,8 @@ proc retap_late_gates {arrivals} {
     if {$loads >= 8} {
       continue
     }
+    set cell [get_cells [$gate getName]]
+    unset_dont_touch $cell
     lappend ::rewired $feeder $clock_pin
     $clock_pin disconnect
     $clock_pin connect $upper
@@ -1147,10 +1149,13 @@ proc retap_late_leaves {arrivals} {
     if {$loads >= 8} {
       continue
     }
+    set cell [get_cells [$leaf getName]]
+    unset_dont_touch $cell
     lappend ::rewired $feeder $input
     $input disconnect
     $input connect $upper
     lappend ::rewired $input
+    set_dont_touch $cell
     incr count
     puts [format "ECO skew: leaf %s of %s at %.3f ns now clocked from %s" [$leaf getName] [get_full_name $pin] \
       $arrival [$upper getName]]

@@ -2,7 +2,7 @@
 
 module reset_tb;
 
-  localparam real PERIOD = 7.84;                // core clock
+  localparam real PERIOD = 7.40;                // core clock, 135 MHz
   localparam real INPUT_DELAY = 1.0;
   localparam int RESET_LITE_CYCLES = 3;         // a reset acts within three cycles of its domain's clock
   localparam int IDLE_CYCLES = 600;             // past the 512-cycle clear pass
