@@ -48,6 +48,20 @@ signoff_parasitics $results_dir/7_eco_rc
 report_check_types -max_slew -max_capacitance -violators -scene slow
 report_limits "ECO before"
 
+# NET NAMES OF PORTS
+# Synthesis names the tie-low net after the first port that it ties, scan_out[0]. Once placement takes out the
+# buffer behind it, the net keeps that name, and the scan stitch then moves the port to its chain's last flop and
+# leaves the net on the tie cell and the logic that reads the constant. Sign-off's structure check reads a net that
+# bears a port's name as that port, so the tie and the chain would fight there; such a net takes another name.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    set name "[string map {[ _ ] _} [$bterm getName]]const"
+    $net rename $name
+    puts "ECO net [$bterm getName], not the port's own, renamed $name"
+  }
+}
+
 # LANE TAP LAYERS
 # Placement kept the lane tap nets and their repeaters to Metal4 and Metal5 so that the global router would not
 # lead them round the crowded column east of the record buffers. Routed, they keep their wires; a net that a
