@@ -168,8 +168,9 @@ signoff-early: $(RESULTS_DIR)/3_place.odb
 
 # STAGE SLACK AND ROUTER VIOLATIONS
 # Negative slack or router violations fail unless signoff/pending lists them; the test cases must be refused.
-# Hold of the routed stage before the ECO is only reported: its repair ran on global-route estimates, and the
-# ECO repairs hold on the extraction, where check-eco holds it to 0.
+# Hold of the routed stage before the ECO, and from release 1.3 its setup at slow, are only reported: their repair
+# ran on global-route estimates, and since release 1.3 the stage is timed at sign-off's slow-corner capacitance
+# (-0.041 ns of setup on 44 endpoints). The ECO repairs both on the extraction, where check-eco holds them to 0.
 # The placed stage is judged with the clocking plan's SRAM lead at the early edge of its window (0.30 ns), on which
 # the bank reads rest from release 1.3's 7.40 ns on (scripts/placed_slack.tcl).
 PLACED_MACRO_LEAD ?= 0.30
@@ -181,7 +182,7 @@ check-slack: $(RESULTS_DIR)/3_place.odb
 	tclsh scripts/check_slack.tcl $(LOGS_DIR)/placed_slack.log signoff/pending
 
 check-final: $(RESULTS_DIR)/6_final.odb
-	tclsh scripts/check_slack.tcl $(LOGS_DIR)/6_final.log signoff/pending -hold_repaired_later
+	tclsh scripts/check_slack.tcl $(LOGS_DIR)/6_final.log signoff/pending -repaired_later
 
 check-eco: $(RESULTS_DIR)/7_eco.odb
 	tclsh scripts/check_slack.tcl $(LOGS_DIR)/7_eco.log signoff/pending

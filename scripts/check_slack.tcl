@@ -1,6 +1,8 @@
+# -hold_repaired_later reports a routed stage's hold without gating it; -repaired_later its setup at the slow
+# corner and its hold, for a stage whose misses the ECO stage repairs on the extraction, where check-eco gates them.
 lassign $argv log_file pending_file hold_option
-if {$log_file eq "" || $pending_file eq "" || $hold_option ni {"" -hold_repaired_later}} {
-  puts "FAIL slack: usage: check_slack.tcl STAGE_LOG PENDING_FILE ?-hold_repaired_later?"
+if {$log_file eq "" || $pending_file eq "" || $hold_option ni {"" -hold_repaired_later -repaired_later}} {
+  puts "FAIL slack: usage: check_slack.tcl STAGE_LOG PENDING_FILE ?-hold_repaired_later|-repaired_later?"
   exit 1
 }
 
@@ -62,8 +64,9 @@ dict for {name value} $figures {
   set bad [expr {$name eq "router" ? $value > 0 : $value < 0}]
   if {!$bad} {
     puts "PASS $name: $value in [file tail $log_file]"
-  } elseif {$hold_option ne "" && [string match hold_* $name]} {
-    puts "NOTE $name: $value in [file tail $log_file], left to the stage that repairs hold on this extraction"
+  } elseif {($hold_option ne "" && [string match hold_* $name])
+            || ($hold_option eq "-repaired_later" && $name eq "setup_slow")} {
+    puts "NOTE $name: $value in [file tail $log_file], left to the stage that repairs it on this extraction"
   } elseif {$check in $listed} {
     puts "PASS $name: $value in [file tail $log_file], listed in [file tail $pending_file]"
   } else {
