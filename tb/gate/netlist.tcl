@@ -22,12 +22,22 @@ proc read_netlist {path} {
   set name_pattern {(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)}
   set instance_pattern "^\\s*(\[A-Za-z_\]\[A-Za-z0-9_\]*)\\s+$name_pattern\\s*\\((.*)\\)\\s*\$"
   set count 0
+  # A port whose net bears another name is written as an assign of that net to the port. The net is then read
+  # under the port's name; any other assign is refused.
+  set alias [dict create]
+  foreach statement [lrange [split $body ";"] 1 end] {
+    set statement [string trim $statement]
+    if {[string match "assign*" $statement]} {
+      set assign_pattern "^assign\\s+${name_pattern}(\\\[\\d+\\\])?\\s*=\\s*${name_pattern}\\s*\$"
+      if {![regexp $assign_pattern $statement -> port index net]} {
+        error "unexpected assign in $path: [string range $statement 0 80]"
+      }
+      dict set alias $net $port$index
+    }
+  }
   foreach statement [lrange [split $body ";"] 1 end] {
     set statement [string trim $statement]
     if {$statement eq "" || [regexp {^(input|output|inout|wire|assign|reg)\M} $statement]} {
-      if {[string match "assign*" $statement]} {
-        error "unexpected assign in $path: [string range $statement 0 80]"
-      }
       continue
     }
     if {![regexp $instance_pattern $statement -> type name connections]} {
@@ -43,6 +53,9 @@ proc read_netlist {path} {
       error "unparsed connection of $name in $path"
     }
     foreach {-> pin connection} $matches {
+      if {[dict exists $alias $connection]} {
+        set connection [dict get $alias $connection]
+      }
       dict set pins $pin $connection
       # A bus pin of a macro is a concatenation of single nets.
       if {[string index $connection 0] eq "\{"} {
