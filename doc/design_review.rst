@@ -243,3 +243,47 @@ design does about it and the test or run that covers it.
      - low
      - Each gate's enable is the register's whole load condition from the RTL, so every reset that clears it opens it; the counters' RTL names both resets and ``PERF_CLEAR`` in their enable (synthesis keeps the counters' enable as a multiplexer).
      - the PERF check bound into the locked bench (every counter 0 in the first clock after an AXI4-Lite reset alone, with a flush running or not) and its fault patch
+
+Release 1.3 (135 MHz speed grade)
+---------------------------------
+
+The plan for release 1.3 was read by a reviewer who had no part in it, with the
+requirements, the released design's documents, constraints, flow set-up, run
+records and release 1.2's sign-off timing reports. Five faults were shown, all
+high. Each row names what the design does about it and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The bench goals leave no room for a cycle: release 1.2's workload draws at 0.99319 of the predicted rate, which prints as the 0.9932 floor, so one more draw cycle fails the goal, and one added cycle a batch adds eight.
+     - high
+     - The speed grade adds no cycle anywhere: the RTL is release 1.2's. ``bench_cycles`` stays exactly 27,674 and the rates keep release 1.2's floors as goals, and with the cycles fixed the power and energy goals agree.
+     - sign-off's goals on the workload at 7.40 ns (``bench_cycles``, ``bench_points_per_lane_cycle``, ``bench_beats_per_cycle``, ``bench_draw_rate``, ``power_mw``, ``workload_energy_nj``)
+   * - S2
+     - No earlier phase exists to select from, since ``next_phase`` already takes about 6 ns; the phase select is slow because each decoded phase line runs through about ten small buffers in series.
+     - high
+     - No RTL change. The chains were synthesis's fan-out trees, left for placement to build anew; placement now takes every buffer of synthesis out before it places and repair builds each tree on the placed readers. The lane tap nets keep to Metal4 and Metal5.
+     - timing by path class at 7.40 ns before and after (run record Release 1.3 speed grade)
+   * - S3
+     - Via resistance does not explain the gap between the flow and sign-off; the slow corner's capacitance factor does, and the clock figures had no slow-corner reference.
+     - high
+     - Every stage from placement on times the slow and fast corners on sign-off's corners with the LEF's vias; the clock report and the ECO stage's last rounds read sign-off's own extractor. Release 1.2 was measured again, and its documents corrected.
+     - the correlation on release 1.2's routed design (run record Release 1.3 speed grade, section Correlation); ``make timing-rc`` and ``make clock-report-signoff``
+   * - S4
+     - SRAM windows met at the tree do not survive the later repairs: limit repairs moved record buffer 1's address group by 39 ps in release 1.2.
+     - high
+     - The ECO stage's last step after every repair is a window and skew check with a trim, on sign-off's extractor; only fill comes after it.
+     - own clock report on sign-off's extraction after the ECO stage (``make clock-report-signoff``)
+   * - S5
+     - Scan-shift hold is the design's worst hold, and no flow stage timed it.
+     - high
+     - The tree, route, finish and ECO stages add scan shift at the fast corner as a scene of its own; hold repair covers it, and each stage reports it. The stage check fails on a negative shift hold.
+     - hold per mode at fast in each stage's report and in sign-off; ``make test-check-slack`` refuses a log with negative shift hold

@@ -10,22 +10,25 @@ Releases
 
 Release 1.1 added ``STATUS.SATURATED`` (bit 5) to release 1.0 as an ECO of 51
 cells on release 1.0's routed layout. Release 1.2 is release 1.1's function
-built again from synthesis with less power (specification, Clock gating), and
-the figures below are release 1.2's unless they say otherwise. For the chip:
+built again from synthesis with less power (specification, Clock gating).
+Release 1.3 is release 1.2's RTL at 7.40 ns (135 MHz), the chip's faster bin,
+built again from synthesis (specification, Speed grade and timing
+correlation). The figures below are release 1.3's unless they say otherwise.
+For the chip:
 
 - Unchanged: the outline, the SRAMs' places and orientations, and every pin's
-  name, layer, place, size and order. The floorplan places each signal pin
-  where release 1.1's abstract has it, and release 1.2's LEF compared with
-  release 1.1's (``make lef-compare``) has the same outline and all 276 pins
-  equal. The supply straps, the reset and scan sequences, the port budgets and
-  the register map are unchanged too.
+  name, layer, place, size and order. Release 1.3's LEF compared with release
+  1.2's (``make lef-compare``, 1.2's built again from ``a07f026``) has the same
+  outline and all 276 pins equal. The supply straps, the reset and scan
+  sequences, the port budgets in ns and the register map are unchanged too.
 - New: the netlist, the parasitics, the GDS, the timing models and the
-  chip-facing constraints. The mean clock arrival at the port registers is
-  0.65 ns later than release 1.1's (table below), and the chip-facing
-  constraints count the port budgets from it. Take all views of release 1.2
-  together; none of them mixes with release 1.1's.
-- Scan: the eight chains hold other flops in another order than release 1.1's,
-  and their lengths differ (1694 or 1695 flops); the chains' ports are the same.
+  chip-facing constraints, all at 7.40 ns (``clk_lite`` 14.80 ns), and the
+  power at the new clock. The mean clock arrival at the port registers moved
+  (table below), and the chip-facing constraints count the port budgets from
+  it. Take all views of release 1.3 together; none of them mixes with release
+  1.2's.
+- Scan: the eight chains hold other flops in another order than release 1.2's;
+  the chains' ports are the same.
 
 Clocks
 ------
@@ -42,7 +45,7 @@ Clocks
 - Port budgets count from the mean clock arrival at the block's port
   registers: the record and flush streams and ``lite_phase`` have 3.1 ns of
   input delay and 3.9 ns of output delay, and the AXI4-Lite ports 7.1 ns each
-  way of their 15.68 ns period. The chip must launch and capture these ports
+  way of their 14.80 ns period. The chip must launch and capture these ports
   on a clock whose arrival at the boundary equals that mean arrival, or move
   the budgets by the difference.
 
@@ -53,33 +56,34 @@ Clocks
      - value
      - run
    * - insertion delay, clock pin to the latest sink
-     - 2.563 ns (release 1.1: 2.088 ns)
-     - Release 1.2 power recovery, release run, own clock report
+     - 2.433 ns (release 1.2: 2.662 ns)
+     - Release 1.3 speed grade, release run, own clock report on sign-off's extraction
    * - skew over every sink, SRAM clock pins included
-     - 0.574 ns (release 1.1: 0.597 ns)
-     - Release 1.2 power recovery, release run, own clock report
+     - 0.557 ns (release 1.2: 0.614 ns)
+     - Release 1.3 speed grade, release run, own clock report on sign-off's extraction
    * - SRAM clock pins ahead of their flops
-     - 0.318 to 0.447 ns (release 1.1: 0.344 to 0.502 ns)
-     - Release 1.2 power recovery, release run, own clock report
+     - 0.323 to 0.423 ns, every window met by 23 ps or more (release 1.2: 0.296 to 0.478 ns)
+     - Release 1.3 speed grade, release run, own clock report on sign-off's extraction
    * - latency and skew over the registers
-     - 2.40 ns latency, 0.32 ns skew
-     - Release 1.2 power recovery, release run, sign-off
+     - 2.21 ns latency, 0.23 ns skew (release 1.2: 2.40 and 0.32 ns)
+     - Release 1.3 speed grade, release run, sign-off
    * - mean arrival at the port registers, ``clk``
-     - 2.537 ns late, 2.241 ns early (release 1.1: 1.888 and 1.665 ns)
-     - Release 1.2 power recovery, release run, chip-facing constraints
+     - 2.382 ns late, 2.106 ns early (release 1.2: 2.537 and 2.241 ns)
+     - Release 1.3 speed grade, release run, chip-facing constraints
    * - mean arrival at the port registers, ``clk_lite``
-     - 2.587 ns late, 2.290 ns early (release 1.1: 1.849 and 1.627 ns)
-     - Release 1.2 power recovery, release run, chip-facing constraints
+     - 2.401 ns late, 2.125 ns early (release 1.2: 2.587 and 2.290 ns)
+     - Release 1.3 speed grade, release run, chip-facing constraints
 
 The mean arrivals are those of the port register nearest the mean, late and
 early with the 5% derates. The chip-facing constraints list them for each
-corner. The own clock report measures on an extraction with the technology
-LEF's via resistance, as sign-off extracts. Release 1.1's figures in brackets
-are measured the same way on its database, and break the skew and window
-budgets there; release 1.1 was signed off on the platform's via values, a tenth
-of the LEF's (1.923 ns, 0.510 ns and 0.328 to 0.423 ns), and so were its mean
-arrivals. Release 1.2's routed SPEF and chip-facing constraints are on the
-LEF's values.
+corner. From release 1.3 on, the own clock report reads OpenROAD's extraction
+of the routed DEF with the technology LEF's vias and the slow corner's
+capacitance factor of 1.12, as sign-off extracts; on release 1.2's database it
+equals the report on sign-off's own SPEF to the picosecond. Release 1.2's
+figures in brackets are measured so on its database; release 1.2 stated
+2.563 ns, 0.574 ns and 0.318 to 0.447 ns on nominal capacitance, and on the
+slow corner's its skew is over the 0.6 ns budget and three SRAM windows are
+missed by up to 28 ps (run record Release 1.3 speed grade, Correlation).
 
 Pins
 ----
@@ -147,13 +151,13 @@ another offset must be analysed again.
      - worst drop, VSS
      - run
    * - TopMetal2 crossings at 180 um (signed off)
-     - 0.135% (1.62 mV)
-     - 0.069% (0.82 mV)
-     - Release 1.2 power recovery, release run (release 1.1: 0.081% and 0.109%)
+     - 0.130% (1.56 mV)
+     - 0.071% (0.85 mV)
+     - Release 1.3 speed grade, release run (release 1.2: 0.135% and 0.069%)
    * - both ends of each strap only (bound)
-     - 0.41% (4.87 mV)
-     - 0.33% (3.91 mV)
-     - Release 1.2 power recovery, release run, ``-D feed=ends`` (release 1.0: 0.405% and 0.382%)
+     - 0.43% (5.19 mV)
+     - 0.36% (4.32 mV)
+     - Release 1.3 speed grade, release run, ``-D feed=ends`` (release 1.2: 0.41% and 0.33%)
 
 The 3% limit per rail is shared between the chip's grid and the block's, so
 the chip's own drop up to the block's straps may take the rest.
@@ -161,9 +165,10 @@ the chip's own drop up to the block's straps may take the rest.
 Power
 -----
 
-Release 1.2 draws 86.26 mW at the typical corner on the bench's workload run
-(release 1.1: 103.92 mW), and 18,716 nJ over that run (release 1.1: 22,546 nJ),
-from sign-off's power check on the release run, without glitch power.
+Release 1.3 draws 94.03 mW at the typical corner on the bench's workload run
+at the 7.40 ns clock (release 1.2: 86.26 mW at 7.84 ns), and 19,256 nJ over
+that run (release 1.2: 18,716 nJ), from sign-off's power check on the release
+run, without glitch power. The workload takes the same 27,674 cycles.
 
 Resets
 ------
@@ -254,7 +259,8 @@ with ``VIEWS_STAGE_DIR``, ``VIEWS_STAGE`` and ``VIEWS_DIR``; the defaults are
 ``build/flow``, ``7_eco`` and ``build/views``. A key in the views folder names
 the database files, and every view is rebuilt when they change. Release 1.1's
 views come from its own commit: ``make release-1.1-views`` builds them in a
-worktree under ``build/releases/1.1``.
+worktree under ``build/releases/1.1``, and ``make release-1.2-views`` builds
+release 1.2's under ``build/releases/1.2``.
 
 Not checked
 -----------
@@ -263,4 +269,6 @@ Not checked
 - The LEF has not been placed in a chip.
 - The IR drop rests on the assumed TopMetal2 grid above.
 - The slow and fast timing models and parasitics are the nominal extraction
-  with its capacitance scaled by 1.12 and 0.88, as sign-off times them.
+  with its capacitance scaled by 1.12 and 0.88, as sign-off times them. The
+  nominal extraction is the layout tool's, which reads the clock trunks about
+  18% heavier than sign-off's extractor (run record Release 1.3 speed grade).

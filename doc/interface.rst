@@ -27,7 +27,7 @@ resets.
    * - ``clk``
      - in
      - 1
-     - core clock, 127.5 MHz
+     - core clock, 135 MHz
    * - ``rst_n``
      - in
      - 1
@@ -92,8 +92,9 @@ resets.
 Clocking and timing at the ports
 --------------------------------
 
-``clk`` runs at 127.5 MHz (7.84 ns). The AXI4-Lite clock outside the block is
-the chip's divide-by-two of ``clk`` (63.75 MHz), and its rising edges fall on
+``clk`` runs at 135 MHz (7.40 ns) from release 1.3 on, the chip's faster bin;
+releases 1.0 to 1.2 ran it at 127.5 MHz (7.84 ns). The AXI4-Lite clock outside
+the block is the chip's divide-by-two of ``clk`` (67.5 MHz), and its rising edges fall on
 rising edges of ``clk``. The block does not receive that clock. It receives its
 phase on ``lite_phase`` instead and builds the same clock inside. ``lite_phase``
 must alternate every core cycle and be high in the cycle that ends on a rising

@@ -10,7 +10,9 @@ seen at the ports and registers is in the interface specification. This note
 gives the units, the pipeline, the floorplan and the clocking.
 
 The block is one level, ``maracas_wfr``, closed flat in IHP SG13G2 at
-127.5 MHz (7.84 ns) on the fab's yield-approved cell list.
+135 MHz (7.40 ns) from release 1.3 on, the chip's faster bin, on the fab's
+yield-approved cell list. Releases 1.0 to 1.2 were closed at 127.5 MHz
+(7.84 ns), the longest period that the locked limits allow.
 
 Units
 -----
@@ -277,10 +279,18 @@ Memories
      - 6.56 ns
      - histogram banks, port A read, port B write
 
-The eleven macros cover 1.58 mm2. A read path leaves
+The eleven macros cover 1.58 mm2. At 7.84 ns a read path left
 ``7.84 - 0.24 - 1.05 * 6.62 = 0.65 ns`` (at a 0.2 ns clock slew, with the 5%
 derate) for the DOUT net, the capture flop's setup and any skew, which is why
-DOUT goes straight into a flop at the macro's pin edge.
+DOUT goes straight into a flop at the macro's pin edge. The speed grade of
+release 1.3 takes that budget to ``7.40 - 0.24 - 1.05 * 6.62 = 0.21 ns``, and
+the macro's clock lead of 0.30 to 0.45 ns (below) comes on top: 0.51 to
+0.66 ns for the DOUT net and a setup of about 0.32 ns, so a bank read meets
+7.40 ns only with the lead, and at 7.14 ns (140 MHz) the 256 bank read
+endpoints would miss by about 0.12 ns. A longer lead would break the 0.6 ns
+skew over every sink, and a two-cycle read would change the histogram
+pipeline, whose write commits at most 6 cycles after acceptance. 135 MHz is
+therefore the fastest grade on these memories with one-cycle reads.
 
 Macro input hold is about 1.05 ns at the slow corner and 0.40 ns at the fast
 one, because the macro samples well after its clock pin. With balanced clocks
@@ -322,11 +332,11 @@ Clocks, resets and modes
      - notes
    * - ``clk``
      - port ``clk``, mid-south
-     - 7.84 ns (func), 40 ns (shift)
+     - 7.40 ns (func; 7.84 ns up to release 1.2), 40 ns (shift)
      - core clock
    * - ``clk_lite``
      - output of the AXI4-Lite clock gate, every other ``clk`` pulse
-     - 15.68 ns
+     - 14.80 ns
      - defined in func only
 
 ``clk_lite`` is ``clk`` with every other pulse removed by a
@@ -348,7 +358,7 @@ a reset. In test mode both synchronizers are bypassed to the pins.
      - clocks
    * - ``func``
      - ``test_mode`` 0, ``scan_en`` 0
-     - ``clk`` 7.84 ns, ``clk_lite`` 15.68 ns
+     - ``clk`` 7.40 ns, ``clk_lite`` 14.80 ns
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1, ``s_axil_aresetn`` 1
      - ``clk`` 40 ns, every clock gate open
@@ -633,6 +643,71 @@ placement, the clock tree, hold repair and ECOs all run with it, and a
 cell-usage report of the netlist counts every cell type and fails on any
 removed one.
 
+Speed grade and timing correlation (release 1.3)
+------------------------------------------------
+
+Release 1.3 is release 1.2's RTL, pins, outline and macro places at 7.40 ns
+(135 MHz), built again from synthesis. No cycle is added anywhere: the bench's
+27,674 cycles and its rates stay release 1.2's, since the drawing rate already
+prints at its 0.9932 floor (design review S1). The SRAM read budget above
+sets the grade.
+
+The flow times the corners as sign-off does (run record Release 1.3 speed
+grade, Correlation):
+
+- Sign-off extracts the routed DEF once with OpenROAD's extractor, the kit's
+  rules and the technology LEF's cut resistances (Cont 22, Via1 to Via4 20,
+  TopVia1 4, TopVia2 2.2 ohms), and reads the slow corner at 1.12 times that
+  capacitance and the fast corner at 0.88 times.
+- Placement, the tree and global route estimate with the platform's wire
+  values, the LEF's cut resistances, and each scene's factor (1.12 at slow,
+  0.88 at fast).
+- The routed stages extract with the LEF's cut resistances and give each scene
+  its corner's factor. Their setup at slow was within 9 ps of sign-off's on
+  release 1.2's routed design.
+- The layout tool's own extractor reads the clock trunks' nets with about 18%
+  more capacitance than OpenROAD's, which moved single SRAM clock offsets by up
+  to 37 ps. The ECO stage's last clock rounds and hold repair, and the clock
+  report of a release, therefore use OpenROAD's extraction
+  (``scripts/signoff_rc.tcl``, ``make clock-report-signoff``).
+- Scan shift at the fast corner is a scene of its own in the tree, route,
+  finish and ECO stages, so hold is repaired and reported in both modes
+  (design review S5).
+
+Two causes of long paths were removed without an RTL change (design review
+S2):
+
+- Synthesis builds the trees of nets with many readers out of buffers and
+  leaves them for placement to build anew. The flow kept them, and each
+  decoded phase line of the coefficient store ran through about ten small
+  buffers in series. Placement now takes every synthesis buffer out before it
+  places, and repair builds each tree on the placed readers.
+- The 768 lane tap nets, from ``u_coef.lane_coef`` to each lane's
+  ``filter_coefficient``, keep to Metal4 and Metal5 with their repeaters, so
+  the global router no longer leads them round the crowded column east of the
+  record buffers. The ECO stage frees them before its rounds: a resized
+  repeater on those two layers left the router with spacing faults over
+  record buffer 1 that it did not clear.
+
+The clock tree is built as in release 1.2: the tree builder below the root
+with leaf clusters of eight sinks within 150 um, the SRAM clock pins hung
+back on it after the tree at a point that clocks each macro 0.30 to 0.45 ns
+ahead of its flops, and the ECO stage's macro buffer and leaf sizing. The
+plan's own trunk to each region was not built. The ECO stage's last rounds
+stand in for it, on OpenROAD's extraction, up to five times:
+
+- the macros are aimed 20 ps inside their window's early side (middle
+  0.35 ns), so that the earliest sinks, macro clock pins, come later;
+- a leaf whose sinks come later than the earliest sink plus 0.56 ns tries every
+  size, then its parents up to three levels;
+- a late gated group's gate, and a late leaf that drives no SRAM's flop, take
+  their clock one level higher where that net has a load to spare. In release
+  1.3 that moved the record stream's and the window batch's gates and nine
+  leaves of the south-west lanes and the window FIFO.
+
+This window and skew check with its trim is the last step after every repair;
+only fill follows it (design review S4).
+
 Releases
 --------
 
@@ -650,12 +725,17 @@ Releases
      - ``STATUS.SATURATED`` as an ECO of 51 cells (13 registers) on release 1.0's routed database; run record
        Release 1.1 ECO
    * - 1.2
+     - a07f026
+     - release 1.1's function from synthesis, with the clock gating of section Clock gating; run record Release 1.2 power recovery
+   * - 1.3
      - see the README
-     - release 1.1's function from synthesis, with the clock gating below; run record Release 1.2 power recovery
+     - release 1.2's RTL at 7.40 ns from synthesis, on a flow that times sign-off's corners; run record Release 1.3
+       speed grade
 
 Release 1.1's RTL change is part of ``rtl/`` since release 1.2, and the ECO's patches, script and sign-off
-configuration are no longer in the sources. ``make release-1.0`` and ``make release-1.1`` rebuild an earlier
-release from its own commit in a worktree under ``build/releases`` and run that commit's sign-off.
+configuration are no longer in the sources. ``make release-1.0``, ``make release-1.1`` and ``make release-1.2``
+rebuild an earlier release from its own commit in a worktree under ``build/releases`` and run that commit's
+sign-off.
 
 The scan chain lengths are given by ``make scan-sim`` for each release; for release 1.2 they are in the run
 record.

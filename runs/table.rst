@@ -309,3 +309,53 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,904,093
      - Release 1.2 power recovery, Release run
+   * - release 1.3, run 0, 7.40 ns
+     - 1.2's RTL, synthesized at 7.40 ns
+     - global route, stopped at the gate
+     - -6.584
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3 speed grade, Runs
+   * - release 1.3, run 1
+     - the same
+     - global route, stopped at the gate
+     - -3.897
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3 speed grade, Runs
+   * - release 1.3, run 2
+     - the same
+     - routed and finished (sign-off's corners from here on)
+     - -0.041
+     - 
+     - +0.049 / +0.025 (shift +0.025)
+     - 0
+     - 0
+     - 
+     - Release 1.3 speed grade, Runs
+   * - release 1.3, runs 3 and 4
+     - the same
+     - ECO on run 2's routed design; clock skew 0.639 and 0.620 ns
+     - +0.086
+     - 
+     - +0.132 / +0.061 and +0.110 / +0.061
+     - 0
+     - 0
+     - 
+     - Release 1.3 speed grade, Runs
+   * - release 1.3, run 5 (c0d8542)
+     - the same
+     - ECO, routed and streamed; clock skew 0.557 ns
+     - +0.086 (sign-off: +0.082)
+     - 
+     - +0.110 / +0.060 (sign-off: +0.100 / +0.061)
+     - 0
+     - 0
+     - 1,950,094
+     - Release 1.3 speed grade, Release run

@@ -7,47 +7,82 @@ sin(x)/x lanes, reduces each screen column to a vertical span, and counts the
 spans into a 32 x 256 tile of 16-bit saturating counts held in eight two-port
 SRAM banks. A flush streams the decayed tile to the display memory block.
 AXI4-Lite registers set it up. The block is one level, `maracas_wfr`, in IHP
-SG13G2 at 127.5 MHz on the fab's yield-approved cell list, with 11 SRAM
-macros.
+SG13G2 at 135 MHz from release 1.3 on (127.5 MHz up to release 1.2) on the
+fab's yield-approved cell list, with 11 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.2's routed design after its ECO stage (cell density with
-fill, macros outlined).
+The picture is release 1.3's routed design after its ECO stage (cell density with
+fill, macros outlined), from the clean-checkout build of `228871a`.
 
 ## Status
 
-Releases 1.0 (`3637342`), 1.1 (`78d144c`) and 1.2 (`a07f026`) are signed off.
-Release 1.2 is release 1.1's function built again from synthesis with clock
-gating by plan, on release 1.1's pins and outline. Its figures, in the section
-Release 1.2 below, come from a clean checkout of `a07f026` (run record Release
-1.2 power recovery, Release run). Later commits change documents, the recorded
-figures, the picture and the tools note.
+Releases 1.0 (`3637342`), 1.1 (`78d144c`), 1.2 (`a07f026`) and 1.3 (`228871a`)
+are signed off. Release 1.3 is release 1.2's RTL, pins, outline and macro
+places at 7.40 ns (135 MHz), the chip's faster bin, built again from synthesis
+on a flow whose parasitics agree with sign-off's. Its figures, in the section
+Release 1.3 below, come from a clean checkout of `c0d8542` fast-forwarded to
+`228871a` before its ECO stage (run record Release 1.3 speed grade). Later
+commits change the check of the finished stage (`9b309bb`), the
+scan chain reader (`9825bb7`), documents, the recorded figures, the picture and
+the tools note; none changes the layout.
 
-Closed for release 1.2: the fold of release 1.1 into `rtl/` and `tb/` (the bench
-equals the locked one), the power analysis of release 1.1 and the plan with its
-estimates, the RTL enables (100 registers, each with a shadow check bound into
-the locked bench, and the register comparison with release 1.1's RTL, which
-finds exactly those registers different), clock gating by plan (synthesis
-settings and the per-group merge), scan chains by gate, the floorplan on
-release 1.1's pins, the ECO stage's SRAM-window repairs for gated subtrees, its
-limit check and last clock rounds on sign-off's via resistance, the design
-review rows P1 to P5, the specification's clock gating plan and power figures,
-the LEF comparison with release 1.1 and the release rebuild targets.
+Closed for release 1.3: the correlation of the flow with sign-off on release
+1.2's routed design (setup at slow within 9 ps; clock figures on sign-off's
+own extractor, equal to the picosecond), release 1.2's figures measured again
+on the slow corner's extraction and corrected below, the timing by path class
+at 7.40 ns before and after, the phase select and lane tap paths mended
+without an RTL change, hold repaired and reported in scan shift as well as in
+the functional mode, the skew over every sink and every SRAM window met with
+the hand-off margins on sign-off's extraction, design review rows S1 to S5,
+the specification's speed grade and SRAM read budget, views at 7.40 ns, the
+LEF comparison with release 1.2 and the release 1.2 rebuild target.
+
+Release 1.2 on the slow corner's extraction (sign-off's extractor, the LEF's
+vias, capacitance x1.12; run record Release 1.3 speed grade, Correlation):
+insertion 2.662 ns, skew 0.614 ns over every sink, SRAM offsets 0.296 to
+0.478 ns, so record buffer 1 (28 ps), record buffer 0 (16 ps) and bank 6
+(4 ps) stand outside their 0.30 to 0.45 ns window and the skew is over the
+0.6 ns budget. The figures that release 1.2 stated (2.563 ns, 0.574 ns, 0.318
+to 0.447 ns) were on nominal capacitance. Sign-off's own checks on release 1.2
+passed and stand.
 
 Open or weak:
 
-- The clock tree and the ECO stage's earlier rounds are balanced on the flow's
-  extraction, whose via resistance is the platform's, a tenth of the technology
-  LEF's that sign-off uses. Only the ECO stage's last rounds and its SPEF use
-  the LEF's values. On them release 1.2 meets the clock budgets (skew over every
-  sink 0.574 ns, SRAM offsets 0.318 to 0.447 ns), but record buffer 1 keeps only
-  3 ps of its window. Releases 1.0 and 1.1 were measured on the platform's vias;
-  on the LEF's, release 1.1's design reads 0.597 ns of skew and record buffers 0
-  and 1 out of their window by 52 and 32 ps (run record Release 1.2 power
-  recovery, Via resistance).
-- Sign-off's mutant draw for release 1.2 has one survivor in its control
-  draw: bit 5 of the PERF event counters' increment inverted, which the locked
+- The clock tree is the tree builder's with the SRAM clock pins hung back on it,
+  as in release 1.2, mended by the ECO stage's last rounds: they move two gates
+  and nine leaves one level up and size leaves and their parents. The plan's
+  trunk from the mid-south pin to each region, balanced by construction with a
+  branch of its own for the south-west, was not built; the last rounds stand in
+  for it.
+- The ECO stage was not cut down to the steps that still act. Rounds that
+  change nothing now end at once, but the stage keeps its release 1.2 steps
+  (1,234 lines) and takes about 32 minutes, two of them a round for
+  OpenROAD's extraction.
+- The layout tool's extractor reads the clock trunks about 18% heavier than
+  sign-off's; only the ECO stage's last rounds and the clock report use
+  sign-off's extractor. Hold at slow reads 21 ps better on the flow's
+  extractor than on sign-off's (release 1.2).
+- The bank reads are the worst paths: their slack rests on the SRAM clock
+  lead, and the macros are aimed 20 ps inside their window's early side.
+- In the ECO stage's last rounds the detailed placer moved a resized macro
+  clock buffer (bank 7's) and a clock buffer of the window FIFO by about 58 um
+  each; the clock report and sign-off passed on the result.
+- The release's build is a clean checkout of `c0d8542` fast-forwarded to
+  `228871a` before its ECO stage, since the first sign-off of that checkout
+  found the port-named net; the stages before the ECO, whose inputs the commit
+  does not change, were not built a second time from an empty folder. The scan
+  shift simulation of that run stopped in its chain reader and passed once the
+  reader took the port alias (`9825bb7`).
+- The placed stage's slack is judged with the plan's SRAM lead of 0.30 ns
+  (`make check-slack`); with ideal clocks and no lead it reads -0.13 ns on the
+  bank reads.
+- The routed stage before the ECO reads -0.041 ns of setup at slow on 44
+  endpoints, now that it is timed at sign-off's slow capacitance; `make
+  check-final` reports it as it does hold, and the ECO stage's check (`make
+  check-eco`, +0.086 ns) and sign-off gate it.
+- Sign-off's mutant draw for releases 1.2 and 1.3 has one survivor in its
+  control draw: bit 5 of the PERF event counters' increment inverted, which the locked
   bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
   `perf_count` shadow check catches it (a fault patch in
   `make bench-checks-test`), but that check is not part of sign-off's bench.
@@ -58,9 +93,9 @@ Open or weak:
 - The register comparison with release 1.1 ends with the checker's exit 2 and
   the one reason `points-left`, every compare point decided (tools note,
   Release comparison); it needs the repository's history and is not in CI.
-- Release 1.0's and 1.1's open items stand (extra DRC and density rules not
-  run, LEF not placed in a chip, scaled model parasitics, the saturation flag's
-  bench latency and set-over-clear cases).
+- Release 1.0's, 1.1's and 1.2's other open items stand (extra DRC and density
+  rules not run, LEF not placed in a chip, scaled model parasitics, the
+  saturation flag's bench latency and set-over-clear cases).
 
 ## Releases
 
@@ -68,11 +103,94 @@ Open or weak:
 |---|---|---|---|
 | 1.0 | `3637342` | from synthesis | `make release-1.0` (a worktree under `build/releases/1.0`, that commit's `make signoff`) |
 | 1.1 | `78d144c` | `STATUS.SATURATED` as an ECO of 51 cells on 1.0's routed database | `make release-1.1` (rebuilds 1.0 and the ECO, signs off both); `make release-1.1-views` builds its views |
-| 1.2 | `a07f026` | 1.1's function from synthesis with less power, 1.1's pins and outline | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
+| 1.2 | `a07f026` | 1.1's function from synthesis with less power, 1.1's pins and outline | `make release-1.2` (a worktree under `build/releases/1.2`); `make release-1.2-views` builds its views |
+| 1.3 | `228871a` | 1.2's RTL, pins and outline at 7.40 ns (135 MHz), from synthesis | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
 
-The run records of 1.0 (Sixth whole sign-off and release 1.0) and 1.1
-(Release 1.1 ECO) stay in `runs/`; their figures are in the before-and-after
-table below and in those records.
+The run records of 1.0 (Sixth whole sign-off and release 1.0), 1.1
+(Release 1.1 ECO) and 1.2 (Release 1.2 power recovery) stay in `runs/`; their
+figures are in the before-and-after tables below and in those records.
+
+## Release 1.3
+
+Release 1.3 is release 1.2's RTL, pins, outline and macro places at 7.40 ns
+(135 MHz), built from synthesis (specification, Speed grade and timing
+correlation; run record Release 1.3 speed grade). The RTL and the bench are
+release 1.2's, so the grade adds no cycle.
+
+- Correlation first: on release 1.2's routed design the flow's timing on
+  sign-off's corners (capacitance x1.12 / x0.88, the LEF's vias) read setup at
+  slow within 9 ps of sign-off's (+0.256 against +0.247 ns), where release
+  1.2's ECO stage had read +0.593 ns. The clock report on OpenROAD's extraction
+  equals the report on sign-off's own SPEF; the layout tool's extractor reads
+  the clock trunks 18% heavier, and its single SRAM offsets up to 37 ps off.
+- Long paths mended at their cause: placement takes out synthesis's buffer
+  trees, which ran each decoded phase line through about ten small buffers in
+  series (phase select -0.036 -> +0.214 ns), and the lane tap nets keep to
+  Metal4 and Metal5 (lane 7's tap -0.184 ns -> over +1.2 ns).
+- Hold in scan shift is repaired and reported in every routed stage.
+- The ECO stage's last rounds time on sign-off's extractor and move two gates
+  and nine leaves of the late south-west and window FIFO groups one level up:
+  skew over every sink 0.733 -> 0.557 ns.
+
+From a clean checkout of `c0d8542` into an empty build folder, fast-forwarded
+to `228871a` before its ECO stage (run record, Release run), `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 checks, goals 14 of 14, faults 2
+of 2) and wrote `runs/signoff.csv`. Of the own checks, the clock report on the
+flow's and on sign-off's extraction, the hold-buffer share and classes, cell
+usage and the reset simulation passed; the scan shift simulation stopped in its
+chain reader on `assign scan_out[0] = net19630` in the routed netlist, a form
+that it refused. The reader now takes such a port alias (`9825bb7`), and `make
+scan-sim scan-sim-test` on the same netlist then passed: eight chains of 1694
+or 1695 flops, 3518 shifts. `signoff run signoff/maracas_wfr.toml --release`
+on the same build then gave SIGNOFF PASS (31 checks; the record check compared 22 figures with the
+`runs/signoff.csv` just written) in 55 minutes. `make lef-compare` against release
+1.2's LEF, built again from `a07f026` (`make release-1.2-views`), finds the
+outline and all 276 pins (346 port shapes) equal. CI on `9825bb7` was still running when these figures were committed.
+
+| figure | release 1.2 (`a07f026`) | release 1.3 (`228871a`) |
+|---|---|---|
+| core clock | 7.84 ns, 127.5 MHz | 7.40 ns, 135 MHz |
+| setup, func, slow / typ / fast | +0.247 / +1.606 / +1.748 ns | +0.082 / +1.541 / +1.713 ns |
+| hold, func, slow / typ / fast | +0.157 / +0.114 / +0.056 ns | +0.100 / +0.098 / +0.061 ns |
+| setup, shift, slow / typ / fast | +23.827 / +26.221 / +27.572 ns | +25.320 / +27.082 / +28.081 ns |
+| hold, shift, slow / typ / fast | +0.157 / +0.102 / +0.033 ns | +0.100 / +0.098 / +0.061 ns |
+| flow's own last report, setup slow / hold slow / fast / shift fast | +0.593 / +0.149 / +0.074 ns / not timed | +0.086 / +0.110 / +0.060 / +0.060 ns |
+| insertion, own report on sign-off's extraction | 2.662 ns | 2.433 ns |
+| skew over every sink, the same | 0.614 ns (over the 0.6 ns budget) | 0.557 ns (own goal at most 0.57) |
+| SRAM clock offsets, the same; narrowest margin to the 0.30 to 0.45 ns window | 0.296 to 0.478 ns; -28 ps (record buffer 1) | 0.323 to 0.423 ns; +23 ps (banks 2 and 3, record buffer 0) |
+| sign-off's register latency / skew | 2.40 / 0.32 ns | 2.21 / 0.23 ns |
+| clock buffers | 3,267 | 3,703 |
+| hold buffers | 2,751, 1.09% | 3,151, 1.23% |
+| power, workload at typical | 86.26 mW at 7.84 ns | 94.03 mW at 7.40 ns (goal at most 99.0) |
+| flops / SRAMs / clock buffers / logic / clock gates / hold buffers | 34.27 / 20.89 / 18.69 / 11.00 / 1.20 / 0.22 mW | 36.21 / 22.13 / 21.66 / 12.43 / 1.30 / 0.30 mW |
+| workload energy | 18,716 nJ | 19,256 nJ (goal at most 20,290) |
+| bench cycles; points per lane cycle, beats per cycle, draw rate | 27,674; 0.9974, 1.0, 0.9932 | 27,674; 0.9974, 1.0, 0.9932 |
+| cell area | 1,904,093 um2 | 1,950,094 um2 |
+| placed cells / synthesized cells | 118,452 / 98,677 | 123,595 / 99,022 |
+| wire length | 8.66 m | 9.12 m |
+| static IR drop, VDD / VSS | 0.135% / 0.069% | 0.130% / 0.071% |
+| IR drop fed at strap ends only, VDD / VSS | 0.41% / 0.33% | 0.43% / 0.36% |
+| scan chains | 1694 or 1695 flops | 1694 or 1695 flops, 8 chains |
+| CI time | 39 min (`a07f026`) | not yet measured |
+
+Release 1.2's clock figures in this table are measured again on the slow
+corner's extraction (run record Release 1.3 speed grade, Correlation); release
+1.2 stated 2.563 ns, 0.574 ns and 0.318 to 0.447 ns on nominal capacitance.
+Worst setup by path class at slow, on the flow's extraction with sign-off's
+corners, 7.40 ns (release 1.2's routed design against release 1.3's):
+
+| start -> end | release 1.2 at 7.40 ns | release 1.3 |
+|---|---|---|
+| `u_coef.lane_coef` -> a lane's `filter_coefficient` | -0.184 ns | over +1.2 ns |
+| `u_window.lane_phase_w` -> `u_coef.lane_coef` | -0.036 ns (491 ends) | +0.214 ns (402 ends) |
+| `u_window.cursor_byte` -> a clock gate's enable | +0.080 ns | over +1.2 ns |
+| histogram bank `A_DOUT` -> `read_data` | +0.144 ns | +0.086 ns |
+| record buffer `A_DOUT` -> `mem_dout_q` | +0.299 ns | +0.306 ns |
+| `u_flush` entry | +0.236 ns | +0.502 ns |
+| `u_window.win_data` -> a lane's `window` | over +1.2 ns | +0.139 ns |
+
+Open in release 1.3: see the list under Status.
+
 
 ## Release 1.0
 
@@ -209,7 +327,8 @@ equivalence of the ECO's netlist with the RTL. `make` with no target builds
 the placed design, `make eco` the routed design and its GDS, and `make
 signoff` rebuilds everything and runs the sign-off command and the own clock,
 hold-buffer, cell-usage, scan and reset checks, with the hold buffers by
-endpoint class and the clock report on sign-off's via resistance (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff
+endpoint class and the clock report on sign-off's own extractor
+(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff
 run signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop
 bound.
 
@@ -225,16 +344,18 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 | `make floorplan pdn place` | placed database and DEF in `build/flow/` |
 | `make cts route final eco` | clock tree, routing, the ECO stage, routed DEF, netlist, SPEF and GDS |
 | `make clock-report hold-share hold-classes CHECK_STAGE=7_eco` | the own clock and hold-buffer figures of the routed design, hold buffers by class |
-| `make clock-report-vias CHECK_STAGE=7_eco` | the clock report on an extraction with the technology LEF's via resistance (reported, not gating) |
+| `make clock-report-signoff CHECK_STAGE=7_eco` | the clock report on OpenROAD's extraction of the routed DEF with sign-off's vias and slow-corner capacitance, with the hand-off goals |
+| `make timing-rc CHECK_STAGE=7_eco` | setup and hold of a routed stage on sign-off's RC corners, scan shift included, and the setup paths by class |
+| `make clock-report-vias CHECK_STAGE=7_eco` | the clock report on the layout tool's extraction with the technology LEF's via resistance, nominal capacitance (reported, not gating) |
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
 | `make views views-check` | the hand-off views in `build/views/`, and their check |
-| `make lef-compare` | the LEF's outline and pins against release 1.1's (`make release-1.1-views` first) |
+| `make lef-compare` | the LEF's outline and pins against release 1.2's (`make release-1.2-views` first) |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make equiv-release` | release 1.1's RTL against 1.2's, register by register, against the list of changed registers |
 | `make bench-checks bench-checks-test` | the enable checks bound into the locked bench, and their faults |
 | `make power-breakdown POWER_RUN=...` | power of a sign-off run by class, unit, clock level and gate, `build/power/` |
-| `make release-1.0`, `make release-1.1` | an earlier release rebuilt and signed off from its commit |
+| `make release-1.0`, `make release-1.1`, `make release-1.2` | an earlier release rebuilt and signed off from its commit |
 | `make picture` | `doc/layout.png` |
 
 Each stage rebuilds only when the content of its inputs changes. `build/` may
