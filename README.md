@@ -145,7 +145,8 @@ or 1695 flops, 3518 shifts. `signoff run signoff/maracas_wfr.toml --release`
 on the same build then gave SIGNOFF PASS (31 checks; the record check compared 22 figures with the
 `runs/signoff.csv` just written) in 55 minutes. `make lef-compare` against release
 1.2's LEF, built again from `a07f026` (`make release-1.2-views`), finds the
-outline and all 276 pins (346 port shapes) equal. CI on `9825bb7` was still running when these figures were committed.
+outline and all 276 pins (346 port shapes) equal. CI (`.ci/run` with an empty environment on a clean clone) passed on `9825bb7`,
+the last commit that changes a check, in 68 minutes.
 
 | figure | release 1.2 (`a07f026`) | release 1.3 (`228871a`) |
 |---|---|---|
@@ -171,7 +172,7 @@ outline and all 276 pins (346 port shapes) equal. CI on `9825bb7` was still runn
 | static IR drop, VDD / VSS | 0.135% / 0.069% | 0.130% / 0.071% |
 | IR drop fed at strap ends only, VDD / VSS | 0.41% / 0.33% | 0.43% / 0.36% |
 | scan chains | 1694 or 1695 flops | 1694 or 1695 flops, 8 chains |
-| CI time | 39 min (`a07f026`) | not yet measured |
+| CI time | 39 min (`a07f026`) | 68 min (`9825bb7`) |
 
 Release 1.2's clock figures in this table are measured again on the slow
 corner's extraction (run record Release 1.3 speed grade, Correlation); release
