@@ -667,6 +667,34 @@
       wait (flush_trigger_hit);
       write_reg(REG_CONTROL, 32'h1, 1'b0);
       quiet();
+
+      // Batches drawn behind a running flush wait in the FIFOs, several at once. Every beat that the
+      // histogram counts lies in a cycle of PERF_DRAW_CYCLES, however many batches are under way.
+      step = "batches under way behind a flush";
+      set_config(0, 1, 1, 0, 255);
+      quiet();
+      clear_perf();
+      begin
+        int columns[$];
+        int lows[$];
+        int highs[$];
+        logic [31:0] draw;
+        columns = {0};
+        lows = {0};
+        highs = {15};
+        column_batch(0, 9, 1'b1, columns, lows, highs);
+        for (int b = 0; b < 6; b++) begin
+          columns = {b};
+          lows = {0};
+          highs = {255};
+          column_batch(0, 9, b == 5, columns, lows, highs);
+        end
+        quiet();
+        read_reg(REG_PERF_BEATS, beats);
+        read_reg(REG_PERF_DRAW, draw);
+        if (draw < beats) fail($sformatf("batches under way behind a flush: PERF_DRAW_CYCLES %0d below PERF_BEATS %0d", draw, beats));
+        check_perf("batches under way behind a flush");
+      end
     endtask
 
     // CORE RESET
@@ -1220,6 +1248,33 @@
       counted_batch(beats, 19, counts, starts);
       trail(beats, 5);
       malformed("segments end on word 600 of 605", beats, ST_OVERFLOW | ST_SHORT);
+
+      // A header that comes while one batch is drawn and a second waits finds both buffers taken. It is
+      // taken once a buffer is free, and its SHORT reaches STATUS within a few cycles of its acceptance.
+      step = "header behind two held batches";
+      begin
+        beat_t waiting[$];
+        longint headers_before;
+        logic [31:0] status;
+        counts.delete(); starts.delete();
+        fill(counts, starts, 16, 30);
+        counted_batch(beats, 16, counts, starts);
+        counts = {2, 3};
+        starts = {0, 5};
+        counted_batch(waiting, 2, counts, starts);
+        beats = {beats, waiting};
+        counts.delete(); starts.delete();
+        counted_batch(waiting, 3, counts, starts);
+        beats = {beats, waiting};
+        headers_before = rec_headers;
+        send(beats);
+        wait (rec_headers == headers_before + 3);
+        cycles(16);
+        read_reg(REG_STATUS, status);
+        if ((status & ST_SHORT) == 0) fail("a header-only batch taken behind two held batches shows no SHORT 16 cycles after its header was taken");
+        quiet();
+        check_status("header behind two held batches");
+      end
     endtask
 
     // COEFFICIENTS AND REGISTERS
