@@ -47,7 +47,11 @@ module wfr_hist
   logic        holds_data;
   logic [1:0]  held_channel;
   logic [7:0]  held_tile;
-  logic [1:0]  draws;                // batches drawn whose end is not yet taken
+  // Batches drawn whose end is not yet taken. Each such batch but the window's and the open one holds
+  // its start and end markers between the window's output register and this unit's input register, 17
+  // places in all (window 1, group register 1, point FIFO 8, span stages 4, beat FIFO 2, input 1), so
+  // at most nine are under way; four bits hold them.
+  logic [3:0]  draws;
 
   // INPUT REGISTER
   logic        input_valid;
@@ -129,7 +133,7 @@ module wfr_hist
       end else if (take_points) begin
         holds_data <= 1'b1;
       end
-      draws <= draws + {1'b0, draw_start} - {1'b0, take_end};
+      draws <= draws + 4'(draw_start) - 4'(take_end);
       flush_start <= flush_request;
       perf_beat <= take_points;
     end
@@ -191,6 +195,6 @@ module wfr_hist
   assign flush_decay = decay;
   assign flush_channel = held_channel;
   assign flush_tile = held_tile;
-  assign perf_draw = draws != 2'd0 && !hist_busy;
+  assign perf_draw = draws != 4'd0 && !hist_busy;
 
 endmodule

@@ -35,7 +35,6 @@ module wfr_ingest
   // INPUT REGISTER
 
   logic        ready;
-  logic        hold;
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_last;
@@ -48,19 +47,17 @@ module wfr_ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-    end else if (!hold) begin
+    end else begin
       beat_valid <= s_axis_rec_tvalid & ready;
     end
   end
 
-  // The settings of all channels are taken with each beat, so that a header waiting in hold keeps those of its acceptance.
+  // The settings of all channels are taken with each beat, so that a header keeps those of its acceptance.
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      beat_data <= s_axis_rec_tdata;
-      beat_last <= s_axis_rec_tlast;
-      beat_user <= s_axis_rec_tuser;
-      beat_config <= ch_config;
-    end
+    beat_data <= s_axis_rec_tdata;
+    beat_last <= s_axis_rec_tlast;
+    beat_user <= s_axis_rec_tuser;
+    beat_config <= ch_config;
   end
 
   // BEAT DECODE
@@ -91,10 +88,8 @@ module wfr_ingest
   logic [12:0] segment_samples;
   logic        segment_illegal;
 
-  // A header waits here while the buffer it needs is still drawn.
-  assign hold = beat_valid & ~in_batch & beat_user & buf_full[fill_buf];
-
-  assign header = beat_valid & ~in_batch & beat_user & ~hold;
+  // A beat is taken only when its buffer is free (see READY), so a header always finds it free.
+  assign header = beat_valid & ~in_batch & beat_user;
   assign stray = beat_valid & ~in_batch & ~beat_user;
   assign body = beat_valid & in_batch;
 
@@ -155,7 +150,15 @@ module wfr_ingest
     end
   end
 
-  // tready is a flop and drops one cycle late, so the beat after a tlast can still arrive. It waits in hold.
+  // READY
+
+  // tready is a flop. It looks at the decoded beat's state and at the beat taken at the port in this cycle,
+  // which is decoded in the next one: where that beat is a tlast that ends a batch while the other buffer
+  // stays taken, tready is low from the next cycle, so no beat is taken while both buffers are taken.
+  logic port_ends;
+
+  assign port_ends = s_axis_rec_tvalid & ready & s_axis_rec_tlast & (in_batch_next | s_axis_rec_tuser);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_batch <= 1'b0;
@@ -168,7 +171,8 @@ module wfr_ingest
       fill_buf <= fill_buf_next;
       synced <= synced | header;
       buf_full <= full_next;
-      ready <= hist_ready & (in_batch_next | ~full_next[fill_buf_next]);
+      ready <= hist_ready & (in_batch_next | ~full_next[fill_buf_next])
+             & ~(port_ends & full_next[~fill_buf_next]);
     end
   end
 

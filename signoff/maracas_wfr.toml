@@ -78,16 +78,16 @@ reason = "both resets are held inactive by case analysis while scan shifts"
 figure = "period_ns"
 max = 7.40
 
-# RELEASES 1.2 AND 1.3: CYCLES, POWER AND ENERGY
-# Release 1.2 stops clocks, never cycles, and release 1.3 adds none: the bench takes release 1.1's 27,674 cycles
-# and draws at release 1.1's rates (0.9974 points a lane cycle, 1.0 beats a cycle, 0.9932 of the predicted
-# drawing rate). The workload's energy stays within release 1.2's goal, 90% of release 1.1's 22,546 nJ at
-# typical. Its power, at the 7.40 ns clock that sign-off runs the workload at, is held to release 1.2's 93.5 mW
-# times 135 / 127.5; with the cycles fixed, the two goals agree.
+# CYCLES, POWER AND ENERGY
+# The bench's workload takes 27,670 cycles and draws at 0.9974 points a lane cycle, 1.0 beats a cycle and 0.9932
+# of the predicted drawing rate. The cycle count is exact: a change that moves it must state the new figure.
+# The workload's energy stays within release 1.2's goal, 90% of release 1.1's 22,546 nJ at typical. Its power,
+# at the 7.40 ns clock that sign-off runs the workload at, is held to release 1.2's 93.5 mW times 135 / 127.5;
+# with the cycles fixed, the two goals agree.
 [[goal]]
 figure = "bench_cycles"
-min = 27674
-max = 27674
+min = 27670
+max = 27670
 
 [[goal]]
 figure = "bench_points_per_lane_cycle"
