@@ -9,6 +9,7 @@ include tools/check.mk
 include tools/gatesim.mk
 include tools/bench_checks.mk
 include tools/release_compare.mk
+include tools/rates_probe.mk
 include scripts/views.mk
 OPENROAD ?= openroad -exit -no_splash
 
