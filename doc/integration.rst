@@ -176,7 +176,10 @@ Resets
 ``rst_n`` and ``s_axil_aresetn`` may be asserted and released at any time.
 Each is synchronized inside the block, on assertion as well as release, so
 both act within three cycles of their own clock. Hold ``rst_n`` low for at
-least one core cycle and ``s_axil_aresetn`` for at least one AXI4-Lite cycle.
+least two core cycles and ``s_axil_aresetn`` for at least two AXI4-Lite cycles:
+each synchronizer's first stage samples its reset pin at every edge, so a pulse
+of one period can fall inside the setup windows of two successive edges and
+reset nothing, while a pulse of two always gives one clean sample.
 After ``rst_n`` rises the block refuses record beats for about 515 core cycles
 while it clears the histogram.
 

@@ -51,7 +51,7 @@ resets.
    * - ``s_axis_rec_tuser``
      - in
      - 1
-     - marks a batch header beat
+     - marks a batch header beat; must be low on every other beat
    * - ``m_axis_flush_tdata``
      - out
      - 64
@@ -128,8 +128,9 @@ Record stream
 
 Records come in batches. A batch holds record segments of one channel for one
 32-column screen tile. Its first beat is the batch header, marked by
-``s_axis_rec_tuser`` high. ``tlast`` marks its last beat. ``tuser`` is read
-only where a batch header is expected and is ignored inside a batch.
+``s_axis_rec_tuser`` high. ``tlast`` marks its last beat. The source must keep
+``tuser`` low on every other beat. The block reads ``tuser`` only where a batch
+header is expected, and takes the first beat with ``tuser`` there as a header.
 
 .. list-table:: Batch header beat
    :header-rows: 1
@@ -215,7 +216,8 @@ Each bit is set whenever its case holds, so one batch can set several: a
 batch that overflows also sets ``SHORT`` if its declared segments are not
 complete within the first 512 beats, and ``LONG`` if beats follow them.
 ``ILLEGAL`` is set when the illegal segment's header is taken, even if the
-segment is later cut short.
+segment is later cut short. ``OVERFLOW``, ``LONG`` and ``FRAMING`` are raised by
+every beat of their case.
 
 After a core reset the block drops beats until the first beat with ``tuser``
 (without setting ``FRAMING``), so a batch cut by the reset is never decoded from
@@ -226,7 +228,8 @@ Flow control
 
 The block holds two batches, one being drawn and one being received.
 ``s_axis_rec_tready`` is low while both buffers are taken, and from core reset
-assertion until the histogram's clear pass has ended.
+assertion until the histogram's clear pass has ended, and high at all other
+times.
 
 Drawing
 -------
@@ -308,7 +311,9 @@ One lane computes one point a clock and the histogram takes one 16-row beat a
 clock, where a span covering rows ``lo`` to ``hi`` makes
 ``B = (hi >> 4) - (lo >> 4) + 1`` beats.
 
-- A column takes ``max(S * L / LANES, B)`` clocks.
+- A column takes ``max(S * L / LANES, B)`` clocks. A lane-bound column that
+  follows a beat-bound column long enough to fill the point FIFO takes up to
+  one clock more, since the FIFO's room stops the window reader.
 - A segment takes at least ``1 + ceil((COUNT * S + 8) / 8)`` buffer reads, and
   at ``L = 1`` the single-port record buffer bounds the lanes, so a segment
   takes the greater of that and the sum over its columns. From ``L = 2`` the
@@ -316,8 +321,9 @@ clock, where a span covering rows ``lo`` to ``hi`` makes
   costs no lane cycle wherever a segment has at least as many groups of
   ``LANES`` points as buffer reads. A shorter segment (S = 1, L = 2, one
   column, say) takes the greater of its groups and its reads.
-- Each batch adds a fixed pipeline time of about a dozen clocks, which the
-  formulas leave out.
+- Each batch adds 12 to 17 clocks of pipeline time, and up to
+  ``min(S * L / LANES, B - 1)`` more where ``B`` is its last column's beats:
+  at most 32 clocks, which the formulas leave out.
 - A segment's last clock of points may leave lanes idle, and the point -1
   takes one lane slot.
 - A tile costs 2048 clocks of flush, and each batch up to 40 clocks of
@@ -340,7 +346,8 @@ flushed:
 
 These decisions are taken in batch order at the histogram, once the batch
 ahead has been counted, so two tiles never mix, however short the batches. Commands that
-arrive while a flush is pending or running merge into it.
+arrive while a flush is pending or running merge into it. A command that is
+pending when any flush starts is served by that flush.
 
 A flush streams the tile as 2048 beats, column 0 to 31, and within a column
 rows ascending, four rows a beat: beat ``64 * c + k`` carries rows ``4k`` to
@@ -375,9 +382,9 @@ been counted and a further 16 core cycles have passed sees it.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. An address with bits 1:0 not
-zero, or one not in the table, answers ``SLVERR`` and has no effect; reads of
-it return 0. Write strobes select the bytes written. Fields not in the table
+Registers are 32 bits wide at word addresses. An access to an address with
+bits 1:0 not zero, or to one not in the table, with or without strobes,
+answers ``SLVERR`` and has no effect; reads of it return 0. Write strobes select the bytes written. Fields not in the table
 read 0.
 
 .. list-table::
@@ -402,7 +409,7 @@ read 0.
      - ``STATUS``
      - RW1C, RO
      - 0
-     - sticky, write 1 to clear: bit 0 ``OVERFLOW``, 1 ``SHORT``, 2 ``LONG``, 3 ``ILLEGAL``, 4 ``FRAMING``, 5 ``SATURATED`` (release 1.1 on; 0 in release 1.0), 8 ``FLUSH_DONE``; read only: bit 16 ``CORE_READY`` (core out of reset and clear pass ended), bit 17 ``COEF_BUSY`` (a coefficient write waits for its commit), bit 18 ``FLUSH_PENDING`` (a flush is pending or running)
+     - sticky, write 1 to clear: bit 0 ``OVERFLOW``, 1 ``SHORT``, 2 ``LONG``, 3 ``ILLEGAL``, 4 ``FRAMING``, 5 ``SATURATED`` (release 1.1 on; 0 in release 1.0), 8 ``FLUSH_DONE``; read only: bit 16 ``CORE_READY`` (core out of reset and clear pass ended), bit 17 ``COEF_BUSY`` (a coefficient write waits for its commit), bit 18 ``FLUSH_PENDING`` (a ``CONTROL.FLUSH`` command waits, or a flush runs)
    * - 0x00C
      - ``DECAY``
      - RW
@@ -447,7 +454,7 @@ read 0.
      - ``PERF_SPAN_CYCLES``
      - RO
      - 0
-     - cycles in which the beat generator held a span with beats still to issue, flush and clear excluded
+     - cycles in which the beat generator held a span with beats still to issue, the cycle of a span's last beat included, flush and clear excluded; up to two beats issued while a flush runs are left out
    * - 0x040
      - ``PERF_DRAW_CYCLES``
      - RO
@@ -473,7 +480,7 @@ A coefficient commit or a flush command while ``STATUS.CORE_READY`` is 0
 answers ``SLVERR`` and has no effect (``COEF_ADDR`` does not increment). A
 coefficient write whose commit is still waiting when core reset is asserted
 also answers ``SLVERR``, is never committed, and leaves ``COEF_ADDR`` as it
-was. A read of ``CONTROL`` returns 0. Writes to read-only registers, and
+was; ``COEF_DATA_HI`` keeps the bytes written. A read of ``CONTROL`` returns 0. Writes to read-only registers, and
 writes with no strobe set, answer ``OKAY`` and change nothing.
 
 Ordering
@@ -534,6 +541,7 @@ AXI4-Lite reset alone (``s_axil_aresetn``):
   captured. A flush under way goes on with the ``DECAY`` that it captured. A
   coefficient write not yet committed is dropped and gets no response.
 - A flush command pending in the core stays pending.
+- The coefficient memory and the active set keep their contents.
 
 In test mode (``test_mode`` high) both resets act straight from their pins.
 
