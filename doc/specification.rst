@@ -85,6 +85,16 @@ Design rules
 Internal streams
 ----------------
 
+Record ingest
+~~~~~~~~~~~~~
+
+``s_axis_rec_tready`` is a flop. It is computed from the state after the beat
+in the input register and from the beat taken at the port in the same cycle:
+where that beat is a ``tlast`` that ends a batch while the other buffer stays
+taken, ``tready`` is low from the next cycle. A beat is taken only when its
+batch's buffer can hold it, so a header is decoded in the cycle after its
+acceptance and raises its events then.
+
 Groups
 ~~~~~~
 
@@ -250,7 +260,11 @@ Counters
 The ``PERF_*`` counters sit in ``wfr_regs`` on ``clk``. The units give them
 count pulses: points from the lanes (0 to ``LANES`` a clock), room cycles from
 the window reader, beats and draw-marker events from the histogram, and span
-cycles from the span generator.
+cycles from the span generator. The histogram counts the batches whose drawing
+has started and whose end marker it has not yet taken in four bits: besides the
+window reader's batch and the histogram's open one, each of them holds its start
+and end markers in the 17 places from the window's output register to the
+histogram's input register, so at most nine are under way.
 
 Memories
 --------
@@ -728,12 +742,16 @@ Releases
      - a07f026
      - release 1.1's function from synthesis, with the clock gating of section Clock gating; run record Release 1.2 power recovery
    * - 1.3
-     - see the README
+     - 228871a
      - release 1.2's RTL at 7.40 ns from synthesis, on a flow that times sign-off's corners; run record Release 1.3
        speed grade
+   * - 1.4
+     - see the README
+     - release 1.3 with two RTL repairs (section Record ingest, and the histogram's count in section Counters),
+       from synthesis at 7.40 ns; run record Release 1.4 repairs
 
 Release 1.1's RTL change is part of ``rtl/`` since release 1.2, and the ECO's patches, script and sign-off
-configuration are no longer in the sources. ``make release-1.0``, ``make release-1.1`` and ``make release-1.2``
+configuration are no longer in the sources. ``make release-1.0`` to ``make release-1.3``
 rebuild an earlier release from its own commit in a worktree under ``build/releases`` and run that commit's
 sign-off.
 
