@@ -149,8 +149,9 @@ proc finish_edits {round} {
   }
   puts "ECO round $round: $changed new, resized or moved cells, [dict size $touched] nets routed again"
   global_route -end_incremental
-  # A round that changed nothing leaves the routes and the extraction as they are.
-  if {!$changed} {
+  # A round that changed nothing leaves the routes and the extraction as they are. One that only moved
+  # connections routes their nets.
+  if {!$changed && ![dict size $touched]} {
     return 0
   }
 
@@ -1177,6 +1178,201 @@ proc retap_late_leaves {arrivals} {
   return $count
 }
 
+# A leaf that hangs from a far branch stays late whatever the sizes do: in the first run of release 1.4 the leaf
+# above record buffer 1's read and enable registers took its clock over 600 um from its driver and stood 0.3 ns
+# after it, so those flops sat 0.506 ns after their macro and 0.601 ns after the earliest sink, and leaves of the
+# coefficient store's write registers stood 0.12 ns after their neighbours. Such a leaf takes its clock from
+# another net within retap_reach um: one under the same clock gate, or none, with the same polarity and a load to
+# spare, whose loads see the clock at the time that shifts every flop of the leaf inside its bounds. The bounds
+# of a macro's flop are the inner offsets 10 ps further in, and every flop stays 10 ps inside the skew goal and
+# no earlier than the earliest sink. The leaf's own delay is taken as it stands. Each leaf moves once.
+set retap_reach 300
+set retapped_inputs {}
+
+# The clock gate or root above a clock net, and whether an odd number of inverters lies between.
+proc clock_domain {net} {
+  set inverted 0
+  set driver [$net getFirstOutput]
+  for {set level 0} {$level < 40} {incr level} {
+    if {$driver eq "NULL"} {
+      return [list root $inverted]
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL" || ![is_clock_repeater $inst]} {
+      return [list [$inst getName] $inverted]
+    }
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  }
+  error "no clock gate or root above [$net getName]"
+}
+
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+proc input_loads {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+proc retap_leaf_inputs {} {
+  set arrivals [sink_arrivals]
+  set floor [lindex $arrivals 0 0]
+  set skew_top [expr {$floor + $::skew_goal - 0.01}]
+  set flop_macro {}
+  set clocks {}
+  dict for {macro hanger} $::macros {
+    dict set clocks $macro [lindex [measure $macro] 4]
+    foreach pin [dict get $hanger flops] {
+      dict set flop_macro [get_full_name $pin] $macro
+    }
+  }
+  set bounds_of [list apply {{name arrival floor skew_top flop_macro clocks} {
+    if {[dict exists $flop_macro $name]} {
+      set clock [dict get $clocks [dict get $flop_macro $name]]
+      return [list [expr {max($floor, $clock + $::offset_low + 0.01)}] \
+        [expr {min($skew_top, $clock + $::offset_high - 0.01)}]]
+    }
+    list $floor $skew_top
+  }}]
+
+  # Leaves with a flop outside its bounds.
+  set leaves {}
+  foreach item $arrivals {
+    lassign $item arrival pin
+    set name [get_full_name $pin]
+    if {![string match */CLK $name]} {
+      continue
+    }
+    lassign [{*}$bounds_of $name $arrival $floor $skew_top $flop_macro $clocks] low high
+    set outer_low [expr {[dict exists $flop_macro $name] ? $low - 0.01 : $low}]
+    if {$arrival >= $outer_low && $arrival <= $high + 0.01} {
+      continue
+    }
+    set leaf [leaf_driver $pin]
+    if {$leaf ne "NULL" && [is_clock_repeater $leaf] && ![dict exists $::retapped_inputs $leaf]
+        && ![dict exists $::retapped_leaves $leaf]} {
+      set miss [expr {max($outer_low - $arrival, $arrival - $high)}]
+      if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $miss} {
+        dict set leaves $leaf $miss
+      }
+    }
+  }
+
+  # The leaf that misses most goes first. A move changes the load of the net that the leaf leaves, so the other
+  # leaves on that net wait for the next round.
+  set count 0
+  set left {}
+  foreach leaf [lmap pair [lsort -real -decreasing -index 1 [lmap {leaf miss} $leaves { list $leaf $miss }]] {
+                  lindex $pair 0 }] {
+    set input [$leaf findITerm A]
+    set above [$input getNet]
+    if {[dict exists $left $above]} {
+      continue
+    }
+    set input_arrival [late_arrival [pin_of $input]]
+    # The shift that brings every flop of the leaf inside its bounds.
+    set shift_low -1e9
+    set shift_high 1e9
+    set macro_sinks 0
+    set only_flops 1
+    foreach iterm [input_loads [[output_of $leaf] getNet]] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        set only_flops 0
+        break
+      }
+      set pin [pin_of $iterm]
+      set name [get_full_name $pin]
+      set arrival [late_arrival $pin]
+      lassign [{*}$bounds_of $name $arrival $floor $skew_top $flop_macro $clocks] low high
+      set shift_low [expr {max($shift_low, $low - $arrival)}]
+      set shift_high [expr {min($shift_high, $high - $arrival)}]
+      if {[dict exists $flop_macro $name]} {
+        incr macro_sinks
+      }
+    }
+    if {!$only_flops || $shift_low > $shift_high} {
+      puts [format "ECO skew: leaf %s can't be shifted inside its flops' bounds" [$leaf getName]]
+      continue
+    }
+    set aim [expr {$macro_sinks ? ($shift_low + $shift_high) / 2 : $shift_high}]
+    set domain [clock_domain $above]
+    lassign [inst_point $leaf] x y
+    set best ""
+    foreach net [$::block getNets] {
+      if {$net eq $above || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [$driver getInst] eq $leaf} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![is_clock_repeater $inst] && [$inst findITerm GCLK] eq "NULL"} {
+        continue
+      }
+      lassign [inst_point $inst] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      set loads [input_loads $net]
+      if {$distance > $::retap_reach || [llength $loads] >= 8 || [clock_domain $net] ne $domain} {
+        continue
+      }
+      # The clock at the net's loads, and room for the load at its macro flops.
+      set latest ""
+      set room 1
+      foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set room 0
+          break
+        }
+        set pin [pin_of $iterm]
+        set arrival [late_arrival $pin]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+        set name [get_full_name $pin]
+        if {[dict exists $flop_macro $name]
+            && $arrival > [dict get $clocks [dict get $flop_macro $name]] + $::offset_high - 0.005} {
+          set room 0
+        }
+      }
+      if {!$room || $latest eq ""} {
+        continue
+      }
+      set shift [expr {$latest - $input_arrival}]
+      if {$shift < $shift_low || $shift > $shift_high} {
+        continue
+      }
+      set score [expr {abs($shift - $aim) + $distance * 1e-4}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net $shift $distance]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "ECO skew: no net within reach shifts leaf %s by %.3f to %.3f ns" [$leaf getName] \
+        $shift_low $shift_high]
+      continue
+    }
+    lassign $best score net shift distance
+    set cell [get_cells [$leaf getName]]
+    unset_dont_touch $cell
+    lappend ::rewired [$above getFirstOutput] $input
+    $input disconnect
+    $input connect $net
+    lappend ::rewired $input
+    set_dont_touch $cell
+    dict set left $above 1
+    dict set ::retapped_inputs $leaf 1
+    incr count
+    puts [format "ECO skew: leaf %s now clocked from %s, %.0f um away, by %.3f ns" [$leaf getName] [$net getName] \
+      $distance $shift]
+  }
+  return $count
+}
+
 # The macros are aimed nearer the window's early side here, 20 ps inside it, so that the earliest sinks, which are
 # macro clock pins, come later and the skew over every sink shrinks.
 set offset_low [expr {$window_low + 0.02}]
@@ -1196,6 +1392,7 @@ for {set round 1} {$round <= 5} {incr round} {
   speed_late_sinks [sink_arrivals]
   retap_late_gates [sink_arrivals]
   retap_late_leaves [sink_arrivals]
+  retap_leaf_inputs
   report_skew "ECO sized on LEF vias"
   repair_timing -hold -hold_margin 0.03
   if {![finish_edits vias$round]} {
