@@ -1181,12 +1181,15 @@ proc retap_late_leaves {arrivals} {
 # A leaf that hangs from a far branch stays late whatever the sizes do: in the first run of release 1.4 the leaf
 # above record buffer 1's read and enable registers took its clock over 600 um from its driver and stood 0.3 ns
 # after it, so those flops sat 0.506 ns after their macro and 0.601 ns after the earliest sink, and leaves of the
-# coefficient store's write registers stood 0.12 ns after their neighbours. Such a leaf takes its clock from
-# another net within retap_reach um: one under the same clock gate, or none, with the same polarity and a load to
-# spare, whose loads see the clock at the time that shifts every flop of the leaf inside its bounds. The bounds
-# of a macro's flop are the inner offsets 10 ps further in, and every flop stays 10 ps inside the skew goal and
-# no earlier than the earliest sink. The leaf's own delay is taken as it stands. Each leaf moves once.
+# coefficient store's write registers stood 0.12 ns after their neighbours. A leaf with a macro's flop outside
+# the macro's inner offsets takes its clock from another net within retap_reach um: one under the same clock
+# gate, or none, with the same polarity and a load to spare, whose loads see the clock at the time that shifts
+# every flop of the leaf inside its bounds. The bounds of a macro's flop are the inner offsets 10 ps further in;
+# another flop moves by retap_shift at most; every flop stays 10 ps inside the skew goal and no earlier than the
+# earliest sink; and no leaf moves by more than twice retap_shift. The leaf's own delay is taken as it stands.
+# Each leaf moves once.
 set retap_reach 300
+set retap_shift 0.15
 set retapped_inputs {}
 
 # The clock gate or root above a clock net, and whether an odd number of inverters lies between.
@@ -1236,20 +1239,21 @@ proc retap_leaf_inputs {} {
       return [list [expr {max($floor, $clock + $::offset_low + 0.01)}] \
         [expr {min($skew_top, $clock + $::offset_high - 0.01)}]]
     }
-    list $floor $skew_top
+    list [expr {max($floor, $arrival - $::retap_shift)}] [expr {min($skew_top, $arrival + $::retap_shift)}]
   }}]
 
-  # Leaves with a flop outside its bounds.
+  # Leaves with a macro's flop outside the macro's inner offsets; the rounds' other steps serve the rest.
   set leaves {}
   foreach item $arrivals {
     lassign $item arrival pin
     set name [get_full_name $pin]
-    if {![string match */CLK $name]} {
+    if {![string match */CLK $name] || ![dict exists $flop_macro $name]} {
       continue
     }
-    lassign [{*}$bounds_of $name $arrival $floor $skew_top $flop_macro $clocks] low high
-    set outer_low [expr {[dict exists $flop_macro $name] ? $low - 0.01 : $low}]
-    if {$arrival >= $outer_low && $arrival <= $high + 0.01} {
+    set clock [dict get $clocks [dict get $flop_macro $name]]
+    set outer_low [expr {$clock + $::offset_low}]
+    set high [expr {$clock + $::offset_high}]
+    if {$arrival >= $outer_low && $arrival <= $high} {
       continue
     }
     set leaf [leaf_driver $pin]
@@ -1343,7 +1347,7 @@ proc retap_leaf_inputs {} {
         continue
       }
       set shift [expr {$latest - $input_arrival}]
-      if {$shift < $shift_low || $shift > $shift_high} {
+      if {$shift < $shift_low || $shift > $shift_high || abs($shift) > 2 * $::retap_shift} {
         continue
       }
       set score [expr {abs($shift - $aim) + $distance * 1e-4}]
