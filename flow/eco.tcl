@@ -1396,7 +1396,6 @@ for {set round 1} {$round <= 5} {incr round} {
   speed_late_sinks [sink_arrivals]
   retap_late_gates [sink_arrivals]
   retap_late_leaves [sink_arrivals]
-  retap_leaf_inputs
   report_skew "ECO sized on LEF vias"
   repair_timing -hold -hold_margin 0.03
   if {![finish_edits vias$round]} {
@@ -1406,6 +1405,24 @@ for {set round 1} {$round <= 5} {incr round} {
   report_macros "ECO vias round $round"
 }
 report_skew "ECO on LEF vias, last"
+
+# LEAVES ON A FAR BRANCH
+# The re-tap of leaves with a macro's flop outside its inner offsets runs once, on the rounds' result. Inside
+# the rounds, in the second run of release 1.4, it met the macros before their clocks had settled, and the
+# rounds ended at 0.757 ns of skew.
+start_edits
+if {[retap_leaf_inputs]} {
+  repair_timing -hold -hold_margin 0.03
+  finish_edits leaves
+  signoff_clock_rc leaves
+  report_macros "ECO leaves"
+  report_skew "ECO leaves"
+} else {
+  foreach inst $::placed {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+}
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
