@@ -1257,8 +1257,7 @@ proc retap_leaf_inputs {} {
       continue
     }
     set leaf [leaf_driver $pin]
-    if {$leaf ne "NULL" && [is_clock_repeater $leaf] && ![dict exists $::retapped_inputs $leaf]
-        && ![dict exists $::retapped_leaves $leaf]} {
+    if {$leaf ne "NULL" && [is_clock_repeater $leaf] && ![dict exists $::retapped_inputs $leaf]} {
       set miss [expr {max($outer_low - $arrival, $arrival - $high)}]
       if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $miss} {
         dict set leaves $leaf $miss
