@@ -1191,6 +1191,7 @@ proc retap_late_leaves {arrivals} {
 set retap_reach 300
 set retap_shift 0.15
 set retapped_inputs {}
+set moved_leaves {}
 
 # The clock gate or root above a clock net, and whether an odd number of inverters lies between.
 proc clock_domain {net} {
@@ -1369,6 +1370,7 @@ proc retap_leaf_inputs {} {
     set_dont_touch $cell
     dict set left $above 1
     dict set ::retapped_inputs $leaf 1
+    lappend ::moved_leaves $leaf
     incr count
     puts [format "ECO skew: leaf %s now clocked from %s, %.0f um away, by %.3f ns" [$leaf getName] [$net getName] \
       $distance $shift]
@@ -1416,6 +1418,17 @@ if {[retap_leaf_inputs]} {
   signoff_clock_rc leaves
   report_macros "ECO leaves"
   report_skew "ECO leaves"
+  # A moved leaf's own delay falls once its long input wire is gone (record buffer 1's leaf came 60 ps earlier
+  # than foreseen in the fourth run), so each moved leaf tries its sizes again on the routed wires.
+  start_edits
+  foreach leaf $moved_leaves {
+    size_buffer $leaf leaf_inside
+  }
+  if {[finish_edits leaf_sizes]} {
+    signoff_clock_rc leaf_sizes
+    report_macros "ECO leaf sizes"
+    report_skew "ECO leaf sizes"
+  }
 } else {
   foreach inst $::placed {
     $inst setPlacementStatus PLACED
