@@ -13,21 +13,21 @@ cells on release 1.0's routed layout. Release 1.2 is release 1.1's function
 built again from synthesis with less power (specification, Clock gating).
 Release 1.3 is release 1.2's RTL at 7.40 ns (135 MHz), the chip's faster bin,
 built again from synthesis (specification, Speed grade and timing
-correlation). The figures below are release 1.3's unless they say otherwise.
-For the chip:
+correlation). Release 1.4 is release 1.3 with two RTL repairs (the record
+stream's ``tready`` while both buffers are taken, and ``PERF_DRAW_CYCLES`` with
+more than three batches under way; interface specification), built again from
+synthesis at 7.40 ns. The figures below are release 1.4's unless they say
+otherwise. For the chip:
 
 - Unchanged: the outline, the SRAMs' places and orientations, and every pin's
-  name, layer, place, size and order. Release 1.3's LEF compared with release
-  1.2's (``make lef-compare``, 1.2's built again from ``a07f026``) has the same
-  outline and all 276 pins equal. The supply straps, the reset and scan
-  sequences, the port budgets in ns and the register map are unchanged too.
+  name, layer, place, size and order; the supply straps, the reset and scan
+  sequences, the port budgets in ns and the register map.
 - New: the netlist, the parasitics, the GDS, the timing models and the
-  chip-facing constraints, all at 7.40 ns (``clk_lite`` 14.80 ns), and the
-  power at the new clock. The mean clock arrival at the port registers moved
+  chip-facing constraints. The mean clock arrival at the port registers moved
   (table below), and the chip-facing constraints count the port budgets from
-  it. Take all views of release 1.3 together; none of them mixes with release
-  1.2's.
-- Scan: the eight chains hold other flops in another order than release 1.2's;
+  it. Take all views of release 1.4 together; none of them mixes with release
+  1.3's.
+- Scan: the eight chains hold other flops in another order than release 1.3's;
   the chains' ports are the same.
 
 Clocks
@@ -56,17 +56,17 @@ Clocks
      - value
      - run
    * - insertion delay, clock pin to the latest sink
-     - 2.433 ns (release 1.2: 2.662 ns)
-     - Release 1.3 speed grade, release run, own clock report on sign-off's extraction
+     - 2.197 ns (release 1.3: 2.433 ns)
+     - Release 1.4 repairs, layout run 5, own clock report on sign-off's extraction
    * - skew over every sink, SRAM clock pins included
-     - 0.557 ns (release 1.2: 0.614 ns)
-     - Release 1.3 speed grade, release run, own clock report on sign-off's extraction
+     - 0.548 ns (release 1.3: 0.557 ns)
+     - Release 1.4 repairs, layout run 5, own clock report on sign-off's extraction
    * - SRAM clock pins ahead of their flops
-     - 0.323 to 0.423 ns, every window met by 23 ps or more (release 1.2: 0.296 to 0.478 ns)
-     - Release 1.3 speed grade, release run, own clock report on sign-off's extraction
+     - 0.322 to 0.442 ns, every window met by 8 ps or more (release 1.3: 0.323 to 0.423 ns, 23 ps)
+     - Release 1.4 repairs, layout run 5, own clock report on sign-off's extraction
    * - latency and skew over the registers
-     - 2.21 ns latency, 0.23 ns skew (release 1.2: 2.40 and 0.32 ns)
-     - Release 1.3 speed grade, release run, sign-off
+     - 1.96 ns latency, 0.28 ns skew (release 1.3: 2.21 and 0.23 ns)
+     - Release 1.4 repairs, layout run 5, sign-off
    * - mean arrival at the port registers, ``clk``
      - 2.382 ns late, 2.106 ns early (release 1.2: 2.537 and 2.241 ns)
      - Release 1.3 speed grade, release run, chip-facing constraints
@@ -165,10 +165,11 @@ the chip's own drop up to the block's straps may take the rest.
 Power
 -----
 
-Release 1.3 draws 94.03 mW at the typical corner on the bench's workload run
-at the 7.40 ns clock (release 1.2: 86.26 mW at 7.84 ns), and 19,256 nJ over
-that run (release 1.2: 18,716 nJ), from sign-off's power check on the release
-run, without glitch power. The workload takes the same 27,674 cycles.
+Release 1.4 draws 92.38 mW at the typical corner on the bench's workload run
+at the 7.40 ns clock (release 1.3: 94.03 mW), and 18,916 nJ over that run
+(release 1.3: 19,256 nJ), from sign-off's power check on layout run 5 (run
+record Release 1.4 repairs), without glitch power. The workload takes 27,670
+cycles (release 1.3: 27,674).
 
 Resets
 ------
@@ -187,11 +188,12 @@ Test
 ----
 
 ``test_mode`` high bypasses both reset synchronizers. The eight chains run
-from ``scan_in[i]`` to ``scan_out[i]``, 1692 or 1693 flops each, all on
-``clk``. A shift sequence is:
+from ``scan_in[i]`` to ``scan_out[i]``, all on ``clk``; in release 1.4 each
+holds 1694 or 1695 flops (``make scan-sim`` gives the lengths of a layout). A
+shift sequence is:
 
 1. Hold ``test_mode``, ``scan_en``, ``rst_n`` and ``s_axil_aresetn`` high.
-2. Clock ``clk`` at up to 25 MHz for 1693 cycles per load, with the chain data
+2. Clock ``clk`` at up to 25 MHz for 1695 cycles per load, with the chain data
    on ``scan_in[7:0]``; ``scan_out[7:0]`` change after each rising edge.
 3. Capture is ordinary clocking with ``scan_en`` low. No capture patterns
    have been generated for the block.
@@ -262,8 +264,9 @@ with ``VIEWS_STAGE_DIR``, ``VIEWS_STAGE`` and ``VIEWS_DIR``; the defaults are
 ``build/flow``, ``7_eco`` and ``build/views``. A key in the views folder names
 the database files, and every view is rebuilt when they change. Release 1.1's
 views come from its own commit: ``make release-1.1-views`` builds them in a
-worktree under ``build/releases/1.1``, and ``make release-1.2-views`` builds
-release 1.2's under ``build/releases/1.2``.
+worktree under ``build/releases/1.1``, and ``make release-1.2-views`` and
+``make release-1.3-views`` build release 1.2's and 1.3's under
+``build/releases``.
 
 Not checked
 -----------

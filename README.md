@@ -12,76 +12,77 @@ fab's yield-approved cell list, with 11 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.3's routed design after its ECO stage (cell density with
-fill, macros outlined), from the clean-checkout build of `228871a`.
+The picture is release 1.4's routed design after its ECO stage (cell density with
+fill, macros outlined), from the build of `c6eda0a` named under Status.
 
 ## Status
 
 Releases 1.0 (`3637342`), 1.1 (`78d144c`), 1.2 (`a07f026`) and 1.3 (`228871a`)
-are signed off. Release 1.3 is release 1.2's RTL, pins, outline and macro
-places at 7.40 ns (135 MHz), the chip's faster bin, built again from synthesis
-on a flow whose parasitics agree with sign-off's. Its figures, in the section
-Release 1.3 below, come from a clean checkout of `c0d8542` fast-forwarded to
-`228871a` before its ECO stage (run record Release 1.3 speed grade). Later
-commits change the check of the finished stage (`9b309bb`), the
-scan chain reader (`9825bb7`), documents, the recorded figures, the picture and
-the tools note; none changes the layout.
+are signed off. Release 1.4 (`c6eda0a`) is release 1.3 with two RTL repairs,
+built again from synthesis at 7.40 ns on release 1.3's pins, outline and macro
+places (section Release 1.4 below; run record Release 1.4 repairs): no record
+beat is taken while both buffers are taken, so a header's events (`SHORT`) are
+raised when it is accepted, and `PERF_DRAW_CYCLES` counts every cycle with up
+to nine batches under way. Its figures come from a clean checkout of `be5095b`
+built to routing and fast-forwarded to `c6eda0a` before its ECO stage; the
+commits between change only the ECO script, which the stages before it do not
+read. Later commits change documents, run records, the picture and the tools
+note. The `--release` run on the same build had not ended at this commit.
 
-Closed for release 1.3: the correlation of the flow with sign-off on release
-1.2's routed design (setup at slow within 9 ps; clock figures on sign-off's
-own extractor, equal to the picosecond), release 1.2's figures measured again
-on the slow corner's extraction and corrected below, the timing by path class
-at 7.40 ns before and after, the phase select and lane tap paths mended
-without an RTL change, hold repaired and reported in scan shift as well as in
-the functional mode, the skew over every sink and every SRAM window met with
-the hand-off margins on sign-off's extraction, design review rows S1 to S5,
-the specification's speed grade and SRAM read budget, views at 7.40 ns, the
-LEF comparison with release 1.2 and the release 1.2 rebuild target.
-
-Release 1.2 on the slow corner's extraction (sign-off's extractor, the LEF's
-vias, capacitance x1.12; run record Release 1.3 speed grade, Correlation):
-insertion 2.662 ns, skew 0.614 ns over every sink, SRAM offsets 0.296 to
-0.478 ns, so record buffer 1 (28 ps), record buffer 0 (16 ps) and bank 6
-(4 ps) stand outside their 0.30 to 0.45 ns window and the skew is over the
-0.6 ns budget. The figures that release 1.2 stated (2.563 ns, 0.574 ns, 0.318
-to 0.447 ns) were on nominal capacitance. Sign-off's own checks on release 1.2
-passed and stand.
+Closed for release 1.4: both repairs, with the two locked bench cases passing
+on the RTL and on the routed netlists and coverage and mutants judged again (no
+pending row); the workload's cycle count, 27,670 (release 1.3: 27,674), at
+unchanged rates; the far clock leaf of record buffer 1 mended in the ECO stage;
+the interface brought true (the source's `tuser` rule, events raised by every
+beat, `tready` high at all other times, the pipeline time per batch and the
+cost of a lane-bound column after a beat-bound one, as the rates probe
+measures them, the flush, address, `STATUS`, `PERF_SPAN_CYCLES`,
+`COEF_DATA_HI` and AXI4-Lite reset rules); the integration notes' reset pulse
+of two cycles and the chains' lengths and shift count; the release 1.3 rebuild
+targets and the LEF comparison with release 1.3.
 
 Open or weak:
 
 - The clock tree is the tree builder's with the SRAM clock pins hung back on it,
-  as in release 1.2, mended by the ECO stage's last rounds: they move two gates
-  and nine leaves one level up and size leaves and their parents. The plan's
+  as in release 1.2, mended by the ECO stage's last rounds: in release 1.4 they
+  move three gates and 19 leaves one level up, size leaves and their parents,
+  and then hang record buffer 1's far leaf on a net 262 um away. The plan's
   trunk from the mid-south pin to each region, balanced by construction with a
   branch of its own for the south-west, was not built; the last rounds stand in
   for it.
 - The ECO stage was not cut down to the steps that still act. Rounds that
-  change nothing now end at once, but the stage keeps its release 1.2 steps
-  (1,234 lines) and takes about 32 minutes, two of them a round for
-  OpenROAD's extraction.
+  change nothing end at once, but the stage keeps its release 1.2 steps
+  (1,478 lines with release 1.4's leaf re-tap) and takes 28 minutes alone on
+  the machine (40 beside a CI run). Its last rounds do not converge by
+  themselves: in release 1.4 they end at 0.601 ns of skew, and the re-tap after
+  them brings it to 0.548 ns; put inside the rounds, it made them worse (run
+  record Release 1.4 repairs).
+- Record buffer 1's late side keeps 8 ps of its window in release 1.4, under the
+  20 ps hand-off goal: `mem_write_q[1]` hangs on a leaf from a branch 600 um
+  away, and no net within 300 um had a load to spare at the time it needs.
 - The layout tool's extractor reads the clock trunks about 18% heavier than
   sign-off's; only the ECO stage's last rounds and the clock report use
   sign-off's extractor. Hold at slow reads 21 ps better on the flow's
   extractor than on sign-off's (release 1.2).
 - The bank reads are the worst paths: their slack rests on the SRAM clock
   lead, and the macros are aimed 20 ps inside their window's early side.
-- In the ECO stage's last rounds the detailed placer moved a resized macro
+- In release 1.3's ECO stage the detailed placer moved a resized macro
   clock buffer (bank 7's) and a clock buffer of the window FIFO by about 58 um
   each; the clock report and sign-off passed on the result.
-- The release's build is a clean checkout of `c0d8542` fast-forwarded to
-  `228871a` before its ECO stage, since the first sign-off of that checkout
-  found the port-named net; the stages before the ECO, whose inputs the commit
-  does not change, were not built a second time from an empty folder. The scan
-  shift simulation of that run stopped in its chain reader and passed once the
-  reader took the port alias (`9825bb7`).
+- Release 1.4's build is a clean checkout of `be5095b` fast-forwarded to
+  `c6eda0a` before its ECO stage, after two tries of the ECO script on it; the
+  stages before the ECO, whose inputs those commits do not change, were not
+  built a second time from an empty folder (CI built them again from an empty
+  folder on `c6eda0a` and passed). Release 1.3's build was likewise fast-forwarded
+  before its ECO stage.
 - The placed stage's slack is judged with the plan's SRAM lead of 0.30 ns
   (`make check-slack`); with ideal clocks and no lead it reads -0.13 ns on the
   bank reads.
-- The routed stage before the ECO reads -0.041 ns of setup at slow on 44
+- In release 1.3 the routed stage before the ECO read -0.041 ns of setup at slow on 44
   endpoints, now that it is timed at sign-off's slow capacitance; `make
   check-final` reports it as it does hold, and the ECO stage's check (`make
   check-eco`, +0.086 ns) and sign-off gate it.
-- Sign-off's mutant draw for releases 1.2 and 1.3 has one survivor in its
+- Sign-off's mutant draw for releases 1.2 to 1.4 has one survivor in its
   control draw: bit 5 of the PERF event counters' increment inverted, which the locked
   bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
   `perf_count` shadow check catches it (a fault patch in
@@ -93,7 +94,10 @@ Open or weak:
 - The register comparison with release 1.1 ends with the checker's exit 2 and
   the one reason `points-left`, every compare point decided (tools note,
   Release comparison); it needs the repository's history and is not in CI.
-- Release 1.0's, 1.1's and 1.2's other open items stand (extra DRC and density
+- The rates probe times batches drawn alone, with columns of one or sixteen
+  beats; columns of 2 to 15 beats, and S and L where a column's lane and beat
+  clocks nearly agree, were not tried.
+- Release 1.0's, 1.1's, 1.2's and 1.3's other open items stand (extra DRC and density
   rules not run, LEF not placed in a chip, scaled model parasitics, the
   saturation flag's bench latency and set-over-clear cases).
 
@@ -104,11 +108,76 @@ Open or weak:
 | 1.0 | `3637342` | from synthesis | `make release-1.0` (a worktree under `build/releases/1.0`, that commit's `make signoff`) |
 | 1.1 | `78d144c` | `STATUS.SATURATED` as an ECO of 51 cells on 1.0's routed database | `make release-1.1` (rebuilds 1.0 and the ECO, signs off both); `make release-1.1-views` builds its views |
 | 1.2 | `a07f026` | 1.1's function from synthesis with less power, 1.1's pins and outline | `make release-1.2` (a worktree under `build/releases/1.2`); `make release-1.2-views` builds its views |
-| 1.3 | `228871a` | 1.2's RTL, pins and outline at 7.40 ns (135 MHz), from synthesis | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
+| 1.3 | `228871a` | 1.2's RTL, pins and outline at 7.40 ns (135 MHz), from synthesis | `make release-1.3` (a worktree under `build/releases/1.3`); `make release-1.3-views` builds its views |
+| 1.4 | `c6eda0a` | 1.3 with two RTL repairs, 1.3's pins and outline at 7.40 ns, from synthesis | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
 
 The run records of 1.0 (Sixth whole sign-off and release 1.0), 1.1
-(Release 1.1 ECO) and 1.2 (Release 1.2 power recovery) stay in `runs/`; their
+(Release 1.1 ECO), 1.2 (Release 1.2 power recovery), 1.3 (Release 1.3 speed
+grade) and 1.4 (Release 1.4 repairs) stay in `runs/`; their
 figures are in the before-and-after tables below and in those records.
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with two RTL repairs, on release 1.3's pins,
+outline and macro places at 7.40 ns, built again from synthesis (run record
+Release 1.4 repairs; specification, Record ingest and Counters).
+
+- Record ingest: `s_axis_rec_tready` stays a flop and now also reads the beat
+  taken at the port in its cycle, so after a `tlast` that fills the second
+  buffer it is low from the next cycle. No beat is taken while both buffers
+  are taken; a header is decoded in the cycle after its acceptance and raises
+  its events there. The input register's hold state is gone.
+- Histogram: the count of batches drawn whose end is not yet taken is four
+  bits (at most nine can be under way), so `PERF_DRAW_CYCLES` counts every
+  cycle of the drawing however many batches are under way.
+- The locked bench's two new cases ("header behind two held batches" in
+  `malformed`, "batches under way behind a flush" in `flush`) fail on release
+  1.3's RTL and pass on release 1.4's, and on its routed netlists. The workload
+  takes 27,670 cycles (release 1.3: 27,674) at the same rates: `tready` now
+  falls in seven places of it where it stayed high.
+- Layout: the first run from synthesis signed off but its own clock report
+  failed (skew 0.601 ns, record buffer 1 to 0.506 ns, the coefficient store
+  to 0.450 ns), all from one clock leaf hung 600 um from its driver. The ECO
+  stage now moves such a leaf after its last rounds, and sizes it again once
+  routed.
+
+From a clean checkout of `be5095b` into an empty build folder, built to
+routing and fast-forwarded to `c6eda0a` before its ECO stage (run record,
+Layout runs), `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30
+checks, goals 14 of 14, faults 2 of 2), with the own clock reports on the
+flow's and sign-off's extraction, the hold-buffer share and classes, cell usage,
+the scan shift simulation (eight chains of 1694 or 1695 flops, 3518 shifts) and
+the reset simulation passing, and wrote `runs/signoff.csv`. The `--release` run on the same build had not
+ended at this commit; the LEF comparison with release 1.3 waits for its views.
+CI (`.ci/run` with an empty environment on a clean clone) passed on `c6eda0a`
+in 64 minutes.
+
+| figure | release 1.3 (`228871a`) | release 1.4 (`c6eda0a`) |
+|---|---|---|
+| setup, func, slow / typ / fast | +0.082 / +1.541 / +1.713 ns | +0.070 / +1.244 / +1.538 ns |
+| hold, func, slow / typ / fast | +0.100 / +0.098 / +0.061 ns | +0.172 / +0.121 / +0.074 ns |
+| setup, shift, slow / typ / fast | +25.320 / +27.082 / +28.081 ns | +25.447 / +27.134 / +28.084 ns |
+| hold, shift, slow / typ / fast | +0.100 / +0.098 / +0.061 ns | +0.172 / +0.121 / +0.074 ns |
+| flow's own last report, setup slow / hold slow / fast / shift fast | +0.086 / +0.110 / +0.060 / +0.060 ns | +0.017 / +0.187 / +0.076 / +0.076 ns |
+| insertion, own report on sign-off's extraction | 2.433 ns | 2.197 ns |
+| skew over every sink, the same | 0.557 ns | 0.548 ns (own goal at most 0.57) |
+| SRAM clock offsets, the same; narrowest margin to the 0.30 to 0.45 ns window | 0.323 to 0.423 ns; +23 ps | 0.322 to 0.442 ns; +8 ps (record buffer 1, late side; goal 20 ps) |
+| sign-off's register latency / skew | 2.21 / 0.23 ns | 1.96 / 0.28 ns |
+| hold buffers | 3,151, 1.23% | 3576, 1.40% |
+| power, workload at typical | 94.03 mW | 92.38 mW (goal at most 99.0) |
+| workload energy | 19,256 nJ | 18,916 nJ (goal at most 20,290) |
+| bench cycles; points per lane cycle, beats per cycle, draw rate | 27,674; 0.9974, 1.0, 0.9932 | 27,670; 0.9974, 1.0, 0.9932 |
+| cell area | 1,950,094 um2 | 1,936,692 um2 |
+| placed cells / synthesized cells | 123,595 / 99,022 | 122,889 / 98,633 |
+| wire length | 9.12 m | 9.01 m |
+| static IR drop, worst rail | 0.130% | 0.134% |
+| scan chains | 1694 or 1695 flops, 8 chains | 1694 or 1695 flops, 8 chains |
+| CI time | 68 min (`9825bb7`) | 64 min (`c6eda0a`) |
+
+The power by class, the IR drop fed at the strap ends only and the timing by
+path class were not measured again for release 1.4.
+
+Open in release 1.4: see the list under Status.
 
 ## Release 1.3
 
@@ -199,7 +268,7 @@ Release 1.0 is commit `3637342`. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--record` and then `signoff run signoff/maracas_wfr.toml
 --release` on the same build both gave SIGNOFF PASS (run record Sixth whole
 sign-off and release 1.0). `make release-1.0` rebuilds and signs it off from
-that commit; the head's `make signoff` builds release 1.2.
+that commit; the head's `make signoff` builds the latest release.
 
 The hand-off views are built from the ECO stage by
 
@@ -351,12 +420,13 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
 | `make views views-check` | the hand-off views in `build/views/`, and their check |
-| `make lef-compare` | the LEF's outline and pins against release 1.2's (`make release-1.2-views` first) |
+| `make lef-compare` | the LEF's outline and pins against release 1.3's (`make release-1.3-views` first) |
+| `make rates-probe` | the interface's Rates list timed on single batches, 8 and 4 lanes, `build/probe/rates.txt` |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make equiv-release` | release 1.1's RTL against 1.2's, register by register, against the list of changed registers |
 | `make bench-checks bench-checks-test` | the enable checks bound into the locked bench, and their faults |
 | `make power-breakdown POWER_RUN=...` | power of a sign-off run by class, unit, clock level and gate, `build/power/` |
-| `make release-1.0`, `make release-1.1`, `make release-1.2` | an earlier release rebuilt and signed off from its commit |
+| `make release-1.0` to `make release-1.3` | an earlier release rebuilt and signed off from its commit |
 | `make picture` | `doc/layout.png` |
 
 Each stage rebuilds only when the content of its inputs changes. `build/` may
