@@ -39,7 +39,7 @@ cost of a lane-bound column after a beat-bound one, as the rates probe
 measures them, the flush, address, `STATUS`, `PERF_SPAN_CYCLES`,
 `COEF_DATA_HI` and AXI4-Lite reset rules); the integration notes' reset pulse
 of two cycles and the chains' lengths and shift count; the release 1.3 rebuild
-targets and the LEF comparison with release 1.3.
+targets.
 
 Open or weak:
 
@@ -163,7 +163,7 @@ in 64 minutes.
 | skew over every sink, the same | 0.557 ns | 0.548 ns (own goal at most 0.57) |
 | SRAM clock offsets, the same; narrowest margin to the 0.30 to 0.45 ns window | 0.323 to 0.423 ns; +23 ps | 0.322 to 0.442 ns; +8 ps (record buffer 1, late side; goal 20 ps) |
 | sign-off's register latency / skew | 2.21 / 0.23 ns | 1.96 / 0.28 ns |
-| hold buffers | 3,151, 1.23% | 3576, 1.40% |
+| hold buffers | 3,151, 1.23% | 3,576, 1.40% |
 | power, workload at typical | 94.03 mW | 92.38 mW (goal at most 99.0) |
 | workload energy | 19,256 nJ | 18,916 nJ (goal at most 20,290) |
 | bench cycles; points per lane cycle, beats per cycle, draw rate | 27,674; 0.9974, 1.0, 0.9932 | 27,670; 0.9974, 1.0, 0.9932 |
