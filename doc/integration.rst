@@ -20,7 +20,9 @@ synthesis at 7.40 ns. The figures below are release 1.4's unless they say
 otherwise. For the chip:
 
 - Unchanged: the outline, the SRAMs' places and orientations, and every pin's
-  name, layer, place, size and order; the supply straps, the reset and scan
+  name, layer, place, size and order. Release 1.4's LEF compared with release
+  1.3's (``make lef-compare``, 1.3's built again from ``228871a``) has the same
+  outline and all 276 pins (346 port shapes) equal. The supply straps, the reset and scan
   sequences, the port budgets in ns and the register map.
 - New: the netlist, the parasitics, the GDS, the timing models and the
   chip-facing constraints. The mean clock arrival at the port registers moved
@@ -68,11 +70,11 @@ Clocks
      - 1.96 ns latency, 0.28 ns skew (release 1.3: 2.21 and 0.23 ns)
      - Release 1.4 repairs, layout run 5, sign-off
    * - mean arrival at the port registers, ``clk``
-     - 2.382 ns late, 2.106 ns early (release 1.2: 2.537 and 2.241 ns)
-     - Release 1.3 speed grade, release run, chip-facing constraints
+     - 2.096 ns late, 1.844 ns early (release 1.3: 2.382 and 2.106 ns)
+     - Release 1.4 repairs, layout run 5, chip-facing constraints
    * - mean arrival at the port registers, ``clk_lite``
-     - 2.401 ns late, 2.125 ns early (release 1.2: 2.587 and 2.290 ns)
-     - Release 1.3 speed grade, release run, chip-facing constraints
+     - 2.021 ns late, 1.781 ns early (release 1.3: 2.401 and 2.125 ns)
+     - Release 1.4 repairs, layout run 5, chip-facing constraints
 
 The mean arrivals are those of the port register nearest the mean, late and
 early with the 5% derates. The chip-facing constraints list them for each

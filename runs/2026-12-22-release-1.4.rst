@@ -177,4 +177,9 @@ Power 92.38 mW at typical on the workload, energy 18,916 nJ; cell area 1,936,692
 skew 0.28 ns at slow. The flow's own last report: setup +0.017 ns at slow, hold +0.187 / +0.076 ns, shift
 +0.076 ns at fast.
 
+Views on the same build (``make views views-check``): pass. ``make lef-compare`` against release 1.3's LEF,
+built again from ``228871a`` by ``make release-1.3-views``: outline 2777.76 by 1859.76 um and all 276 pins
+(346 port shapes) equal. Mean clock arrival at the port registers, slow corner: ``clk`` 2.096 ns late, 1.844 ns
+early; ``clk_lite`` 2.021 and 1.781 ns (release 1.3: 2.382 / 2.106 and 2.401 / 2.125 ns).
+
 CI (``.ci/run`` with an empty environment on a clean clone of ``c6eda0a``): passed in 64 minutes (3,817 s).

@@ -39,7 +39,7 @@ cost of a lane-bound column after a beat-bound one, as the rates probe
 measures them, the flush, address, `STATUS`, `PERF_SPAN_CYCLES`,
 `COEF_DATA_HI` and AXI4-Lite reset rules); the integration notes' reset pulse
 of two cycles and the chains' lengths and shift count; the release 1.3 rebuild
-targets.
+targets and the LEF comparison with release 1.3 (outline and all pins equal).
 
 Open or weak:
 
@@ -148,7 +148,9 @@ checks, goals 14 of 14, faults 2 of 2), with the own clock reports on the
 flow's and sign-off's extraction, the hold-buffer share and classes, cell usage,
 the scan shift simulation (eight chains of 1694 or 1695 flops, 3518 shifts) and
 the reset simulation passing, and wrote `runs/signoff.csv`. The `--release` run on the same build had not
-ended at this commit; the LEF comparison with release 1.3 waits for its views.
+ended at this commit. `make views views-check` passed on that build, and `make
+lef-compare` against release 1.3's LEF, built again from `228871a` (`make
+release-1.3-views`), finds the outline and all 276 pins (346 port shapes) equal.
 CI (`.ci/run` with an empty environment on a clean clone) passed on `c6eda0a`
 in 64 minutes.
 
