@@ -153,13 +153,13 @@ another offset must be analysed again.
      - worst drop, VSS
      - run
    * - TopMetal2 crossings at 180 um (signed off)
-     - 0.130% (1.56 mV)
-     - 0.071% (0.85 mV)
-     - Release 1.3 speed grade, release run (release 1.2: 0.135% and 0.069%)
+     - 0.134% (1.60 mV)
+     - 0.087% (1.04 mV)
+     - Release 1.4 repairs, release run (release 1.3: 0.130% and 0.071%)
    * - both ends of each strap only (bound)
      - 0.43% (5.19 mV)
      - 0.36% (4.32 mV)
-     - Release 1.3 speed grade, release run, ``-D feed=ends`` (release 1.2: 0.41% and 0.33%)
+     - Release 1.3 speed grade, release run, ``-D feed=ends`` (release 1.2: 0.41% and 0.33%); not run for release 1.4
 
 The 3% limit per rail is shared between the chip's grid and the block's, so
 the chip's own drop up to the block's straps may take the rest.

@@ -177,6 +177,10 @@ Power 92.38 mW at typical on the workload, energy 18,916 nJ; cell area 1,936,692
 skew 0.28 ns at slow. The flow's own last report: setup +0.017 ns at slow, hold +0.187 / +0.076 ns, shift
 +0.076 ns at fast.
 
+Release run on the same build (``signoff run signoff/maracas_wfr.toml --release``): SIGNOFF PASS, 31 checks,
+the record check 22 of 22 against the ``runs/signoff.csv`` just written, 37 minutes. Static IR drop: VDD
+0.134% (1.60 mV), VSS 0.087% (1.04 mV).
+
 Views on the same build (``make views views-check``): pass. ``make lef-compare`` against release 1.3's LEF,
 built again from ``228871a`` by ``make release-1.3-views``: outline 2777.76 by 1859.76 um and all 276 pins
 (346 port shapes) equal. Mean clock arrival at the port registers, slow corner: ``clk`` 2.096 ns late, 1.844 ns

@@ -27,7 +27,8 @@ to nine batches under way. Its figures come from a clean checkout of `be5095b`
 built to routing and fast-forwarded to `c6eda0a` before its ECO stage; the
 commits between change only the ECO script, which the stages before it do not
 read. Later commits change documents, run records, the picture and the tools
-note. The `--release` run on the same build had not ended at this commit.
+note. `make signoff SIGNOFF_FLAGS=--record` and then `signoff run
+signoff/maracas_wfr.toml --release` on that build both gave SIGNOFF PASS.
 
 Closed for release 1.4: both repairs, with the two locked bench cases passing
 on the RTL and on the routed netlists and coverage and mutants judged again (no
@@ -147,8 +148,9 @@ Layout runs), `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30
 checks, goals 14 of 14, faults 2 of 2), with the own clock reports on the
 flow's and sign-off's extraction, the hold-buffer share and classes, cell usage,
 the scan shift simulation (eight chains of 1694 or 1695 flops, 3518 shifts) and
-the reset simulation passing, and wrote `runs/signoff.csv`. The `--release` run on the same build had not
-ended at this commit. `make views views-check` passed on that build, and `make
+the reset simulation passing, and wrote `runs/signoff.csv`. `signoff run signoff/maracas_wfr.toml --release`
+on the same build then gave SIGNOFF PASS (31 checks; the record check compared
+22 figures with the `runs/signoff.csv` just written) in 37 minutes. `make views views-check` passed on that build, and `make
 lef-compare` against release 1.3's LEF, built again from `228871a` (`make
 release-1.3-views`), finds the outline and all 276 pins (346 port shapes) equal.
 CI (`.ci/run` with an empty environment on a clean clone) passed on `c6eda0a`
@@ -172,7 +174,7 @@ in 64 minutes.
 | cell area | 1,950,094 um2 | 1,936,692 um2 |
 | placed cells / synthesized cells | 123,595 / 99,022 | 122,889 / 98,633 |
 | wire length | 9.12 m | 9.01 m |
-| static IR drop, worst rail | 0.130% | 0.134% |
+| static IR drop, VDD / VSS | 0.130% / 0.071% | 0.134% / 0.087% |
 | scan chains | 1694 or 1695 flops, 8 chains | 1694 or 1695 flops, 8 chains |
 | CI time | 68 min (`9825bb7`) | 64 min (`c6eda0a`) |
 
