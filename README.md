@@ -17,8 +17,8 @@ fill, macros outlined), from the build of `c6eda0a` named under Status.
 
 ## Status
 
-Releases 1.0 (`3637342`), 1.1 (`78d144c`), 1.2 (`a07f026`) and 1.3 (`228871a`)
-are signed off. Release 1.4 (`c6eda0a`) is release 1.3 with two RTL repairs,
+Releases 1.0 (`3637342`), 1.1 (`78d144c`), 1.2 (`a07f026`), 1.3 (`228871a`)
+and 1.4 (`c6eda0a`) are signed off. Release 1.4 is release 1.3 with two RTL repairs,
 built again from synthesis at 7.40 ns on release 1.3's pins, outline and macro
 places (section Release 1.4 below; run record Release 1.4 repairs): no record
 beat is taken while both buffers are taken, so a header's events (`SHORT`) are
