@@ -1037,6 +1037,45 @@
       for (int i = 0; i < 5; i++) read_expect(REG_PERF_POINTS + 12'(4 * i), 32'h0);
       m.clear_perf();
       perf_unsure = 1'b0;
+
+      // During reset a master drives AWVALID and WVALID low and the rest of the bus is free. The reset falls
+      // while awready and wready are high for a DECAY write, and the bus then holds a CONTROL.FLUSH: with no
+      // handshake no write takes effect, so the tile, which holds data, is not flushed.
+      step = "AXI4-Lite reset at a write's accepting edge, VALIDs low";
+      set_config(0, 8, 1, 0, 255);
+      random_batch(0, 7, 1'b0, 40, 1, 8, WAVE_MIXED);
+      quiet();
+      begin
+        longint started = flush_tiles_started;
+        logic [1:0] resp;
+        bit dropped;
+        fork
+          axi_write(REG_DECAY, 32'd128, 4'hF, resp, dropped);
+        join_none
+        wait (awvalid && wvalid && awready && wready);
+        lite_resetn = 1'b0;
+        lite_event_window = 1'b1;
+        lite_assert_edge = lite_edges;
+        drop_transactions();
+        awaddr = REG_CONTROL;
+        wdata = 32'h1;
+        wstrb = 4'h1;
+        m.lite_reset();
+        perf_unsure = 1'b1;
+        coef_addr = '0;
+        coef_lo = '0;
+        coef_hi = '0;
+        decay_reg = 9'd256;
+        wait (lite_edges >= lite_assert_edge + 4);
+        lite_release_request = 1'b1;
+        wait (lite_resetn);
+        cycles(3000);
+        if (flush_tiles_started != started) fail("a flush followed an AXI4-Lite reset that met a write with its VALIDs low");
+      end
+      m.clear_perf();
+      random_batch(0, 7, 1'b1, 40, 1, 8, WAVE_MIXED);
+      quiet();
+      perf_unsure = 1'b0;
     endtask
 
     // MALFORMED BATCHES
