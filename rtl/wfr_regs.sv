@@ -102,8 +102,11 @@ module wfr_regs
   // WRITE DECODE
 
   // awready and wready rise together for one cycle once both channels are valid, so a write is taken
-  // with its address and data in the same cycle, and both come from a flop.
+  // with its address and data in the same cycle, and both come from a flop. A write is taken only at an
+  // edge where awvalid and wvalid are high with the readies: during an AXI4-Lite reset the master drops
+  // the valids before the synchronized reset reaches this block, and the bus then holds no write.
   logic        write_ready;
+  logic        write_taken;
   logic [9:0]  write_word;
   logic        write_mapped;
   logic        write_control;
@@ -116,6 +119,7 @@ module wfr_regs
   logic [8:0]  decay_written;
   logic [15:0] high_written;
 
+  assign write_taken = write_ready && s_axil_awvalid && s_axil_wvalid;
   assign write_word = s_axil_awaddr[11:2];
   assign write_mapped = mapped(s_axil_awaddr);
   assign write_control = write_mapped && write_word == WORD_CONTROL;
@@ -123,7 +127,7 @@ module wfr_regs
   assign clear_bit = s_axil_wstrb[0] && s_axil_wdata[1];
   assign write_commit = write_mapped && write_word == WORD_COEF_HIGH && s_axil_wstrb != 4'd0;
   assign write_refused = !write_mapped || ((write_commit || (write_control && flush_bit)) && !core_ready_lite);
-  assign write_done = write_ready && !write_refused;
+  assign write_done = write_taken && !write_refused;
   assign write_wait = write_done && write_commit;
 
   // WRITE HANDSHAKE AND COEFFICIENT COMMIT
@@ -150,7 +154,7 @@ module wfr_regs
       else if (coef_committed || coef_lost) begin
         coef_req <= 1'b0;
       end
-      if (write_ready && !write_wait) begin
+      if (write_taken && !write_wait) begin
         s_axil_bvalid <= 1'b1;
         s_axil_bresp <= write_refused ? SLVERR : OKAY;
       end
@@ -349,6 +353,11 @@ module wfr_regs
     end
   end
 
+  // A read is taken only at an edge where arvalid is high with arready, as a write is.
+  logic read_taken;
+
+  assign read_taken = s_axil_arready && s_axil_arvalid;
+
   always_ff @(posedge clk_lite) begin
     if (!lite_rst_n) begin
       s_axil_arready <= 1'b0;
@@ -357,7 +366,7 @@ module wfr_regs
     end
     else begin
       s_axil_arready <= !s_axil_arready && !s_axil_rvalid && s_axil_arvalid;
-      if (s_axil_arready) begin
+      if (read_taken) begin
         s_axil_rvalid <= 1'b1;
         s_axil_rresp <= mapped(s_axil_araddr) ? OKAY : SLVERR;
       end
@@ -368,7 +377,7 @@ module wfr_regs
   end
 
   always_ff @(posedge clk_lite) begin
-    if (s_axil_arready) begin
+    if (read_taken) begin
       s_axil_rdata <= read_data;
     end
   end
