@@ -311,9 +311,11 @@ One lane computes one point a clock and the histogram takes one 16-row beat a
 clock, where a span covering rows ``lo`` to ``hi`` makes
 ``B = (hi >> 4) - (lo >> 4) + 1`` beats.
 
-- A column takes ``max(S * L / LANES, B)`` clocks. A lane-bound column that
-  follows a beat-bound column long enough to fill the point FIFO takes up to
-  one clock more, since the FIFO's room stops the window reader.
+- A column takes at most ``max(ceil(S * L / LANES), B) + 1`` clocks, whatever
+  the column before it. Its beats overlap the next column's points, and the
+  one clock covers the point FIFO's refill after a column whose beats outlast
+  the next column's points, columns whose lane clocks and beats are equal or
+  nearly agree included.
 - A segment takes at least ``1 + ceil((COUNT * S + 8) / 8)`` buffer reads, and
   at ``L = 1`` the single-port record buffer bounds the lanes, so a segment
   takes the greater of that and the sum over its columns. From ``L = 2`` the
@@ -321,11 +323,11 @@ clock, where a span covering rows ``lo`` to ``hi`` makes
   costs no lane cycle wherever a segment has at least as many groups of
   ``LANES`` points as buffer reads. A shorter segment (S = 1, L = 2, one
   column, say) takes the greater of its groups and its reads.
-- Each batch adds 12 to 17 clocks of pipeline time, and up to
-  ``min(S * L / LANES, B - 1)`` more where ``B`` is its last column's beats:
-  at most 32 clocks, which the formulas leave out.
-- A segment's last clock of points may leave lanes idle, and the point -1
-  takes one lane slot.
+- Each batch adds at most ``16 + ceil(S * L / LANES)`` clocks of pipeline
+  time (its first column's points, and the stages from the window reader to
+  the histogram), which the formulas leave out.
+- A segment takes up to two clocks more: its last clock of points may leave
+  lanes idle, and the point -1 takes one lane slot.
 - A tile costs 2048 clocks of flush, and each batch up to 40 clocks of
   coefficient load.
 
