@@ -406,17 +406,19 @@ RELEASE_1.0 := 3637342
 RELEASE_1.1 := 78d144c
 RELEASE_1.2 := a07f026
 RELEASE_1.3 := 228871a
+RELEASE_1.4 := c6eda0a
 RELEASES_DIR := build/releases
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
 
-# Each release keeps the outline and pins of the one before: its LEF is compared with release 1.3's, which
-# release-1.3-views builds from commit 228871a in the same worktree (release 1.3's flow and its views). Release
-# 1.3's LEF was compared so with release 1.2's (release-1.2-views, commit a07f026), and release 1.2's with
-# release 1.1's (release-1.1-views, commit 78d144c).
-LEF_REFERENCE ?= $(RELEASES_DIR)/1.3/build/views/$(DESIGN).lef
+# Each release keeps the outline and pins of the one before: its LEF is compared with release 1.4's, which
+# release-1.4-views builds from commit c6eda0a in the same worktree (release 1.4's flow and its views). Release
+# 1.4's LEF was compared so with release 1.3's (release-1.3-views, commit 228871a), release 1.3's with release
+# 1.2's (release-1.2-views, commit a07f026), and release 1.2's with release 1.1's (release-1.1-views, commit
+# 78d144c).
+LEF_REFERENCE ?= $(RELEASES_DIR)/1.4/build/views/$(DESIGN).lef
 
-.PHONY: release-1.1-views release-1.2-views release-1.3-views lef-compare lef-compare-test
+.PHONY: release-1.1-views release-1.2-views release-1.3-views release-1.4-views lef-compare lef-compare-test
 
 release-1.1-views:
 	@mkdir -p $(RELEASES_DIR)
@@ -436,8 +438,14 @@ release-1.3-views:
 	$(MAKE) -C $(RELEASES_DIR)/1.3 celllist
 	$(MAKE) -C $(RELEASES_DIR)/1.3 eco views
 
+release-1.4-views:
+	@mkdir -p $(RELEASES_DIR)
+	@if [ ! -d $(RELEASES_DIR)/1.4 ]; then git worktree add --detach $(RELEASES_DIR)/1.4 $(RELEASE_1.4); fi
+	$(MAKE) -C $(RELEASES_DIR)/1.4 celllist
+	$(MAKE) -C $(RELEASES_DIR)/1.4 eco views
+
 lef-compare: $(VIEWS_LEF)
-	@test -f $(LEF_REFERENCE) || { echo "lef-compare: no reference LEF $(LEF_REFERENCE) (make release-1.3-views)"; exit 1; }
+	@test -f $(LEF_REFERENCE) || { echo "lef-compare: no reference LEF $(LEF_REFERENCE) (make release-1.4-views)"; exit 1; }
 	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS_LEF)
 
 # A copy of the LEF with the clock pin moved by 0.48 um must be refused.
@@ -453,7 +461,7 @@ lef-compare-test: $(VIEWS_LEF)
 	  || { echo "lef-compare-test: refused for another reason"; cat $(VIEWS_DIR)/work/lef_test.out; exit 1; }
 	@echo "lef-compare-test: a moved clock pin was refused"
 
-release-1.0 release-1.1 release-1.2 release-1.3: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
 	@test -n "$(RELEASE_$*)" || { echo "release-$*: no commit for release $*"; exit 1; }
 	@mkdir -p $(RELEASES_DIR)
 	@if [ ! -d $(RELEASES_DIR)/$* ]; then git worktree add --detach $(RELEASES_DIR)/$* $(RELEASE_$*); fi

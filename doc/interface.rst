@@ -538,7 +538,10 @@ AXI4-Lite reset alone (``s_axil_aresetn``):
   eight core cycles before the reset acts, or while it acts, sets
   ``SATURATED`` is free; every later one sets it.
   The AXI4-Lite handshakes are held off (``awready``, ``wready``, ``arready``,
-  ``bvalid`` and ``rvalid`` low) until the reset is released.
+  ``bvalid`` and ``rvalid`` low) until the reset is released. A write or read
+  is taken only at an edge where its valids are high with the readies, so one
+  whose readies are high when the reset falls, with the valids then low as
+  AXI requires during reset, is neither performed nor answered.
 - The core goes on. A batch already accepted is drawn with the settings it
   captured. A flush under way goes on with the ``DECAY`` that it captured. A
   coefficient write not yet committed is dropped and gets no response.

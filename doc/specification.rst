@@ -746,12 +746,17 @@ Releases
      - release 1.2's RTL at 7.40 ns from synthesis, on a flow that times sign-off's corners; run record Release 1.3
        speed grade
    * - 1.4
-     - see the README
+     - c6eda0a
      - release 1.3 with two RTL repairs (section Record ingest, and the histogram's count in section Counters),
        from synthesis at 7.40 ns; run record Release 1.4 repairs
+   * - 1.5
+     - see the README
+     - release 1.4 with one RTL repair (an AXI4-Lite write or read is taken only at an edge where its valids
+       are high with the readies; interface specification, Resets), from synthesis at 7.40 ns; run record
+       Release 1.5 repair
 
 Release 1.1's RTL change is part of ``rtl/`` since release 1.2, and the ECO's patches, script and sign-off
-configuration are no longer in the sources. ``make release-1.0`` to ``make release-1.3``
+configuration are no longer in the sources. ``make release-1.0`` to ``make release-1.4``
 rebuild an earlier release from its own commit in a worktree under ``build/releases`` and run that commit's
 sign-off.
 
