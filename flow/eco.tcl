@@ -1007,10 +1007,16 @@ proc sinks_below {inst} {
 
 # Tries every size of a clock repeater and keeps the one with the earliest latest sink below it. A size is kept
 # only where no sink below it comes before floor, the flops' clock edge stays within register_slew_max, and the
-# macros' windows score no worse.
+# macros' windows score no worse. A repeater hung on a clock gate is judged by every sink below that gate: its
+# siblings share the gate's drive, and in the first run of release 1.5 six leaves of one gate, each sized for its
+# own sinks, slowed the gate's other sinks.
 proc size_for_skew {buffer floor} {
   set cell [get_cells [$buffer getName]]
   set sinks [sinks_below $buffer]
+  set feeder [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$feeder ne "NULL" && [[$feeder getInst] findITerm GCLK] ne "NULL"} {
+    set sinks [sinks_below [$feeder getInst]]
+  }
   unset_dont_touch $cell
   set original [[$buffer getMaster] getName]
   set limit [expr {[total_score] + 1e-3}]
@@ -1085,6 +1091,13 @@ proc gate_above {pin} {
   return NULL
 }
 
+# A net driven by a clock gate takes no re-tapped gate or leaf: the gate is sized for its own buffers, and in the
+# first run of release 1.5 two leaves moved onto one gate's output net put every sink below it 1.3 ns late.
+proc gate_driven {net} {
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"}
+}
+
 proc retap_late_gates {arrivals} {
   set floor [lindex $arrivals 0 0]
   set count 0
@@ -1108,7 +1121,7 @@ proc retap_late_gates {arrivals} {
     }
     set upper [[[$feeder getInst] findITerm A] getNet]
     set loads [llength [lmap iterm [$upper getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
-    if {$loads >= 8} {
+    if {$loads >= 8 || [gate_driven $upper]} {
       continue
     }
     set cell [get_cells [$gate getName]]
@@ -1161,7 +1174,7 @@ proc retap_late_leaves {arrivals} {
     }
     set upper [[[$feeder getInst] findITerm A] getNet]
     set loads [llength [lmap iterm [$upper getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
-    if {$loads >= 8} {
+    if {$loads >= 8 || [gate_driven $upper]} {
       continue
     }
     set cell [get_cells [$leaf getName]]
