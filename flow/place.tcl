@@ -91,28 +91,8 @@ detailed_placement
 # With ideal clocks the histogram's flush request missed by 0.04 ns, because one weak gate drives its many
 # loads. Repair is held to the cells of failing paths, so that the tree is built on the placement as it stands:
 # a full repair here resized 1,525 cells on paths that met. Before legalization it left the path failing.
-# Repair sees the clocking plan's SRAM lead, as check-slack judges the stage (scripts/placed_slack.tcl, 0.30 ns
-# at the early edge of the window): with ideal clocks alone the bank reads, which the lead covers, are the worst
-# paths, and a flop-to-flop path in histogram bank 4 was left at -0.02 ns under the lead. The lead is taken off
-# again before the stage is written.
-set placed_macro_lead 0.30
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend sram_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-}
-if {[llength $sram_clock_pins] < 11} {
-  error "found [llength $sram_clock_pins] SRAM clock pins, expected 11 or more"
-}
 estimate_parasitics -placement
-set_clock_latency [expr {-$placed_macro_lead}] $sram_clock_pins
 repair_timing -setup -few_cells
-unset_clock_latency $sram_clock_pins
 detailed_placement
 check_placement -verbose
 
