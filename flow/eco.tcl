@@ -1007,15 +1007,22 @@ proc sinks_below {inst} {
 
 # Tries every size of a clock repeater and keeps the one with the earliest latest sink below it. A size is kept
 # only where no sink below it comes before floor, the flops' clock edge stays within register_slew_max, and the
-# macros' windows score no worse. A repeater hung on a clock gate is judged by every sink below that gate: its
-# siblings share the gate's drive, and in the first run of release 1.5 six leaves of one gate, each sized for its
-# own sinks, slowed the gate's other sinks.
+# macros' windows score no worse. A repeater is judged by every sink below its driver, a clock gate or another
+# repeater, where those are at most sibling_sinks_max: its siblings share that driver, and in the first runs of
+# release 1.5 the leaves under one buffer of the span unit's point FIFO gate, each sized for its own sinks,
+# slowed their driver and every sink below it by up to 1.3 ns. Each change is logged, so that a round can undo
+# its sizes.
+set sibling_sinks_max 1000
+set size_log {}
 proc size_for_skew {buffer floor} {
   set cell [get_cells [$buffer getName]]
   set sinks [sinks_below $buffer]
   set feeder [[[$buffer findITerm A] getNet] getFirstOutput]
-  if {$feeder ne "NULL" && [[$feeder getInst] findITerm GCLK] ne "NULL"} {
-    set sinks [sinks_below [$feeder getInst]]
+  if {$feeder ne "NULL" && ([[$feeder getInst] findITerm GCLK] ne "NULL" || [is_clock_repeater [$feeder getInst]])} {
+    set group [sinks_below [$feeder getInst]]
+    if {[llength $group] <= $::sibling_sinks_max} {
+      set sinks $group
+    }
   }
   unset_dont_touch $cell
   set original [[$buffer getMaster] getName]
@@ -1037,6 +1044,7 @@ proc size_for_skew {buffer floor} {
   replace_cell $cell [lindex $best 1]
   set_dont_touch $cell
   if {[lindex $best 1] ne $original} {
+    lappend ::size_log [list $cell $original]
     puts [format "ECO skew %s from %s to %s, latest sink below at %.3f ns" [$buffer getName] $original \
       [lindex $best 1] [lindex $best 0]]
   }
@@ -1407,7 +1415,20 @@ for {set round 1} {$round <= 5} {incr round} {
   set register_late [expr {$register_early + $skew_goal}]
   start_edits
   size_clock_buffers
+  set size_log {}
   speed_late_sinks [sink_arrivals]
+  # Sizes that leave the skew worse than at the round's start are undone, last first.
+  set sized [sink_arrivals]
+  if {[lindex $sized end 0] - [lindex $sized 0 0] > $skew + 0.005} {
+    foreach change [lreverse $size_log] {
+      lassign $change cell original
+      unset_dont_touch $cell
+      replace_cell $cell $original
+      set_dont_touch $cell
+    }
+    puts [format "ECO round %d: %d skew sizes undone, skew %.3f ns after them against %.3f ns before" $round \
+      [llength $size_log] [expr {[lindex $sized end 0] - [lindex $sized 0 0]}] $skew]
+  }
   retap_late_gates [sink_arrivals]
   retap_late_leaves [sink_arrivals]
   report_skew "ECO sized on LEF vias"
