@@ -1106,6 +1106,26 @@ proc gate_driven {net} {
   expr {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"}
 }
 
+# A re-tap is kept only where the latest sink and the skew over every sink come out no worse: in the third and
+# fourth runs of release 1.5, five leaves moved onto one trunk net and three gates onto one leaf net slowed
+# those nets' drivers, and the skew went from 0.679 to 1.260 ns in one round.
+proc retap_kept {iterm upper} {
+  set before [sink_arrivals]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  set after [sink_arrivals]
+  if {[lindex $after end 0] > [lindex $before end 0] + 1e-4
+      || [lindex $after end 0] - [lindex $after 0 0] > [lindex $before end 0] - [lindex $before 0 0] + 1e-4} {
+    $iterm disconnect
+    $iterm connect $old
+    puts [format "ECO skew: %s not moved to %s, latest sink %.3f ns against %.3f ns" [get_full_name [pin_of $iterm]] \
+      [$upper getName] [lindex $after end 0] [lindex $before end 0]]
+    return 0
+  }
+  return 1
+}
+
 proc retap_late_gates {arrivals} {
   set floor [lindex $arrivals 0 0]
   set count 0
@@ -1135,8 +1155,9 @@ proc retap_late_gates {arrivals} {
     set cell [get_cells [$gate getName]]
     unset_dont_touch $cell
     lappend ::rewired $feeder $clock_pin
-    $clock_pin disconnect
-    $clock_pin connect $upper
+    if {![retap_kept $clock_pin $upper]} {
+      continue
+    }
     lappend ::rewired $clock_pin
     incr count
     puts [format "ECO skew: gate %s of %s at %.3f ns now clocked from %s" [$gate getName] [get_full_name $pin] \
@@ -1188,8 +1209,10 @@ proc retap_late_leaves {arrivals} {
     set cell [get_cells [$leaf getName]]
     unset_dont_touch $cell
     lappend ::rewired $feeder $input
-    $input disconnect
-    $input connect $upper
+    if {![retap_kept $input $upper]} {
+      set_dont_touch $cell
+      continue
+    }
     lappend ::rewired $input
     set_dont_touch $cell
     incr count
