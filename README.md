@@ -30,14 +30,27 @@ read. Later commits change documents, run records, the picture and the tools
 note. `make signoff SIGNOFF_FLAGS=--record` and then `signoff run
 signoff/maracas_wfr.toml --release` on that build both gave SIGNOFF PASS.
 
+Release 1.5, in work: release 1.4 with one RTL repair in the register block
+(`d1c4c12`): an AXI4-Lite write or read is taken only at an edge where its
+valids are high with the readies, so an AXI4-Lite reset that falls at a
+write's accepting edge, with the valids low, performs no write (interface
+specification, Resets). The locked bench's new case passes on the RTL, with
+coverage and mutants (survivor 93 as before), at the same workload cycles and
+rates; the interface's Rates list now gives bounds that every legal batch
+meets (`f803eb8`). Its layout is not yet signed off: the first runs from
+synthesis met two faults of the flow (run record Release 1.5 repair), the
+netlist row of the new case stays in `signoff/pending` until a routed netlist
+passes it, and the placed stage's -0.02 ns under the SRAM lead is listed
+there too (`placed_slack`). Release 1.4 stays the signed-off release until
+then.
+
 Closed for release 1.4: both repairs, with the two locked bench cases passing
 on the RTL and on the routed netlists and coverage and mutants judged again (no
 pending row); the workload's cycle count, 27,670 (release 1.3: 27,674), at
 unchanged rates; the far clock leaf of record buffer 1 mended in the ECO stage;
 the interface brought true (the source's `tuser` rule, events raised by every
-beat, `tready` high at all other times, the pipeline time per batch and the
-cost of a lane-bound column after a beat-bound one, as the rates probe
-measures them, the flush, address, `STATUS`, `PERF_SPAN_CYCLES`,
+beat, `tready` high at all other times, the Rates list (replaced since by
+bounds derived from the RTL, `f803eb8`), the flush, address, `STATUS`, `PERF_SPAN_CYCLES`,
 `COEF_DATA_HI` and AXI4-Lite reset rules); the integration notes' reset pulse
 of two cycles and the chains' lengths and shift count; the release 1.3 rebuild
 targets and the LEF comparison with release 1.3 (outline and all pins equal).
@@ -95,9 +108,9 @@ Open or weak:
 - The register comparison with release 1.1 ends with the checker's exit 2 and
   the one reason `points-left`, every compare point decided (tools note,
   Release comparison); it needs the repository's history and is not in CI.
-- The rates probe times batches drawn alone, with columns of one or sixteen
-  beats; columns of 2 to 15 beats, and S and L where a column's lane and beat
-  clocks nearly agree, were not tried.
+- The Rates bounds (`f803eb8`) are derived from the span generator and the
+  window reader and checked on the rates probe's single batches, whose columns
+  have one or sixteen beats; no random batch was timed against them here.
 - Release 1.0's, 1.1's, 1.2's and 1.3's other open items stand (extra DRC and density
   rules not run, LEF not placed in a chip, scaled model parasitics, the
   saturation flag's bench latency and set-over-clear cases).
@@ -424,13 +437,13 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
 | `make views views-check` | the hand-off views in `build/views/`, and their check |
-| `make lef-compare` | the LEF's outline and pins against release 1.3's (`make release-1.3-views` first) |
+| `make lef-compare` | the LEF's outline and pins against release 1.4's (`make release-1.4-views` first, or `LEF_REFERENCE=` a release 1.4 LEF) |
 | `make rates-probe` | the interface's Rates list timed on single batches, 8 and 4 lanes, `build/probe/rates.txt` |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make equiv-release` | release 1.1's RTL against 1.2's, register by register, against the list of changed registers |
 | `make bench-checks bench-checks-test` | the enable checks bound into the locked bench, and their faults |
 | `make power-breakdown POWER_RUN=...` | power of a sign-off run by class, unit, clock level and gate, `build/power/` |
-| `make release-1.0` to `make release-1.3` | an earlier release rebuilt and signed off from its commit |
+| `make release-1.0` to `make release-1.4` | an earlier release rebuilt and signed off from its commit |
 | `make picture` | `doc/layout.png` |
 
 Each stage rebuilds only when the content of its inputs changes. `build/` may
