@@ -36,13 +36,26 @@ valids are high with the readies, so an AXI4-Lite reset that falls at a
 write's accepting edge, with the valids low, performs no write (interface
 specification, Resets). The locked bench's new case passes on the RTL, with
 coverage and mutants (survivor 93 as before), at the same workload cycles and
-rates; the interface's Rates list now gives bounds that every legal batch
-meets (`f803eb8`). Its layout is not yet signed off: the first runs from
-synthesis met two faults of the flow (run record Release 1.5 repair), the
-netlist row of the new case stays in `signoff/pending` until a routed netlist
-passes it, and the placed stage's -0.02 ns under the SRAM lead is listed
-there too (`placed_slack`). Release 1.4 stays the signed-off release until
-then.
+rates; the interface's Rates list gives bounds that every legal batch meets
+(`f803eb8`). Release 1.5's layout is not signed off, and release 1.4 stays the
+signed-off release:
+
+- On the repaired netlist the ECO stage's last rounds, which release 1.4
+  closed with, made the clock worse (skew 0.679 ns to 1.26 and 1.96 ns). The
+  stage now sizes a clock repeater by every sink below its driver, undoes a
+  round's sizes that worsen the skew, and keeps a re-tap only where the latest
+  sink and the skew come out no worse (`626b34f`, `380e816`). With them the
+  rounds stay near 0.66 ns (run 5), above the 0.6 ns limit of the own clock
+  report, and each round takes about 17 minutes, since each size is timed over
+  every sink below its driver. The
+  span unit's point FIFO and its neighbours are the latest sinks, 0.66 ns
+  after bank 3's SRAM clock pin.
+- Placement's setup repair under the SRAM lead met the placed check but gave a
+  tree that missed bank 0's window at global route (run 2); placement stays
+  release 1.4's, and its -0.02 ns under the lead on one path in histogram bank
+  4 is listed in `signoff/pending` (`placed_slack`).
+- The new case on the routed netlists (`gatesim`) stays pending until a layout
+  of the repaired RTL exists.
 
 Closed for release 1.4: both repairs, with the two locked bench cases passing
 on the RTL and on the routed netlists and coverage and mutants judged again (no
