@@ -17,7 +17,9 @@ correlation). Release 1.4 is release 1.3 with two RTL repairs (the record
 stream's ``tready`` while both buffers are taken, and ``PERF_DRAW_CYCLES`` with
 more than three batches under way; interface specification), built again from
 synthesis at 7.40 ns. The figures below are release 1.4's unless they say
-otherwise. For the chip:
+otherwise. The sources now carry one more RTL repair in the register block
+(release 1.5: an AXI4-Lite write or read is taken only with its valids),
+whose layout is not signed off; no views of it are handed off. For the chip:
 
 - Unchanged: the outline, the SRAMs' places and orientations, and every pin's
   name, layer, place, size and order. Release 1.4's LEF compared with release

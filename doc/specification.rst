@@ -750,10 +750,10 @@ Releases
      - release 1.3 with two RTL repairs (section Record ingest, and the histogram's count in section Counters),
        from synthesis at 7.40 ns; run record Release 1.4 repairs
    * - 1.5
-     - see the README
+     - not released
      - release 1.4 with one RTL repair (an AXI4-Lite write or read is taken only at an edge where its valids
-       are high with the readies; interface specification, Resets), from synthesis at 7.40 ns; run record
-       Release 1.5 repair
+       are high with the readies; interface specification, Resets); its layout from synthesis is not signed off
+       (see the README; run record Release 1.5 repair)
 
 Release 1.1's RTL change is part of ``rtl/`` since release 1.2, and the ECO's patches, script and sign-off
 configuration are no longer in the sources. ``make release-1.0`` to ``make release-1.4``
