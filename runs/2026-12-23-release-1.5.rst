@@ -73,7 +73,22 @@ the skew from 0.679 to 1.260 ns (``u_span.current_group`` at 3.079 ns): five lea
 those nets' drivers. Stopped in its second round.
 
 Run 5, ``380e816``: each re-tap of a late gate or leaf is timed over every sink as it is made, and undone where
-the latest sink or the skew gets worse. Only the ECO stage ran again.
+the latest sink or the skew gets worse. Only the ECO stage ran again, in 89 minutes (5,338 s; beside a CI run
+for most of it). The last rounds kept the clock in hand but did not converge: skew 0.679, 0.661, 0.664, 0.673,
+0.662 ns at the starts of rounds 1 to 5 (the LEF's vias), each round about 17 minutes, since each size is timed
+over every sink below its driver; 23 re-taps were undone in round 1 and 39 kept. Setup +0.099 ns at slow, hold
++0.184 / +0.072 ns, shift +0.072 ns, no router or antenna violation (one wiring fault reported by the stage,
+none in release 1.4); ``make check-eco`` passes.
+
+- Own clock report on the flow's extraction (``make clock-report``): skew 0.616 ns, over the 0.6 ns limit;
+  histogram bank 7 and both record buffers outside their windows by 5 to 16 ps.
+- On sign-off's extraction (``make clock-report-signoff``): insertion 2.481 ns, every SRAM window met
+  (offsets 0.305 to 0.444 ns, narrowest margin 5 ps, record buffer 0's early side), skew 0.666 ns over every
+  sink, from bank 3's SRAM clock pin at 1.816 ns to ``u_window.batch[1]`` at 2.481 ns: over the limit.
+- ``signoff run --only gatesim`` on this build: 24 of 25 items pass, the new case on the synthesized and routed
+  netlists included; the one failure is the pending row, which no longer fails and leaves the list.
+
+The layout is not signed off; ``make signoff`` and the release run were not started on it.
 
 Rates check
 -----------
