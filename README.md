@@ -45,17 +45,20 @@ signed-off release:
   stage now sizes a clock repeater by every sink below its driver, undoes a
   round's sizes that worsen the skew, and keeps a re-tap only where the latest
   sink and the skew come out no worse (`626b34f`, `380e816`). With them the
-  rounds stay near 0.66 ns (run 5), above the 0.6 ns limit of the own clock
-  report, and each round takes about 17 minutes, since each size is timed over
-  every sink below its driver. The
-  span unit's point FIFO and its neighbours are the latest sinks, 0.66 ns
-  after bank 3's SRAM clock pin.
+  rounds stay near 0.66 ns (run 5), and each takes about 17 minutes, since
+  each size is timed over every sink below its driver. Run 5 meets setup
+  (+0.099 ns at slow) and hold (+0.072 ns at fast) with no router violation,
+  and on sign-off's extraction every SRAM window, but its skew over every sink
+  is 0.666 ns, over the 0.6 ns limit of the own clock report: from bank 3's
+  SRAM clock pin at 1.816 ns to the window reader's and coefficient store's
+  latest flops at 2.48 ns. `make signoff` and the release run were not
+  started on it.
 - Placement's setup repair under the SRAM lead met the placed check but gave a
   tree that missed bank 0's window at global route (run 2); placement stays
   release 1.4's, and its -0.02 ns under the lead on one path in histogram bank
   4 is listed in `signoff/pending` (`placed_slack`).
-- The new case on the routed netlists (`gatesim`) stays pending until a layout
-  of the repaired RTL exists.
+- The new case passes on run 5's synthesized and routed netlists (`signoff
+  run --only gatesim`), and its netlist row has left the pending list.
 
 Closed for release 1.4: both repairs, with the two locked bench cases passing
 on the RTL and on the routed netlists and coverage and mutants judged again (no
