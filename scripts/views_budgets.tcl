@@ -46,22 +46,32 @@ proc insertion {clock} {
   rise_arrival [lindex $sources 0] $clock
 }
 
-# Common clock path credit (ns) of the worst path into an output port, which the timer gives only where the
-# output delay has a reference pin. It is negative for hold.
+# Common clock path credit (ns) of an output port, which the timer gives only where the output delay has a
+# reference pin. It is negative for hold. Where several registers launch into the port, each path has its own
+# credit and a single number cannot keep them all: the credit is the one that keeps the port's worst slack,
+# the worst slack with each path's credit less the worst slack without any (on release 1.5's first layout,
+# s_axis_rec_tready from u_ingest.ready and from the core reset synchronizer differed by 4.3 ps).
 proc credit {port clock side} {
-  set worst ""
-  set credit 0.0
-  foreach end [find_timing_paths -to $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+  set with ""
+  set without ""
+  foreach end [find_timing_paths -to $port -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
     if {![$end is_output_delay] || [get_name [$end target_clk]] ne $clock} {
       continue
     }
-    set slack [$end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set credit [sta::time_sta_ui [$end crpr]]
+    set slack [sta::time_sta_ui [$end slack]]
+    set crpr [sta::time_sta_ui [$end crpr]]
+    set bare [expr {$side eq "max" ? $slack - $crpr : $slack + $crpr}]
+    if {$with eq "" || $slack < $with} {
+      set with $slack
+    }
+    if {$without eq "" || $bare < $without} {
+      set without $bare
     }
   }
-  return $credit
+  if {$with eq ""} {
+    return 0.0
+  }
+  expr {$side eq "max" ? $with - $without : $without - $with}
 }
 
 # BUDGETS
