@@ -99,3 +99,18 @@ clocks, a segment up to two clocks more, a batch at most ``16 + ceil(S * L / LAN
 and at L = 1 with 8 lanes a segment no shorter than its buffer reads. Every batch is within them; the closest are
 the one-column batches with a 16-beat column, 3 clocks inside. The derivation from the span generator and the
 window reader is in that commit's message.
+
+CI
+--
+
+``.ci/run`` with an empty environment on a clean clone of ``57f91d9`` stopped at ``check-slack`` after 8 minutes
+(the placed stage's -0.02 ns, before its row). On a clean clone of ``380e816`` it ran 114 minutes beside layout
+run 5 (89 of them in the ECO stage) and stopped at ``views-check``: ``s_axis_rec_tready`` read 4.317 ps less
+setup slack under the chip constraints than under the mode's, since ``u_ingest.ready`` and the core reset
+synchronizer both launch into it and the credit of the worst path alone was kept. With ``views_budgets.tcl``
+keeping the port's worst slack (``d07ad2a``), ``make views views-check``,
+``views-check-test``, ``lef-compare-test`` and ``make equiv`` on the ECO netlist were run by hand on that CI
+build and passed: every port within 0.034 ps; the views' six faults refused; the routed netlist equivalent to
+the RTL. Everything before ``views-check`` in that run had passed (bench, coverage, mutants, bench checks and
+their faults, flow checks, cell usage, scan and reset simulations with their faults). A whole CI run on the last
+commit was not made in this session.

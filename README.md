@@ -59,6 +59,13 @@ signed-off release:
   4 is listed in `signoff/pending` (`placed_slack`).
 - The new case passes on run 5's synthesized and routed netlists (`signoff
   run --only gatesim`), and its netlist row has left the pending list.
+- CI (`.ci/run`, empty environment, clean clone) on `380e816` built the flow
+  in 114 minutes beside other runs, 89 of them in the ECO stage, and stopped
+  at the views check: one output port's chip constraints were 4.3 ps
+  pessimistic where two registers launch into it. The views script now keeps
+  each port's worst slack (`d07ad2a`); on that CI build the views,
+  the views check and the steps after it were run again by hand and passed. A
+  whole CI run on the last commit was not made here.
 
 Closed for release 1.4: both repairs, with the two locked bench cases passing
 on the RTL and on the routed netlists and coverage and mutants judged again (no
