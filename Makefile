@@ -140,6 +140,57 @@ $(RESULTS_DIR)/7_eco.gds: $(RESULTS_DIR)/7_eco.odb scripts/merge_gds.py
 	  -rd top=$(DESIGN) -rd out=$@ > $(LOGS_DIR)/7_eco_gds.log 2>&1 || { tail -5 $(LOGS_DIR)/7_eco_gds.log; exit 1; }; \
 	  echo "layout: 7_eco_gds took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log
 
+# RELEASE 1.5 PATCH
+# Release 1.5 is release 1.4's routed layout with the register block's handshake repair added as two gates
+# (flow/patch.tcl). The start is release 1.4's ECO stage, rebuilt by its own commit's flow in a worktree under
+# build/; the patch stage then runs on it with this commit's constraints. FINAL_STAGE names the stage that the
+# checks, the views and sign-off read.
+RELEASE_1.4 := c6eda0a
+RELEASES_DIR := build/releases
+PATCH_BASE_DIR := $(RELEASES_DIR)/1.4
+PATCH_BASE := $(PATCH_BASE_DIR)/build/flow/7_eco.odb
+PATCH_BASE_HINTS := $(PATCH_BASE_DIR)/build/synth/mapped/hints
+FINAL_STAGE := 8_patch
+
+.PHONY: patch patch-base check-patch check-patch-base
+
+patch: $(RESULTS_DIR)/$(FINAL_STAGE).gds
+
+# Release 1.4's commit and flow build the start; its own make knows what is up to date.
+patch-base:
+	@mkdir -p $(RELEASES_DIR)
+	@if [ ! -d $(PATCH_BASE_DIR) ]; then git worktree add --detach $(PATCH_BASE_DIR) $(RELEASE_1.4); fi
+	@test "$$(git -C $(PATCH_BASE_DIR) rev-parse --short=7 HEAD)" = "$(RELEASE_1.4)" \
+	  || { echo "patch-base: $(PATCH_BASE_DIR) is not at $(RELEASE_1.4)"; exit 1; }
+	$(MAKE) -C $(PATCH_BASE_DIR) celllist
+	$(MAKE) -C $(PATCH_BASE_DIR) eco
+
+$(PATCH_BASE):
+	$(MAKE) patch-base
+
+# Release 1.4's own checks of its stages, on the start as rebuilt here.
+check-patch-base: $(PATCH_BASE)
+	$(MAKE) -C $(PATCH_BASE_DIR) check-floorplan check-floorplan-test check-slack test-check-slack check-final check-eco
+
+$(RESULTS_DIR)/keys/patch: FORCE | $(SDC) $(SHIFT_SDC) $(PATCH_BASE)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/patch.tcl scripts/signoff_rc.tcl $(SDC) $(SHIFT_SDC) $(PATCH_BASE))
+
+$(RESULTS_DIR)/8_patch.odb: $(PATCH_BASE) $(RESULTS_DIR)/keys/patch
+	$(call run_stage,8_patch,flow/patch.tcl)
+
+$(RESULTS_DIR)/8_patch.odb: export PATCH_BASE := $(PATCH_BASE)
+
+$(RESULTS_DIR)/8_patch.def $(RESULTS_DIR)/8_patch.v $(RESULTS_DIR)/8_patch.spef: $(RESULTS_DIR)/8_patch.odb
+
+$(RESULTS_DIR)/8_patch.gds: $(RESULTS_DIR)/8_patch.odb scripts/merge_gds.py
+	@start=$$(date +%s); klayout -zz -r scripts/merge_gds.py -rd def=$(RESULTS_DIR)/8_patch.def \
+	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd top=$(DESIGN) -rd out=$@ > $(LOGS_DIR)/8_patch_gds.log 2>&1 || { tail -5 $(LOGS_DIR)/8_patch_gds.log; exit 1; }; \
+	  echo "layout: 8_patch_gds took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log
+
+check-patch: $(RESULTS_DIR)/8_patch.odb
+	tclsh scripts/check_slack.tcl $(LOGS_DIR)/8_patch.log signoff/pending
+
 # CHECKS
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)
@@ -198,10 +249,11 @@ test-check-slack:
 	@echo "test-check-slack: negative slack, negative hold in scan shift and router violations refused"
 
 # CLOCK AND HOLD CHECKS
-# Both read the clock tree stage by default; CHECK_STAGE=6_final or 7_eco reads a routed design with its parasitics.
+# Both read the clock tree stage by default; CHECK_STAGE=6_final, 7_eco or 8_patch reads a routed design with its
+# parasitics.
 # Each test hands its check the placed design, which has neither a tree nor hold buffers, and must see it refused.
 CHECK_STAGE ?= 4_cts
-CHECK_SPEF = $(if $(filter 6_final 7_eco,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
+CHECK_SPEF = $(if $(filter 6_final 7_eco 8_patch,$(CHECK_STAGE)),$(RESULTS_DIR)/$(CHECK_STAGE).spef)
 
 .PHONY: clock-report clock-report-vias clock-report-test hold-share hold-share-test hold-classes
 
@@ -291,16 +343,15 @@ hold-share-test: $(RESULTS_DIR)/3_place.odb
 	@echo "hold-share-test: the design without hold repair was refused"
 
 # CI
-# Synthesis, floorplan, grid and placement with the floorplan check, its test and the early sign-off, then
-# the clock tree, routing and GDS with the routed design's slack and router violations.
+# Synthesis of this commit's RTL; release 1.4's layout rebuilt by its own flow, with its stage checks and their
+# tests; the release 1.5 patch on it with its slack and router violations. The flow from synthesis (make eco) is
+# not run: release 1.5 does not use it.
 ci-flow:
 	$(MAKE) synth
-	$(MAKE) floorplan pdn place
-	$(MAKE) check-floorplan check-floorplan-test check-slack test-check-slack signoff-early
-	$(MAKE) final
-	$(MAKE) check-final
-	$(MAKE) eco
-	$(MAKE) check-eco
+	$(MAKE) patch-base
+	$(MAKE) check-patch-base
+	$(MAKE) patch
+	$(MAKE) check-patch
 
 # The testbench with its mutants, the list's own tests, the flow, the gate-level scan and reset simulations and
 # the hand-off views with their failing cases, and equivalence of the last netlist.
@@ -327,17 +378,18 @@ ci-benches:
 	$(MAKE) bench-checks bench-checks-test
 
 # Make does not hand -o down to the makes below it, so each call takes it again.
-RELEASE_BUILT = -o $(RESULTS_DIR)/7_eco.odb
+RELEASE_BUILT = -o $(RESULTS_DIR)/$(FINAL_STAGE).odb -o $(PATCH_BASE)
 
 ci-release-flow:
 	$(MAKE) test-cell-usage test-clock-gate-scan
 	$(MAKE) ci-flow
 
 ci-release-checks:
-	$(MAKE) $(RELEASE_BUILT) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v
-	$(MAKE) $(RELEASE_BUILT) scan-sim scan-sim-test reset-sim reset-sim-rtl reset-sim-test GATE_NETLIST=$(RESULTS_DIR)/7_eco.v
+	$(MAKE) $(RELEASE_BUILT) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/$(FINAL_STAGE).v
+	$(MAKE) $(RELEASE_BUILT) scan-sim scan-sim-test reset-sim reset-sim-rtl reset-sim-test \
+	  GATE_NETLIST=$(RESULTS_DIR)/$(FINAL_STAGE).v
 	$(MAKE) $(RELEASE_BUILT) views views-check views-check-test lef-compare-test
-	$(MAKE) $(RELEASE_BUILT) equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_eco.v
+	$(MAKE) $(RELEASE_BUILT) equiv EQUIV_NETLIST=$(RESULTS_DIR)/$(FINAL_STAGE).v EQUIV_HINTS=$(PATCH_BASE_HINTS)
 
 # SIGN-OFF
 # The release from its sources to its GDS, the sign-off command on it, and the project's own clock, hold-buffer,
@@ -349,19 +401,19 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 
 signoff:
-	$(MAKE) eco
+	$(MAKE) patch
 	@mkdir -p build/signoff
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)' build/signoff/$(DESIGN).log; \
-	$(MAKE) clock-report CHECK_STAGE=7_eco || failed="$$failed clock-report"; \
-	$(MAKE) -o $(RESULTS_DIR)/7_eco.odb -o $(RESULTS_DIR)/7_eco.def clock-report-signoff CHECK_STAGE=7_eco \
+	$(MAKE) clock-report CHECK_STAGE=$(FINAL_STAGE) || failed="$$failed clock-report"; \
+	$(MAKE) -o $(RESULTS_DIR)/$(FINAL_STAGE).odb -o $(RESULTS_DIR)/$(FINAL_STAGE).def clock-report-signoff CHECK_STAGE=$(FINAL_STAGE) \
 	  || failed="$$failed clock-report-signoff"; \
-	$(MAKE) hold-share CHECK_STAGE=7_eco || failed="$$failed hold-share"; \
-	$(MAKE) hold-classes CHECK_STAGE=7_eco || failed="$$failed hold-classes"; \
-	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed cell-usage"; \
-	$(MAKE) scan-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed scan-sim"; \
-	$(MAKE) reset-sim GATE_NETLIST=$(RESULTS_DIR)/7_eco.v || failed="$$failed reset-sim"; \
+	$(MAKE) hold-share CHECK_STAGE=$(FINAL_STAGE) || failed="$$failed hold-share"; \
+	$(MAKE) hold-classes CHECK_STAGE=$(FINAL_STAGE) || failed="$$failed hold-classes"; \
+	$(MAKE) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/$(FINAL_STAGE).v || failed="$$failed cell-usage"; \
+	$(MAKE) scan-sim GATE_NETLIST=$(RESULTS_DIR)/$(FINAL_STAGE).v || failed="$$failed scan-sim"; \
+	$(MAKE) reset-sim GATE_NETLIST=$(RESULTS_DIR)/$(FINAL_STAGE).v || failed="$$failed reset-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and the own checks passed"
 
@@ -387,7 +439,7 @@ power-breakdown:
 # PICTURE
 picture: doc/layout.png
 
-doc/layout.png: $(RESULTS_DIR)/7_eco.def scripts/layout_picture.tcl
+doc/layout.png: $(RESULTS_DIR)/$(FINAL_STAGE).def scripts/layout_picture.tcl
 	@mkdir -p $(LOGS_DIR)
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_picture.tcl > $(LOGS_DIR)/layout_picture.log 2>&1 \
@@ -406,8 +458,6 @@ RELEASE_1.0 := 3637342
 RELEASE_1.1 := 78d144c
 RELEASE_1.2 := a07f026
 RELEASE_1.3 := 228871a
-RELEASE_1.4 := c6eda0a
-RELEASES_DIR := build/releases
 
 .PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
 

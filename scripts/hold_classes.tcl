@@ -6,7 +6,7 @@ proc setting {name default} {
 }
 
 # SETTINGS
-set database [setting HOLD_DATABASE $::env(RESULTS_DIR)/7_eco.odb]
+set database [setting HOLD_DATABASE $::env(RESULTS_DIR)/8_patch.odb]
 set spef [setting HOLD_SPEF ""]
 set mode [setting HOLD_MODE func]
 set sdc [setting HOLD_SDC constraints/$mode.sdc]

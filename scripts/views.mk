@@ -3,7 +3,7 @@
 # modes at each corner, the don't-use list and the cell usage, all from one routed stage. VIEWS_STAGE_DIR and
 # VIEWS_STAGE name another stage's .odb, .def, .v, .spef and .gds, and VIEWS_DIR the folder for its views.
 VIEWS_STAGE_DIR ?= build/flow
-VIEWS_STAGE ?= 7_eco
+VIEWS_STAGE ?= 8_patch
 VIEWS_DIR ?= build/views
 VIEWS_SOURCE := $(VIEWS_STAGE_DIR)/$(VIEWS_STAGE)
 VIEWS_MODES := func shift

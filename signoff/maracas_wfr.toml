@@ -43,8 +43,18 @@ to_ns = "workload_end_ns"
 # BUILT FILES
 [files]
 synth = "build/synth/maracas_wfr.v"
-def = "build/flow/7_eco.def"
-gds = "build/flow/7_eco.gds"
+def = "build/flow/8_patch.def"
+gds = "build/flow/8_patch.gds"
+
+# START OF THE PATCH
+# Release 1.5 is release 1.4's routed layout with two gates added in the register block (flow/patch.tcl). Every
+# cell of release 1.4 keeps its place, the clock tree its cells, places and sinks, and the top metals their
+# wires; the ports, pins and outline are release 1.4's.
+[frozen]
+start = "build/releases/1.4/build/flow/7_eco.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "release 1.5 repairs the register block's handshake on release 1.4's layout"
 
 # DECKS
 # Over 10,000 cells the kit's extra rules are left out, as at a release.
