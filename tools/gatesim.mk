@@ -1,7 +1,7 @@
 # GATE-LEVEL SIMULATION
 # The netlist is never rebuilt from here, so a missing one stops the target.
 
-GATE_NETLIST ?= build/flow/7_eco.v
+GATE_NETLIST ?= build/flow/8_patch.v
 GATESIM_DIR := build/gatesim
 GATESIM_THREADS := 4
 GATESIM_WALL_SECONDS := 600
