@@ -116,6 +116,9 @@ proc add_gate {name master_name inputs output_net loads} {
   if {$master eq "NULL"} {
     error "no cell $master_name"
   }
+  if {$master_name in $::dont_use_cells} {
+    error "$master_name is not on the cell list"
+  }
   set inst [odb::dbInst_create $::block $master $name]
   set places {}
   foreach {pin driver} $inputs {
@@ -141,6 +144,13 @@ proc add_gate {name master_name inputs output_net loads} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+# The new gates come from the cell list: the don't-use list names every cell left out of it.
+set channel [open $::env(DONT_USE)]
+set dont_use_cells [regexp -all -inline {\S+} [regsub -all -line {#.*$} [read $channel] {}]]
+close $channel
+if {![llength $dont_use_cells]} {
+  error "the don't-use list $::env(DONT_USE) is empty"
+}
 set write_ready [register_output {u_regs.write_ready$_DFF_P_}]
 set arready [register_output {u_regs.s_axil_arready$_DFF_P_}]
 set awvalid [input_buffer_output s_axil_awvalid]
@@ -208,7 +218,7 @@ foreach iterm $read_loads {
 $arready_port_pin disconnect
 $arready_port_pin connect [$arready getNet]
 
-set write_gate [add_gate patch_write_taken sg13g2_and3_1 [list A $write_ready B $awvalid C $wvalid] $write_taken \
+set write_gate [add_gate patch_write_taken sg13g2_and3_2 [list A $write_ready B $awvalid C $wvalid] $write_taken \
   $write_loads]
 set read_gate [add_gate patch_read_taken sg13g2_and2_1 [list A $arready B $arvalid] $read_taken $read_loads]
 
