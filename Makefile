@@ -1,6 +1,6 @@
 DESIGN := maracas_wfr
 
-all: place
+all: patch
 
 # TOOLS
 include tools/tools.mk
