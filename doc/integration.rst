@@ -16,23 +16,26 @@ built again from synthesis (specification, Speed grade and timing
 correlation). Release 1.4 is release 1.3 with two RTL repairs (the record
 stream's ``tready`` while both buffers are taken, and ``PERF_DRAW_CYCLES`` with
 more than three batches under way; interface specification), built again from
-synthesis at 7.40 ns. The figures below are release 1.4's unless they say
-otherwise. The sources now carry one more RTL repair in the register block
-(release 1.5: an AXI4-Lite write or read is taken only with its valids),
-whose layout is not signed off; no views of it are handed off. For the chip:
+synthesis at 7.40 ns. Release 1.5 is release 1.4 with one RTL repair in the
+register block (an AXI4-Lite write or read is taken only at an edge where its
+valids are high with the readies; interface specification, Resets), made as a
+patch of two gates on release 1.4's routed layout. The figures below are
+release 1.5's unless they say otherwise; where a run is named for release 1.4,
+release 1.5's sign-off gave the same figure. For the chip:
 
 - Unchanged: the outline, the SRAMs' places and orientations, and every pin's
-  name, layer, place, size and order. Release 1.4's LEF compared with release
-  1.3's (``make lef-compare``, 1.3's built again from ``228871a``) has the same
-  outline and all 276 pins (346 port shapes) equal. The supply straps, the reset and scan
-  sequences, the port budgets in ns and the register map.
-- New: the netlist, the parasitics, the GDS, the timing models and the
-  chip-facing constraints. The mean clock arrival at the port registers moved
-  (table below), and the chip-facing constraints count the port budgets from
-  it. Take all views of release 1.4 together; none of them mixes with release
-  1.3's.
-- Scan: the eight chains hold other flops in another order than release 1.3's;
-  the chains' ports are the same.
+  name, layer, place, size and order. Release 1.5's LEF compared with release
+  1.4's (``make lef-compare``, 1.4's built again from ``c6eda0a``) has the same
+  outline and all 276 pins (346 port shapes) equal. The supply straps, the
+  reset and scan sequences, the port budgets in ns, the register map, the clock
+  tree and every cell of release 1.4 in its place.
+- New: the netlist (two gates added in the register block, eight nets routed
+  again), the parasitics, the GDS, the timing models and the chip-facing
+  constraints. The budgets of the AXI4-Lite ports moved by up to 1 ps with the
+  mean arrival of ``clk_lite`` (table below). Take all views of release 1.5
+  together; none of them mixes with release 1.4's.
+- Scan: the eight chains hold the same flops in the same order as release
+  1.4's.
 
 Clocks
 ------
@@ -61,22 +64,22 @@ Clocks
      - run
    * - insertion delay, clock pin to the latest sink
      - 2.197 ns (release 1.3: 2.433 ns)
-     - Release 1.4 repairs, layout run 5, own clock report on sign-off's extraction
+     - Release 1.5 repair, sign-off of release 1.5, own clock report on sign-off's extraction (release 1.4 the same)
    * - skew over every sink, SRAM clock pins included
      - 0.548 ns (release 1.3: 0.557 ns)
-     - Release 1.4 repairs, layout run 5, own clock report on sign-off's extraction
+     - Release 1.5 repair, sign-off of release 1.5, own clock report on sign-off's extraction (release 1.4 the same)
    * - SRAM clock pins ahead of their flops
      - 0.322 to 0.442 ns, every window met by 8 ps or more (release 1.3: 0.323 to 0.423 ns, 23 ps)
-     - Release 1.4 repairs, layout run 5, own clock report on sign-off's extraction
+     - Release 1.5 repair, sign-off of release 1.5, own clock report on sign-off's extraction (release 1.4 the same)
    * - latency and skew over the registers
      - 1.96 ns latency, 0.28 ns skew (release 1.3: 2.21 and 0.23 ns)
-     - Release 1.4 repairs, layout run 5, sign-off
+     - Release 1.5 repair, sign-off of release 1.5 (release 1.4 the same)
    * - mean arrival at the port registers, ``clk``
      - 2.096 ns late, 1.844 ns early (release 1.3: 2.382 and 2.106 ns)
-     - Release 1.4 repairs, layout run 5, chip-facing constraints
+     - Release 1.5 repair, layout run 6, chip-facing constraints (release 1.4 the same)
    * - mean arrival at the port registers, ``clk_lite``
-     - 2.021 ns late, 1.781 ns early (release 1.3: 2.401 and 2.125 ns)
-     - Release 1.4 repairs, layout run 5, chip-facing constraints
+     - 2.022 ns late, 1.781 ns early (release 1.4: 2.021 and 1.781 ns; release 1.3: 2.401 and 2.125 ns)
+     - Release 1.5 repair, layout run 6, chip-facing constraints
 
 The mean arrivals are those of the port register nearest the mean, late and
 early with the 5% derates. The chip-facing constraints list them for each
@@ -157,11 +160,11 @@ another offset must be analysed again.
    * - TopMetal2 crossings at 180 um (signed off)
      - 0.134% (1.60 mV)
      - 0.087% (1.04 mV)
-     - Release 1.4 repairs, release run (release 1.3: 0.130% and 0.071%)
+     - Release 1.5 repair, release run (release 1.4 the same; release 1.3: 0.130% and 0.071%)
    * - both ends of each strap only (bound)
      - 0.43% (5.19 mV)
      - 0.36% (4.32 mV)
-     - Release 1.3 speed grade, release run, ``-D feed=ends`` (release 1.2: 0.41% and 0.33%); not run for release 1.4
+     - Release 1.3 speed grade, release run, ``-D feed=ends`` (release 1.2: 0.41% and 0.33%); not run for releases 1.4 and 1.5
 
 The 3% limit per rail is shared between the chip's grid and the block's, so
 the chip's own drop up to the block's straps may take the rest.
@@ -169,11 +172,12 @@ the chip's own drop up to the block's straps may take the rest.
 Power
 -----
 
-Release 1.4 draws 92.38 mW at the typical corner on the bench's workload run
-at the 7.40 ns clock (release 1.3: 94.03 mW), and 18,916 nJ over that run
-(release 1.3: 19,256 nJ), from sign-off's power check on layout run 5 (run
-record Release 1.4 repairs), without glitch power. The workload takes 27,670
-cycles (release 1.3: 27,674).
+Release 1.5 draws 92.38 mW at the typical corner on the bench's workload run
+at the 7.40 ns clock (release 1.4: 92.38 mW; release 1.3: 94.03 mW), and
+18,916 nJ over that run (release 1.4 the same; release 1.3: 19,256 nJ), from
+sign-off's power check (run record Release 1.5 repair, sign-off of release
+1.5), without glitch power. The workload takes 27,670 cycles (release 1.3:
+27,674).
 
 Resets
 ------
@@ -192,8 +196,8 @@ Test
 ----
 
 ``test_mode`` high bypasses both reset synchronizers. The eight chains run
-from ``scan_in[i]`` to ``scan_out[i]``, all on ``clk``; in release 1.4 each
-holds 1694 or 1695 flops (``make scan-sim`` gives the lengths of a layout). A
+from ``scan_in[i]`` to ``scan_out[i]``, all on ``clk``; in releases 1.4 and
+1.5 each holds 1694 or 1695 flops (``make scan-sim`` gives the lengths of a layout). A
 shift sequence is:
 
 1. Hold ``test_mode``, ``scan_en``, ``rst_n`` and ``s_axil_aresetn`` high.
@@ -208,7 +212,8 @@ simulation through every chain of the routed netlist runs in CI.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off into ``build/views`` from the ECO stage,
+``make views`` writes the hand-off into ``build/views`` from the release's
+routed stage (``8_patch`` for release 1.5),
 and ``make views-check`` reads every view back. Both run in CI.
 
 .. list-table::
@@ -265,7 +270,7 @@ slacks are not compared.
 
 The views of another routed database are built into a folder of their own
 with ``VIEWS_STAGE_DIR``, ``VIEWS_STAGE`` and ``VIEWS_DIR``; the defaults are
-``build/flow``, ``7_eco`` and ``build/views``. A key in the views folder names
+``build/flow``, ``8_patch`` and ``build/views``. A key in the views folder names
 the database files, and every view is rebuilt when they change. Release 1.1's
 views come from its own commit: ``make release-1.1-views`` builds them in a
 worktree under ``build/releases/1.1``, and ``make release-1.2-views`` and

@@ -750,15 +750,17 @@ Releases
      - release 1.3 with two RTL repairs (section Record ingest, and the histogram's count in section Counters),
        from synthesis at 7.40 ns; run record Release 1.4 repairs
    * - 1.5
-     - not released
+     - e70d8bf
      - release 1.4 with one RTL repair (an AXI4-Lite write or read is taken only at an edge where its valids
-       are high with the readies; interface specification, Resets); its layout from synthesis is not signed off
-       (see the README; run record Release 1.5 repair)
+       are high with the readies; interface specification, Resets), as a patch of two gates on release 1.4's
+       routed database, which ``make patch-base`` rebuilds from release 1.4's commit; run record Release 1.5
+       repair
 
 Release 1.1's RTL change is part of ``rtl/`` since release 1.2, and the ECO's patches, script and sign-off
 configuration are no longer in the sources. ``make release-1.0`` to ``make release-1.4``
 rebuild an earlier release from its own commit in a worktree under ``build/releases`` and run that commit's
-sign-off.
+sign-off. Release 1.5's patch stage (``flow/patch.tcl``) is part of the sources and of the build; the flow
+from synthesis beside it is the one of release 1.5's first layout runs, which release 1.5 does not use.
 
 The scan chain lengths are given by ``make scan-sim`` for each release; for release 1.2 they are in the run
 record.

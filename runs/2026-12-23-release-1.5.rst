@@ -1,9 +1,10 @@
 Release 1.5 repair
 ==================
 
-Release 1.5 is release 1.4 with one RTL repair in the register block, built again from synthesis at 7.40 ns on
-release 1.4's pins, outline and macro places. This record holds the fault, the runs of the bench on it, the
-layout runs and the check of the interface's Rates figures against the rates probe.
+Release 1.5 is release 1.4 with one RTL repair in the register block. Its layout is release 1.4's routed layout
+with the repair added as two gates (layout run 6); five runs from synthesis before it did not meet the clock
+skew. This record holds the fault, the runs of the bench on it, the layout runs, the sign-off of release 1.5 and
+the check of the interface's Rates figures against the rates probe.
 
 The fault
 ---------
@@ -88,7 +89,93 @@ none in release 1.4); ``make check-eco`` passes.
 - ``signoff run --only gatesim`` on this build: 24 of 25 items pass, the new case on the synthesized and routed
   netlists included; the one failure is the pending row, which no longer fails and leaves the list.
 
-The layout is not signed off; ``make signoff`` and the release run were not started on it.
+That layout was not signed off; ``make signoff`` and the release run were not started on it.
+
+Run 6, ``e70d8bf``: the repair as an ECO on release 1.4's routed database (``flow/patch.tcl``, stage
+``8_patch``). The change is two gates: ``write_taken`` = ``write_ready`` and ``awvalid`` and ``wvalid``
+(``sg13g2_and3_2``), ``read_taken`` = ``arready`` and ``arvalid`` (``sg13g2_and2_1``). Every load of the two
+ready registers except the ports and the scan chain's next flop moves onto them: three gates of
+``write_ready`` (``_088515_``, ``_160904_``, ``_160909_``) and the root buffer of ``arready``'s tree
+(``fanout22996``); the ``s_axil_arready`` port's buffer, which hung at the end of that tree, is fed from the
+register. The registers' next states read the new nets without a change of function, since the valids are in
+them (``write_ready`` is set from ``!write_ready & !bvalid & !coef_req & awvalid & wvalid``, ``arready`` from
+``!arready & !rvalid & arvalid``). Placed cells are locked during legalization; the eight nets whose pins
+changed are routed again.
+
+- Start: release 1.4's ECO stage, built from ``c6eda0a`` by its own flow in the worktree ``build/releases/1.4``
+  of a clean clone of ``2f15631`` (``make patch-base``; 7_eco stage 2,045 s). Its DEF equals that of the
+  build that release 1.4 was signed off on (``cmp`` with the header comments left out). Synthesis of the
+  repaired RTL in the same clone; the clone was then fast-forwarded to ``e70d8bf``, whose commits add the
+  patch stage and change no input of the start or of synthesis.
+- The patch stage (47 s): the two gates legal at (1632.96, 1818.18) and (1631.04, 1825.74) um, beside the
+  register block; the router ended with no violation after its second pass; router, antenna and wiring 0;
+  setup +0.017 ns at slow, hold +0.187 / +0.076 ns, shift hold at fast +0.060 ns (release 1.4 +0.076 ns, the
+  ARREADY port's path now without the buffer tree), no slew or load violation. A first try with
+  ``sg13g2_and3_1`` was refused by the views' cell usage, since the cell list leaves that cell out; the stage
+  now stops on a gate off the list (seen on a copy with ``sg13g2_and3_1``).
+- Equivalence (``make equiv`` with release 1.4's synthesis hints): the patched netlist against the repaired
+  RTL, EQUIVALENT (exit 0); release 1.4's routed netlist against the same RTL, NOT-EQUIVALENT (exit 1).
+
+Sign-off of release 1.5
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in that clone: SIGNOFF PASS, 31 checks passed, not applicable
+``rebuilt``, ``levels`` and ``record`` (goals 14 of 14, faults 2 of 2). Excerpt of its log::
+
+   PASS  equiv        6 of 6 items passed, 460 s
+   PASS  slack        30 of 30 items passed, 576 s
+   PASS  gatesim      24 of 24 items passed, 1058 s
+   PASS  frozen       8 of 8 items passed, 1136 s
+   PASS  rtl          7 of 7 items passed, 1585 s
+   PASS  drc          3 of 3 items passed, 2305 s
+   PASS  lvs          12 of 12 items passed, 2332 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 76 s
+   SIGNOFF PASS maracas_wfr: 31 passed; not applicable: rebuilt, levels, record
+
+The ``frozen`` check compares the layout with release 1.4's DEF: 2 cells added, none removed, resized or
+moved, 8 nets routed again; ports, clock tree, placement, pins, pin order, outline and the top metals unchanged.
+The own checks passed:
+
+- Clock report on the flow's extraction: insertion 2.212 ns, skew 0.551 ns, every SRAM window met (offsets
+  0.329 to 0.439 ns, narrowest margin 11 ps).
+- On sign-off's extraction (``clock-report-signoff``): insertion 2.197 ns, skew 0.548 ns (goal 0.57 met), offsets
+  0.322 to 0.442 ns, narrowest margin 8 ps (record buffer 1's late side; goal 20 ps missed), as release 1.4.
+- Hold buffers 3,576, 27,200 um2 of 1,936,714 um2, 1.40%; worst hold +0.187 ns at slow, +0.076 ns at fast on
+  the flow's extraction.
+- Cell usage: 45 cell types, none removed from the list.
+- Scan shift: 8 chains of 1694 or 1695 flops (13,557 scan flops), 3518 shifts.
+- Reset: no control output unknown over 2,816 core cycles after release.
+
+Sign-off's figures: setup, func, +0.070 / +1.244 / +1.538 ns at slow / typ / fast; hold, func, +0.172 / +0.121
+/ +0.074 ns; hold, shift, +0.172 / +0.121 / +0.074 ns; setup, shift, +25.447 / +27.134 / +28.084 ns; register
+latency 1.96 ns and skew 0.28 ns; power on the workload at typical 92.38 mW, energy 18,916 nJ; 27,670 cycles at
+0.9974 / 1.0 / 0.9932; cell area 1,936,714 um2; placed cells 122,891, synthesized cells 98,680 (release 1.4's
+synthesis 98,633); wire 9.01 m; IR drop 0.134%; no DRC or router violation. The timing and clock figures equal
+release 1.4's; power differs by 0.4 uW, cell area by +22 um2 (the two gates), wire length by +0.17 mm.
+
+Release run
+-----------
+
+``signoff run signoff/maracas_wfr.toml --release`` on the same build, after ``make signoff``: SIGNOFF PASS, 32
+checks passed, not applicable ``rebuilt`` and ``levels``, in 40 minutes (beside CI). Excerpt::
+
+   PASS  frozen       8 of 8 items passed, 881 s
+   PASS  ir           2 of 2 items passed, 1678 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 49 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS maracas_wfr: 32 passed; not applicable: rebuilt, levels
+
+IR drop 0.134% on VDD (1.60 mV) and 0.087% on VSS (1.04 mV), as release 1.4. The ``rtl`` check notes that
+2,145 of 44,072 compare points (lane ``high_part`` bits) rest on 20,000 random cycles, not a proof; ``equiv``
+against the synthesized netlist and the project's own ``make equiv`` against the RTL are full proofs.
+
+Views: ``make views views-check`` on the patch of the same start (another clone's build of release 1.4's
+layout, whose DEF is the same) passed, every port's slack under the chip constraints within 0.1 ps of the
+mode constraints'; ``make lef-compare`` against release 1.4's LEF: outline and all 276 pins (346 port shapes)
+equal. Against release 1.4's views the chip constraints differ only in the budgets of the AXI4-Lite ports,
+by up to 1 ps, from the mean ``clk_lite`` arrival (2.0216 against 2.0214 ns late at slow).
 
 Rates check
 -----------
@@ -114,3 +201,9 @@ build and passed: every port within 0.034 ps; the views' six faults refused; the
 the RTL. Everything before ``views-check`` in that run had passed (bench, coverage, mutants, bench checks and
 their faults, flow checks, cell usage, scan and reset simulations with their faults). A whole CI run on the last
 commit was not made in this session.
+
+On a clean clone of ``e70d8bf`` (release 1.5's build: release 1.4's layout rebuilt in the worktree, then the patch
+stage), ``.ci/run`` with an empty environment passed in 67 minutes beside the sign-off run: release 1.4's stage
+checks and their tests, the patch stage's slack and router check, cell usage, the scan and reset simulations
+with their faults, the views, their check and faults, the LEF test and the patched netlist's equivalence with
+the RTL. Release 1.4's ECO stage took 2,294 s of it and the patch stage 75 s.

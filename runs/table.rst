@@ -359,3 +359,33 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,950,094
      - Release 1.3 speed grade, Release run
+   * - release 1.5, runs 1 to 4 (d1c4c12 to 626b34f)
+     - 98,680 cells, the repaired RTL
+     - ECO stage, stopped: clock skew 1.26 to 1.96 ns, or (run 2) global route stopped at the gate at -0.115
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.5 repair, Layout runs
+   * - release 1.5, run 5 (380e816)
+     - the same
+     - ECO, routed and streamed; clock skew 0.666 ns on sign-off's extraction, over the limit
+     - +0.099
+     - 
+     - +0.184 / +0.072 (shift +0.072)
+     - 
+     - 0
+     - 
+     - Release 1.5 repair, Layout runs
+   * - release 1.5, run 6 (e70d8bf)
+     - release 1.4's routed netlist and two gates
+     - patch on release 1.4's routed design, 8 nets routed again; clock skew 0.548 ns
+     - +0.017 (sign-off: +0.070)
+     - 
+     - +0.187 / +0.076 (sign-off: +0.172 / +0.074)
+     - 
+     - 0
+     - 1,936,714
+     - Release 1.5 repair, Sign-off of release 1.5

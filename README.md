@@ -12,114 +12,81 @@ fab's yield-approved cell list, with 11 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.4's routed design after its ECO stage (cell density with
-fill, macros outlined), from the build of `c6eda0a` named under Status.
+The picture is release 1.5's routed design (cell density with fill, macros
+outlined), from the build of `e70d8bf` named under Status; it is release 1.4's
+layout with two more gates.
 
 ## Status
 
-Releases 1.0 (`3637342`), 1.1 (`78d144c`), 1.2 (`a07f026`), 1.3 (`228871a`)
-and 1.4 (`c6eda0a`) are signed off. Release 1.4 is release 1.3 with two RTL repairs,
-built again from synthesis at 7.40 ns on release 1.3's pins, outline and macro
-places (section Release 1.4 below; run record Release 1.4 repairs): no record
-beat is taken while both buffers are taken, so a header's events (`SHORT`) are
-raised when it is accepted, and `PERF_DRAW_CYCLES` counts every cycle with up
-to nine batches under way. Its figures come from a clean checkout of `be5095b`
-built to routing and fast-forwarded to `c6eda0a` before its ECO stage; the
-commits between change only the ECO script, which the stages before it do not
-read. Later commits change documents, run records, the picture and the tools
-note. `make signoff SIGNOFF_FLAGS=--record` and then `signoff run
-signoff/maracas_wfr.toml --release` on that build both gave SIGNOFF PASS.
+Releases 1.0 (`3637342`), 1.1 (`78d144c`), 1.2 (`a07f026`), 1.3 (`228871a`),
+1.4 (`c6eda0a`) and 1.5 (`e70d8bf`) are signed off. Release 1.5 is release
+1.4's routed layout with one RTL repair in the register block added as two
+gates (section Release 1.5 below; run record Release 1.5 repair): an
+AXI4-Lite write or read is taken only at an edge where its valids are high
+with the readies, so an AXI4-Lite reset that falls at a write's accepting
+edge, with the valids low, performs no write (interface specification,
+Resets). Its figures come from a clean clone of `2f15631`, in which `make
+patch-base` rebuilt release 1.4's layout from `c6eda0a` in a worktree and
+synthesis ran on the repaired RTL, fast-forwarded to `e70d8bf` (which adds
+the patch stage and changes no input of either) before `make signoff
+SIGNOFF_FLAGS=--record`; that and then `signoff run
+signoff/maracas_wfr.toml --release` on the same build both gave SIGNOFF PASS.
+Later commits change documents, the tools note, run records, `runs/signoff.csv`,
+the picture and the default make target (now the patch stage), none of which a
+stage reads.
 
-Release 1.5, in work: release 1.4 with one RTL repair in the register block
-(`d1c4c12`): an AXI4-Lite write or read is taken only at an edge where its
-valids are high with the readies, so an AXI4-Lite reset that falls at a
-write's accepting edge, with the valids low, performs no write (interface
-specification, Resets). The locked bench's new case passes on the RTL, with
-coverage and mutants (survivor 93 as before), at the same workload cycles and
-rates; the interface's Rates list gives bounds that every legal batch meets
-(`f803eb8`). Release 1.5's layout is not signed off, and release 1.4 stays the
-signed-off release:
-
-- On the repaired netlist the ECO stage's last rounds, which release 1.4
-  closed with, made the clock worse (skew 0.679 ns to 1.26 and 1.96 ns). The
-  stage now sizes a clock repeater by every sink below its driver, undoes a
-  round's sizes that worsen the skew, and keeps a re-tap only where the latest
-  sink and the skew come out no worse (`626b34f`, `380e816`). With them the
-  rounds stay near 0.66 ns (run 5), and each takes about 17 minutes, since
-  each size is timed over every sink below its driver. Run 5 meets setup
-  (+0.099 ns at slow) and hold (+0.072 ns at fast) with no router violation,
-  and on sign-off's extraction every SRAM window, but its skew over every sink
-  is 0.666 ns, over the 0.6 ns limit of the own clock report: from bank 3's
-  SRAM clock pin at 1.816 ns to the window reader's and coefficient store's
-  latest flops at 2.48 ns. `make signoff` and the release run were not
-  started on it.
-- Placement's setup repair under the SRAM lead met the placed check but gave a
-  tree that missed bank 0's window at global route (run 2); placement stays
-  release 1.4's, and its -0.02 ns under the lead on one path in histogram bank
-  4 is listed in `signoff/pending` (`placed_slack`).
-- The new case passes on run 5's synthesized and routed netlists (`signoff
-  run --only gatesim`), and its netlist row has left the pending list.
-- CI (`.ci/run`, empty environment, clean clone) on `380e816` built the flow
-  in 114 minutes beside other runs, 89 of them in the ECO stage, and stopped
-  at the views check: one output port's chip constraints were 4.3 ps
-  pessimistic where two registers launch into it. The views script now keeps
-  each port's worst slack (`d07ad2a`); on that CI build the views,
-  the views check and the steps after it were run again by hand and passed. A
-  whole CI run on the last commit was not made here.
-
-Closed for release 1.4: both repairs, with the two locked bench cases passing
-on the RTL and on the routed netlists and coverage and mutants judged again (no
-pending row); the workload's cycle count, 27,670 (release 1.3: 27,674), at
-unchanged rates; the far clock leaf of record buffer 1 mended in the ECO stage;
-the interface brought true (the source's `tuser` rule, events raised by every
-beat, `tready` high at all other times, the Rates list (replaced since by
-bounds derived from the RTL, `f803eb8`), the flush, address, `STATUS`, `PERF_SPAN_CYCLES`,
-`COEF_DATA_HI` and AXI4-Lite reset rules); the integration notes' reset pulse
-of two cycles and the chains' lengths and shift count; the release 1.3 rebuild
-targets and the LEF comparison with release 1.3 (outline and all pins equal).
+Closed for release 1.5: the repair (`d1c4c12`), with the locked bench's new
+case passing on the RTL and on the synthesized and routed netlists, coverage
+and mutants judged again (survivor 93 as before), the workload's 27,670 cycles
+and rates unchanged; the layout as a patch of two gates on release 1.4's
+routed database, proved equivalent to the repaired RTL and checked by
+sign-off's `frozen` check against release 1.4's DEF (2 cells added, 8 nets
+routed again, clock tree, placement, pins and outline unchanged); the
+interface's Rates bounds derived from the RTL (`f803eb8`); the interface,
+specification and integration notes. `signoff/pending` is empty.
 
 Open or weak:
 
-- The clock tree is the tree builder's with the SRAM clock pins hung back on it,
-  as in release 1.2, mended by the ECO stage's last rounds: in release 1.4 they
+- Release 1.5 is built on release 1.4's layout, which `make patch-base`
+  builds from commit `c6eda0a` in a git worktree: a build needs the
+  repository's history. Its CI rebuilds that layout with release 1.4's flow.
+- The flow from synthesis in this tree (`make eco`, `flow/eco.tcl` as of
+  `380e816`) does not close the repaired RTL: five layout runs from synthesis
+  kept setup and hold but not the clock (run 5: skew 0.666 ns over every sink
+  on sign-off's extraction, over the 0.6 ns limit of the own clock report), and
+  its ECO stage now takes about 89 minutes. Those runs and their scripts stay
+  in the tree and the run record, outside the build and CI of release 1.5; the
+  placed stage of that flow reads -0.02 ns under the plan's SRAM lead on one
+  path in histogram bank 4 (`make check-slack` fails there without a pending
+  row).
+- The clock tree is release 1.4's: the tree builder's, with the SRAM clock pins
+  hung back on it, mended by the ECO stage's last rounds, which in release 1.4
   move three gates and 19 leaves one level up, size leaves and their parents,
   and then hang record buffer 1's far leaf on a net 262 um away. The plan's
   trunk from the mid-south pin to each region, balanced by construction with a
-  branch of its own for the south-west, was not built; the last rounds stand in
-  for it.
-- The ECO stage was not cut down to the steps that still act. Rounds that
-  change nothing end at once, but the stage keeps its release 1.2 steps
-  (1,478 lines with release 1.4's leaf re-tap) and takes 28 minutes alone on
-  the machine (40 beside a CI run). Its last rounds do not converge by
-  themselves: in release 1.4 they end at 0.601 ns of skew, and the re-tap after
-  them brings it to 0.548 ns; put inside the rounds, it made them worse (run
-  record Release 1.4 repairs).
-- Record buffer 1's late side keeps 8 ps of its window in release 1.4, under the
-  20 ps hand-off goal: `mem_write_q[1]` hangs on a leaf from a branch 600 um
-  away, and no net within 300 um had a load to spare at the time it needs.
+  branch of its own for the south-west, was not built. Those last rounds do
+  not converge by themselves, as release 1.5's runs from synthesis showed.
+- Record buffer 1's late side keeps 8 ps of its window (releases 1.4 and 1.5),
+  under the 20 ps hand-off goal: `mem_write_q[1]` hangs on a leaf from a branch
+  600 um away, and no net within 300 um had a load to spare at the time it
+  needs.
 - The layout tool's extractor reads the clock trunks about 18% heavier than
   sign-off's; only the ECO stage's last rounds and the clock report use
   sign-off's extractor. Hold at slow reads 21 ps better on the flow's
-  extractor than on sign-off's (release 1.2).
+  extractor than on sign-off's (release 1.2). The patch stage reads scan
+  shift hold at fast as +0.060 ns; sign-off reads +0.074 ns.
 - The bank reads are the worst paths: their slack rests on the SRAM clock
   lead, and the macros are aimed 20 ps inside their window's early side.
 - In release 1.3's ECO stage the detailed placer moved a resized macro
   clock buffer (bank 7's) and a clock buffer of the window FIFO by about 58 um
   each; the clock report and sign-off passed on the result.
-- Release 1.4's build is a clean checkout of `be5095b` fast-forwarded to
-  `c6eda0a` before its ECO stage, after two tries of the ECO script on it; the
-  stages before the ECO, whose inputs those commits do not change, were not
-  built a second time from an empty folder (CI built them again from an empty
-  folder on `c6eda0a` and passed). Release 1.3's build was likewise fast-forwarded
-  before its ECO stage.
-- The placed stage's slack is judged with the plan's SRAM lead of 0.30 ns
-  (`make check-slack`); with ideal clocks and no lead it reads -0.13 ns on the
-  bank reads.
-- In release 1.3 the routed stage before the ECO read -0.041 ns of setup at slow on 44
-  endpoints, now that it is timed at sign-off's slow capacitance; `make
-  check-final` reports it as it does hold, and the ECO stage's check (`make
-  check-eco`, +0.086 ns) and sign-off gate it.
-- Sign-off's mutant draw for releases 1.2 to 1.4 has one survivor in its
+- Release 1.4's own build was a clean checkout of `be5095b` fast-forwarded to
+  `c6eda0a` before its ECO stage; release 1.5's start was rebuilt from
+  `c6eda0a` alone, and its DEF equals that build's.
+- CI took 67 minutes on `e70d8bf` (beside the sign-off run), most of it
+  rebuilding release 1.4's layout (its ECO stage alone 38 minutes there),
+  against the 30-minute aim.
+- Sign-off's mutant draw for releases 1.2 to 1.5 has one survivor in its
   control draw: bit 5 of the PERF event counters' increment inverted, which the locked
   bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
   `perf_count` shadow check catches it (a fault patch in
@@ -130,11 +97,13 @@ Open or weak:
   synthesis, so they still clock every cycle.
 - The register comparison with release 1.1 ends with the checker's exit 2 and
   the one reason `points-left`, every compare point decided (tools note,
-  Release comparison); it needs the repository's history and is not in CI.
+  Release comparison); it is not in CI.
 - The Rates bounds (`f803eb8`) are derived from the span generator and the
   window reader and checked on the rates probe's single batches, whose columns
   have one or sixteen beats; no random batch was timed against them here.
-- Release 1.0's, 1.1's, 1.2's and 1.3's other open items stand (extra DRC and density
+- The power by class, the IR drop fed at the strap ends only and the timing by
+  path class were not measured again for releases 1.4 and 1.5.
+- Release 1.0's to 1.4's other open items stand (extra DRC and density
   rules not run, LEF not placed in a chip, scaled model parasitics, the
   saturation flag's bench latency and set-over-clear cases).
 
@@ -146,12 +115,79 @@ Open or weak:
 | 1.1 | `78d144c` | `STATUS.SATURATED` as an ECO of 51 cells on 1.0's routed database | `make release-1.1` (rebuilds 1.0 and the ECO, signs off both); `make release-1.1-views` builds its views |
 | 1.2 | `a07f026` | 1.1's function from synthesis with less power, 1.1's pins and outline | `make release-1.2` (a worktree under `build/releases/1.2`); `make release-1.2-views` builds its views |
 | 1.3 | `228871a` | 1.2's RTL, pins and outline at 7.40 ns (135 MHz), from synthesis | `make release-1.3` (a worktree under `build/releases/1.3`); `make release-1.3-views` builds its views |
-| 1.4 | `c6eda0a` | 1.3 with two RTL repairs, 1.3's pins and outline at 7.40 ns, from synthesis | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
+| 1.4 | `c6eda0a` | 1.3 with two RTL repairs, 1.3's pins and outline at 7.40 ns, from synthesis | `make release-1.4` (a worktree under `build/releases/1.4`); `make release-1.4-views` builds its views |
+| 1.5 | `e70d8bf` | 1.4 with one RTL repair, as a patch of two gates on 1.4's routed database | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
 
 The run records of 1.0 (Sixth whole sign-off and release 1.0), 1.1
 (Release 1.1 ECO), 1.2 (Release 1.2 power recovery), 1.3 (Release 1.3 speed
-grade) and 1.4 (Release 1.4 repairs) stay in `runs/`; their
+grade), 1.4 (Release 1.4 repairs) and 1.5 (Release 1.5 repair) stay in `runs/`; their
 figures are in the before-and-after tables below and in those records.
+
+## Release 1.5
+
+Release 1.5 is release 1.4 with one RTL repair in the register block, made on
+release 1.4's routed layout (run record Release 1.5 repair; interface
+specification, Resets).
+
+- Register block (`d1c4c12`): `write_done`, the coefficient commit request
+  and the B response act on `write_taken`, `write_ready` with `awvalid` and
+  `wvalid`; `rvalid`, `rresp` and `rdata` act on `read_taken`, `arready` with
+  `arvalid`. A transfer whose valids are low at the accepting edge is neither
+  performed nor answered, as when the master drops them for an AXI4-Lite reset
+  before the block's synchronized reset acts.
+- The locked bench's new case (end of `lite_reset`) fails on release 1.4's RTL
+  and passes on release 1.5's RTL and on its synthesized and routed netlists
+  (sign-off's bench and gate-level simulation). The workload takes 27,670
+  cycles at the same rates.
+- Layout: `flow/patch.tcl` (stage `8_patch`) reads release 1.4's routed
+  database, which `make patch-base` rebuilds from `c6eda0a` with that commit's
+  flow, adds an `sg13g2_and3_2` for `write_taken` and an `sg13g2_and2_1` for
+  `read_taken` beside the register block, moves every load of the two ready
+  registers but the ports and the scan chain onto them, feeds the
+  `s_axil_arready` port's buffer from its register, and routes the eight
+  changed nets again. The ready registers' next states are unchanged, since
+  the valids are in them. `make equiv` proves the patched netlist equal to the
+  repaired RTL (release 1.4's netlist is not), and sign-off's `frozen` check
+  holds it to release 1.4's DEF.
+- Five layout runs from synthesis came first; their clock tree missed the skew
+  limit (run record, Layout runs 1 to 5).
+
+From a clean clone (see Status), `make signoff SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS (31 checks, goals 14 of 14, faults 2 of 2), with the own clock
+reports on the flow's and sign-off's extraction, the hold-buffer share and
+classes, cell usage, the scan shift simulation (eight chains of 1694 or 1695
+flops, 3518 shifts) and the reset simulation passing, and wrote
+`runs/signoff.csv`. `signoff run signoff/maracas_wfr.toml --release` on the
+same build then gave SIGNOFF PASS (32 checks; the record check compared 22
+figures with the `runs/signoff.csv` just written) in 40 minutes. `make views views-check` passed on the patch
+of release 1.4's layout, and `make lef-compare` against release 1.4's LEF,
+built again from `c6eda0a`, finds the outline and all 276 pins (346 port
+shapes) equal. CI (`.ci/run` with an empty environment on a clean clone)
+passed on `e70d8bf` in 67 minutes.
+
+| figure | release 1.4 (`c6eda0a`) | release 1.5 (`e70d8bf`) |
+|---|---|---|
+| setup, func, slow / typ / fast | +0.070 / +1.244 / +1.538 ns | +0.070 / +1.244 / +1.538 ns |
+| hold, func, slow / typ / fast | +0.172 / +0.121 / +0.074 ns | +0.172 / +0.121 / +0.074 ns |
+| setup, shift, slow / typ / fast | +25.447 / +27.134 / +28.084 ns | +25.447 / +27.134 / +28.084 ns |
+| hold, shift, slow / typ / fast | +0.172 / +0.121 / +0.074 ns | +0.172 / +0.121 / +0.074 ns |
+| flow's own last report, setup slow / hold slow / fast / shift fast | +0.017 / +0.187 / +0.076 / +0.076 ns | +0.017 / +0.187 / +0.076 / +0.060 ns |
+| insertion, own report on sign-off's extraction | 2.197 ns | 2.197 ns |
+| skew over every sink, the same | 0.548 ns | 0.548 ns (own goal at most 0.57) |
+| SRAM clock offsets, the same; narrowest margin | 0.322 to 0.442 ns; +8 ps | 0.322 to 0.442 ns; +8 ps (record buffer 1, late side; goal 20 ps) |
+| sign-off's register latency / skew | 1.96 / 0.28 ns | 1.96 / 0.28 ns |
+| hold buffers | 3,576, 1.40% | 3,576, 1.40% |
+| power, workload at typical | 92.38 mW | 92.38 mW (goal at most 99.0) |
+| workload energy | 18,916 nJ | 18,916 nJ (goal at most 20,290) |
+| bench cycles; points per lane cycle, beats per cycle, draw rate | 27,670; 0.9974, 1.0, 0.9932 | 27,670; 0.9974, 1.0, 0.9932 |
+| cell area | 1,936,692 um2 | 1,936,714 um2 |
+| placed cells / synthesized cells | 122,889 / 98,633 | 122,891 / 98,680 (synthesis of the repaired RTL; the layout keeps release 1.4's cells) |
+| wire length | 9.01 m | 9.01 m |
+| static IR drop, VDD / VSS | 0.134% / 0.087% | 0.134% / 0.087% |
+| scan chains | 1694 or 1695 flops, 8 chains | 1694 or 1695 flops, 8 chains |
+| CI time | 64 min (`c6eda0a`) | 67 min (`e70d8bf`, beside the sign-off run) |
+
+Open in release 1.5: see the list under Status.
 
 ## Release 1.4
 
@@ -310,9 +346,9 @@ SIGNOFF_FLAGS=--record` and then `signoff run signoff/maracas_wfr.toml
 sign-off and release 1.0). `make release-1.0` rebuilds and signs it off from
 that commit; the head's `make signoff` builds the latest release.
 
-The hand-off views are built from the ECO stage by
+The hand-off views of the latest release are built from its routed stage by
 
-    make eco views views-check
+    make views views-check
 
 which writes them into `build/views`: the GDS, the routed netlist, the
 parasitics (nominal, slow and fast copies), the LEF, a timing model for each
@@ -427,20 +463,21 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks and the enable checks bound into the locked bench with their faults,
-beside synthesis, floorplan, grid and placement at full size, the floorplan
-and scan check, the placed-slack check, the early sign-off on the placed DEF,
-the clock tree, routing, the ECO stage and GDS, and the routed design's slack
-and router violations; then the cell usage of the ECO's netlist, the scan
-shift and four-state reset simulations of it with their failing cases, the
-hand-off views with their check and the LEF comparison's failing case, and the
-equivalence of the ECO's netlist with the RTL. `make` with no target builds
-the placed design, `make eco` the routed design and its GDS, and `make
-signoff` rebuilds everything and runs the sign-off command and the own clock,
-hold-buffer, cell-usage, scan and reset checks, with the hold buffers by
-endpoint class and the clock report on sign-off's own extractor
-(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff
-run signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop
-bound.
+beside synthesis of the RTL, release 1.4's layout rebuilt from its own commit
+(`make patch-base`) with that commit's stage checks and their tests (floorplan
+and scan, placed slack, routed and ECO slack and router violations), and the
+release 1.5 patch stage with its slack and router violations; then the cell
+usage of the patched netlist, the scan shift and four-state reset simulations
+of it with their failing cases, the hand-off views with their check and the
+LEF comparison's failing case, and the equivalence of the patched netlist with
+the RTL. `make` with no target and `make patch` build release 1.5's routed
+design and its GDS, and `make signoff` builds them and runs the sign-off
+command and the own clock, hold-buffer, cell-usage, scan and reset checks, with
+the hold buffers by endpoint class and the clock report on sign-off's own
+extractor (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff run
+signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop bound.
+The flow from synthesis (`make place`, `make eco`) stays for a layout built
+anew; release 1.5 does not use it.
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the
 OpenROAD flow platform for it (`$FLOW_HOME`), OpenROAD, Verilator, KLayout and
@@ -452,11 +489,13 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 |---|---|
 | `make synth` | netlist on the yield-approved list with its clock gates merged by group, `build/synth/maracas_wfr.v` |
 | `make floorplan pdn place` | placed database and DEF in `build/flow/` |
-| `make cts route final eco` | clock tree, routing, the ECO stage, routed DEF, netlist, SPEF and GDS |
-| `make clock-report hold-share hold-classes CHECK_STAGE=7_eco` | the own clock and hold-buffer figures of the routed design, hold buffers by class |
-| `make clock-report-signoff CHECK_STAGE=7_eco` | the clock report on OpenROAD's extraction of the routed DEF with sign-off's vias and slow-corner capacitance, with the hand-off goals |
-| `make timing-rc CHECK_STAGE=7_eco` | setup and hold of a routed stage on sign-off's RC corners, scan shift included, and the setup paths by class |
-| `make clock-report-vias CHECK_STAGE=7_eco` | the clock report on the layout tool's extraction with the technology LEF's via resistance, nominal capacitance (reported, not gating) |
+| `make cts route final eco` | clock tree, routing, the ECO stage, routed DEF, netlist, SPEF and GDS (flow from synthesis, not release 1.5's) |
+| `make patch-base` | release 1.4's routed layout, built from `c6eda0a` in the worktree `build/releases/1.4` |
+| `make patch` | release 1.5: the patch stage on release 1.4's layout, `build/flow/8_patch.*` and its GDS |
+| `make clock-report hold-share hold-classes CHECK_STAGE=8_patch` | the own clock and hold-buffer figures of the routed design, hold buffers by class |
+| `make clock-report-signoff CHECK_STAGE=8_patch` | the clock report on OpenROAD's extraction of the routed DEF with sign-off's vias and slow-corner capacitance, with the hand-off goals |
+| `make timing-rc CHECK_STAGE=8_patch` | setup and hold of a routed stage on sign-off's RC corners, scan shift included, and the setup paths by class |
+| `make clock-report-vias CHECK_STAGE=8_patch` | the clock report on the layout tool's extraction with the technology LEF's via resistance, nominal capacitance (reported, not gating) |
 | `make check-floorplan` | floorplan, pin, macro, scan and density checks |
 | `make scan-sim reset-sim` | scan shift through every chain and the four-state reset simulation of the routed netlist |
 | `make views views-check` | the hand-off views in `build/views/`, and their check |
