@@ -207,3 +207,5 @@ stage), ``.ci/run`` with an empty environment passed in 67 minutes beside the si
 checks and their tests, the patch stage's slack and router check, cell usage, the scan and reset simulations
 with their faults, the views, their check and faults, the LEF test and the patched netlist's equivalence with
 the RTL. Release 1.4's ECO stage took 2,294 s of it and the patch stage 75 s.
+On a clean clone of ``39b9028`` (documents and the default make target changed since ``e70d8bf``) it passed again
+in 56 minutes alone on the machine; release 1.4's ECO stage took 1,719 s and the patch stage 59 s.

@@ -83,9 +83,9 @@ Open or weak:
 - Release 1.4's own build was a clean checkout of `be5095b` fast-forwarded to
   `c6eda0a` before its ECO stage; release 1.5's start was rebuilt from
   `c6eda0a` alone, and its DEF equals that build's.
-- CI took 67 minutes on `e70d8bf` (beside the sign-off run), most of it
-  rebuilding release 1.4's layout (its ECO stage alone 38 minutes there),
-  against the 30-minute aim.
+- CI took 56 minutes on `39b9028` alone on the machine (67 on `e70d8bf`
+  beside the sign-off run), most of it rebuilding release 1.4's layout (its
+  ECO stage alone 29 minutes), against the 30-minute aim.
 - Sign-off's mutant draw for releases 1.2 to 1.5 has one survivor in its
   control draw: bit 5 of the PERF event counters' increment inverted, which the locked
   bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
@@ -163,7 +163,8 @@ figures with the `runs/signoff.csv` just written) in 40 minutes. `make views vie
 of release 1.4's layout, and `make lef-compare` against release 1.4's LEF,
 built again from `c6eda0a`, finds the outline and all 276 pins (346 port
 shapes) equal. CI (`.ci/run` with an empty environment on a clean clone)
-passed on `e70d8bf` in 67 minutes.
+passed on `e70d8bf` in 67 minutes and on `39b9028`, whose later commits change
+documents and the default make target, in 56 minutes.
 
 | figure | release 1.4 (`c6eda0a`) | release 1.5 (`e70d8bf`) |
 |---|---|---|
@@ -185,7 +186,7 @@ passed on `e70d8bf` in 67 minutes.
 | wire length | 9.01 m | 9.01 m |
 | static IR drop, VDD / VSS | 0.134% / 0.087% | 0.134% / 0.087% |
 | scan chains | 1694 or 1695 flops, 8 chains | 1694 or 1695 flops, 8 chains |
-| CI time | 64 min (`c6eda0a`) | 67 min (`e70d8bf`, beside the sign-off run) |
+| CI time | 64 min (`c6eda0a`) | 56 min (`39b9028`); 67 min (`e70d8bf`, beside the sign-off run) |
 
 Open in release 1.5: see the list under Status.
 
