@@ -172,8 +172,9 @@ $(PATCH_BASE):
 check-patch-base: $(PATCH_BASE)
 	$(MAKE) -C $(PATCH_BASE_DIR) check-floorplan check-floorplan-test check-slack test-check-slack check-final check-eco
 
-$(RESULTS_DIR)/keys/patch: FORCE | $(SDC) $(SHIFT_SDC) $(PATCH_BASE)
-	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/patch.tcl scripts/signoff_rc.tcl $(SDC) $(SHIFT_SDC) $(PATCH_BASE))
+# The patch stage reads this commit's don't-use list (its new gates must be on the cell list).
+$(RESULTS_DIR)/keys/patch: FORCE | $(SDC) $(SHIFT_SDC) $(PATCH_BASE) $(DONT_USE)
+	$(call stage_key,$(FLOW_COMMON) flow/scenes.tcl flow/patch.tcl scripts/signoff_rc.tcl $(SDC) $(SHIFT_SDC) $(PATCH_BASE) $(DONT_USE))
 
 $(RESULTS_DIR)/8_patch.odb: $(PATCH_BASE) $(RESULTS_DIR)/keys/patch
 	$(call run_stage,8_patch,flow/patch.tcl)
@@ -346,11 +347,12 @@ hold-share-test: $(RESULTS_DIR)/3_place.odb
 # Synthesis of this commit's RTL; release 1.4's layout rebuilt by its own flow, with its stage checks and their
 # tests; the release 1.5 patch on it with its slack and router violations. The flow from synthesis (make eco) is
 # not run: release 1.5 does not use it.
+# The patch and synthesis are built by signoff-inputs, patch first, into a build folder that holds no cell list
+# yet, so a stage that reads a file no rule before it makes fails here as it would in `make signoff`.
 ci-flow:
-	$(MAKE) synth
 	$(MAKE) patch-base
 	$(MAKE) check-patch-base
-	$(MAKE) patch
+	$(MAKE) signoff-inputs
 	$(MAKE) check-patch
 
 # The testbench with its mutants, the list's own tests, the flow, the gate-level scan and reset simulations and
@@ -367,7 +369,6 @@ ci-bench:
 .PHONY: ci-release-flow ci-release-checks
 
 ci:
-	$(MAKE) celllist
 	$(MAKE) -j 2 ci-benches ci-release-flow
 	$(MAKE) ci-release-checks
 
@@ -381,8 +382,8 @@ ci-benches:
 RELEASE_BUILT = -o $(RESULTS_DIR)/$(FINAL_STAGE).odb -o $(PATCH_BASE)
 
 ci-release-flow:
-	$(MAKE) test-cell-usage test-clock-gate-scan
 	$(MAKE) ci-flow
+	$(MAKE) test-cell-usage test-clock-gate-scan
 
 ci-release-checks:
 	$(MAKE) $(RELEASE_BUILT) cell-usage CELL_USAGE_NETLIST=$(RESULTS_DIR)/$(FINAL_STAGE).v
@@ -398,10 +399,15 @@ ci-release-checks:
 # the target fails if any of them does, and names each, so a miss listed in signoff/pending still shows here.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-inputs
+
+# What the sign-off configuration reads: the routed patch stage with its GDS, and this commit's synthesized netlist.
+signoff-inputs:
+	$(MAKE) patch
+	$(MAKE) synth
 
 signoff:
-	$(MAKE) patch
+	$(MAKE) signoff-inputs
 	@mkdir -p build/signoff
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
