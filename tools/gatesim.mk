@@ -32,7 +32,7 @@ GATESIM_DROP_RESET := \u_clock_reset.u_lite_sync.stage[1]
 .PHONY: scan-sim scan-sim-test reset-sim reset-sim-rtl reset-sim-test gatesim-netlist
 
 gatesim-netlist:
-	@test -f $(GATE_NETLIST) || { echo "gatesim: $(GATE_NETLIST) is missing; build the layout first (make eco)"; exit 1; }
+	@test -f $(GATE_NETLIST) || { echo "gatesim: $(GATE_NETLIST) is missing; build the layout first (make patch)"; exit 1; }
 
 $(GATESIM_CELLS): tb/gate/cell_models.tcl $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	@mkdir -p $(@D)
