@@ -19,23 +19,3 @@ maracas_wfr,setup_slack_ns,0.07036
 maracas_wfr,synth_cells,98680
 maracas_wfr,timed_endpoints,56330
 maracas_wfr,wire_length_um,9.01097e+06
-maracas_wfr_eco,bench_beats_per_cycle,1
-maracas_wfr_eco,bench_cycles,27674
-maracas_wfr_eco,bench_draw_rate,0.9932
-maracas_wfr_eco,bench_points_per_lane_cycle,0.9974
-maracas_wfr_eco,bench_workload_end_ns,239594
-maracas_wfr_eco,bench_workload_start_ns,22630.1
-maracas_wfr_eco,cell_area_um2,1.95353e+06
-maracas_wfr_eco,core_area_um2,5.06593e+06
-maracas_wfr_eco,die_area_um2,5.16597e+06
-maracas_wfr_eco,die_aspect,1.49361
-maracas_wfr_eco,excepted_endpoints,8
-maracas_wfr_eco,exceptions,10
-maracas_wfr_eco,hold_slack_ns,0.04463
-maracas_wfr_eco,max_delays_ns,2
-maracas_wfr_eco,period_ns,7.84
-maracas_wfr_eco,power_mw,103.916
-maracas_wfr_eco,setup_slack_ns,0.396248
-maracas_wfr_eco,synth_cells,99193
-maracas_wfr_eco,timed_endpoints,59108
-maracas_wfr_eco,wire_length_um,8.02972e+06
