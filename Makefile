@@ -18,6 +18,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The scripts read the kit from the environment; the defaults above reach them too.
+export PDK_ROOT FLOW_HOME
 
 # INPUTS
 NETLIST ?= build/synth/$(DESIGN).v
