@@ -209,3 +209,38 @@ with their faults, the views, their check and faults, the LEF test and the patch
 the RTL. Release 1.4's ECO stage took 2,294 s of it and the patch stage 75 s.
 On a clean clone of ``39b9028`` (documents and the default make target changed since ``e70d8bf``) it passed again
 in 56 minutes alone on the machine; release 1.4's ECO stage took 1,719 s and the patch stage 59 s.
+
+Build from an empty folder
+--------------------------
+
+At ``e70d8bf`` to ``7fb3b35``, ``make signoff`` and ``make patch`` from a clean checkout into an empty build
+folder stop in the patch stage: ``flow/patch.tcl`` reads the don't-use list ``build/celllist/dont_use.txt``,
+which no prerequisite of the stage made, so the stage ends at that file (make exits with 2). The sign-off
+configuration also reads this commit's synthesized netlist, which ``make signoff`` did not build. The release
+builds above did not show it: their build folders held the list and the netlist from runs before them, and CI
+made the list first. Release 1.4's own cell list in the worktree also needed ``PDK_ROOT`` in the environment.
+
+Since ``5a192f7`` and ``ef124a8``: the patch stage's key takes the don't-use list as a prerequisite and hashes its
+content; ``make signoff-inputs`` builds the patch stage, then synthesis, and ``make signoff`` starts with it; the
+Makefile passes its kit defaults (``PDK_ROOT``, ``FLOW_HOME``) to the scripts and the makes below it. CI builds
+``signoff-inputs`` into a build folder without a cell list (the list's own tests now run after the flow).
+
+Check of the CI order on a bad input: on the CI build of ``3ec3193``, with the patch stage's key rule put back as
+it was before ``5a192f7`` and the cell list, the patch stage and synthesis removed, ``make signoff-inputs``
+stopped in the patch stage on the missing list (exit 2), as the reported run did.
+
+Sign-off from an empty build folder: a clean clone of ``ef124a8`` into an empty build folder, ``make signoff``
+with an empty environment (no ``PDK_ROOT`` or ``FLOW_HOME``, a new HOME), 49 minutes in all: release 1.4's
+layout rebuilt in the worktree (its ECO stage 1,087 s), the cell list, the patch stage (31 s) and synthesis,
+then SIGNOFF PASS (32 checks passed: goals 14 of 14, faults 2 of 2, record 22 of 22; rebuilt and levels not
+applicable), and the own checks (clock reports on the flow's and sign-off's extraction, hold-buffer share and
+classes, cell usage, scan shift through 8 chains of 1694 or 1695 flops in 3518 shifts, reset simulation) all
+passed. Every figure of ``runs/signoff.csv`` came out equal to the recorded value (setup +0.07036 ns, hold
++0.073605 ns, power 92.3808 mW, cell area 1,936,714 um2, wire 9,010,973 um, 98,680 synthesized cells,
+27,670 bench cycles).
+
+``runs/signoff.csv`` now holds only ``maracas_wfr``'s rows: release 1.1's ``maracas_wfr_eco`` rows belong to
+the configuration in that release's commit (``78d144c``), whose own copy of the file keeps them.
+
+CI on a clean clone of ``3ec3193`` with an empty environment, beside that sign-off run: passed in 34 minutes
+(release 1.4's ECO stage 1,108 s, the patch stage 32 s).

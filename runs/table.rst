@@ -389,3 +389,13 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,936,714
      - Release 1.5 repair, Sign-off of release 1.5
+   * - release 1.5 from an empty build folder (ef124a8)
+     - release 1.4's routed netlist and two gates
+     - release 1.4 rebuilt, patch, sign-off: every recorded figure equal
+     - +0.017 (sign-off: +0.070)
+     - 
+     - +0.187 / +0.076 (sign-off: +0.172 / +0.074)
+     - 
+     - 0
+     - 1,936,714
+     - Release 1.5 repair, Build from an empty folder

@@ -31,9 +31,15 @@ synthesis ran on the repaired RTL, fast-forwarded to `e70d8bf` (which adds
 the patch stage and changes no input of either) before `make signoff
 SIGNOFF_FLAGS=--record`; that and then `signoff run
 signoff/maracas_wfr.toml --release` on the same build both gave SIGNOFF PASS.
-Later commits change documents, the tools note, run records, `runs/signoff.csv`,
-the picture and the default make target (now the patch stage), none of which a
-stage reads.
+Up to `7fb3b35`, `make signoff` and `make patch` stopped in an empty build
+folder: the patch stage read a don't-use list that no rule before it made,
+and synthesis, which sign-off reads, was not built. From `ef124a8` on they
+build there: on a clean clone of `ef124a8` with an empty environment, `make
+signoff` rebuilt release 1.4's layout, the patch stage and synthesis and gave
+SIGNOFF PASS (32 checks, the record check comparing 22 figures, every one
+equal to `runs/signoff.csv`) with the own checks passing, in 49 minutes (run
+record Release 1.5 repair, Build from an empty folder). Later commits change
+documents only.
 
 Closed for release 1.5: the repair (`d1c4c12`), with the locked bench's new
 case passing on the RTL and on the synthesized and routed netlists, coverage
@@ -83,9 +89,9 @@ Open or weak:
 - Release 1.4's own build was a clean checkout of `be5095b` fast-forwarded to
   `c6eda0a` before its ECO stage; release 1.5's start was rebuilt from
   `c6eda0a` alone, and its DEF equals that build's.
-- CI took 56 minutes on `39b9028` alone on the machine (67 on `e70d8bf`
-  beside the sign-off run), most of it rebuilding release 1.4's layout (its
-  ECO stage alone 29 minutes), against the 30-minute aim.
+- CI took 34 minutes on `3ec3193` beside a sign-off run (56 on `39b9028`
+  alone on an earlier machine), most of it rebuilding release 1.4's layout
+  (its ECO stage alone 18 minutes), against the 30-minute aim.
 - Sign-off's mutant draw for releases 1.2 to 1.5 has one survivor in its
   control draw: bit 5 of the PERF event counters' increment inverted, which the locked
   bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
@@ -116,7 +122,7 @@ Open or weak:
 | 1.2 | `a07f026` | 1.1's function from synthesis with less power, 1.1's pins and outline | `make release-1.2` (a worktree under `build/releases/1.2`); `make release-1.2-views` builds its views |
 | 1.3 | `228871a` | 1.2's RTL, pins and outline at 7.40 ns (135 MHz), from synthesis | `make release-1.3` (a worktree under `build/releases/1.3`); `make release-1.3-views` builds its views |
 | 1.4 | `c6eda0a` | 1.3 with two RTL repairs, 1.3's pins and outline at 7.40 ns, from synthesis | `make release-1.4` (a worktree under `build/releases/1.4`); `make release-1.4-views` builds its views |
-| 1.5 | `e70d8bf` | 1.4 with one RTL repair, as a patch of two gates on 1.4's routed database | `make signoff`, then `signoff run signoff/maracas_wfr.toml --release` on the same build |
+| 1.5 | `e70d8bf` | 1.4 with one RTL repair, as a patch of two gates on 1.4's routed database | `make signoff` from `ef124a8` on (at `e70d8bf` itself, `make celllist synth` first), then `signoff run signoff/maracas_wfr.toml --release` on the same build |
 
 The run records of 1.0 (Sixth whole sign-off and release 1.0), 1.1
 (Release 1.1 ECO), 1.2 (Release 1.2 power recovery), 1.3 (Release 1.3 speed
@@ -464,15 +470,17 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks and the enable checks bound into the locked bench with their faults,
-beside synthesis of the RTL, release 1.4's layout rebuilt from its own commit
-(`make patch-base`) with that commit's stage checks and their tests (floorplan
-and scan, placed slack, routed and ECO slack and router violations), and the
-release 1.5 patch stage with its slack and router violations; then the cell
-usage of the patched netlist, the scan shift and four-state reset simulations
+beside release 1.4's layout rebuilt from its own commit (`make patch-base`)
+with that commit's stage checks and their tests (floorplan and scan, placed
+slack, routed and ECO slack and router violations), `make signoff-inputs`
+(the release 1.5 patch stage, then synthesis of the RTL) into a build folder
+that holds no cell list yet, the patch stage's slack and router violations,
+and the cell list's own tests; then the cell usage of the patched netlist, the scan shift and four-state reset simulations
 of it with their failing cases, the hand-off views with their check and the
 LEF comparison's failing case, and the equivalence of the patched netlist with
 the RTL. `make` with no target and `make patch` build release 1.5's routed
-design and its GDS, and `make signoff` builds them and runs the sign-off
+design and its GDS, and `make signoff` builds them and synthesis (`make
+signoff-inputs`), also from an empty build folder, and runs the sign-off
 command and the own clock, hold-buffer, cell-usage, scan and reset checks, with
 the hold buffers by endpoint class and the clock report on sign-off's own
 extractor (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff run
@@ -493,6 +501,7 @@ runs are listed in [the tools note](tools/README.rst), with log excerpts beside 
 | `make cts route final eco` | clock tree, routing, the ECO stage, routed DEF, netlist, SPEF and GDS (flow from synthesis, not release 1.5's) |
 | `make patch-base` | release 1.4's routed layout, built from `c6eda0a` in the worktree `build/releases/1.4` |
 | `make patch` | release 1.5: the patch stage on release 1.4's layout, `build/flow/8_patch.*` and its GDS |
+| `make signoff-inputs` | what the sign-off configuration reads: the patch stage with its GDS, then synthesis |
 | `make clock-report hold-share hold-classes CHECK_STAGE=8_patch` | the own clock and hold-buffer figures of the routed design, hold buffers by class |
 | `make clock-report-signoff CHECK_STAGE=8_patch` | the clock report on OpenROAD's extraction of the routed DEF with sign-off's vias and slow-corner capacitance, with the hand-off goals |
 | `make timing-rc CHECK_STAGE=8_patch` | setup and hold of a routed stage on sign-off's RC corners, scan shift included, and the setup paths by class |
