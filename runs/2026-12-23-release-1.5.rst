@@ -227,7 +227,7 @@ Makefile passes its kit defaults (``PDK_ROOT``, ``FLOW_HOME``) to the scripts an
 
 Check of the CI order on a bad input: on the CI build of ``3ec3193``, with the patch stage's key rule put back as
 it was before ``5a192f7`` and the cell list, the patch stage and synthesis removed, ``make signoff-inputs``
-stopped in the patch stage on the missing list (exit 2), as the reported run did.
+stopped in the patch stage on the missing list (exit 2), as ``make signoff`` on a clean checkout of ``7fb3b35`` does.
 
 Sign-off from an empty build folder: a clean clone of ``ef124a8`` into an empty build folder, ``make signoff``
 with an empty environment (no ``PDK_ROOT`` or ``FLOW_HOME``, a new HOME), 49 minutes in all: release 1.4's
