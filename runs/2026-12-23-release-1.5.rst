@@ -243,4 +243,5 @@ passed. Every figure of ``runs/signoff.csv`` came out equal to the recorded valu
 the configuration in that release's commit (``78d144c``), whose own copy of the file keeps them.
 
 CI on a clean clone of ``3ec3193`` with an empty environment, beside that sign-off run: passed in 34 minutes
-(release 1.4's ECO stage 1,108 s, the patch stage 32 s).
+(release 1.4's ECO stage 1,108 s, the patch stage 32 s). On a clean clone of ``c47e134`` (documents changed
+since) alone on the machine: passed in 28 minutes.
