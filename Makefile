@@ -216,7 +216,7 @@ EARLY_DIR := $(RESULTS_DIR)/signoff_early
 
 signoff-early: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)
-	@start=$$(date +%s); signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def --out $(EARLY_DIR) \
+	@start=$$(date +%s); signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(EARLY_DIR) \
 	  > $(LOGS_DIR)/signoff_early.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +fail' $(LOGS_DIR)/signoff_early.log; \
 	  echo "layout: signoff-early took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS_DIR)/times.log; \
 	  test $$status -eq 0 && tail -1 $(LOGS_DIR)/signoff_early.log | grep -q '^SIGNOFF PARTIAL'
@@ -400,7 +400,11 @@ ci-release-checks:
 # again on sign-off's own extractor, where the release's clock figures and hand-off goals are read. All of them run;
 # the target fails if any of them does, and names each, so a miss listed in signoff/pending still shows here.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
+# SIGNOFF_JOBS is the sign-off command's job count. Its memory grows with the count; 4 fits a machine of 8 cores and
+# 23 GiB (README, Building and testing, gives the measured peaks). Flags in SIGNOFF_FLAGS come after it, and the
+# command takes the last -j.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-inputs
 
 # What the sign-off configuration reads: the routed patch stage with its GDS, and this commit's synthesized netlist.
@@ -412,7 +416,7 @@ signoff:
 	$(MAKE) signoff-inputs
 	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 || failed="$$failed sign-off"; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)' build/signoff/$(DESIGN).log; \
 	$(MAKE) clock-report CHECK_STAGE=$(FINAL_STAGE) || failed="$$failed clock-report"; \
 	$(MAKE) -o $(RESULTS_DIR)/$(FINAL_STAGE).odb -o $(RESULTS_DIR)/$(FINAL_STAGE).def clock-report-signoff CHECK_STAGE=$(FINAL_STAGE) \
@@ -461,7 +465,7 @@ clean-flow:
 # EARLIER RELEASES
 # An earlier release is rebuilt and signed off from its own commit, in a worktree under build/ with a build folder of
 # its own, by that commit's make signoff (release 1.1's also rebuilds and signs off release 1.0, which it starts
-# from). Not in CI: each takes one to two hours.
+# from), whose sign-off command gets this Makefile's job count. Not in CI: each takes one to two hours.
 RELEASE_1.0 := 3637342
 RELEASE_1.1 := 78d144c
 RELEASE_1.2 := a07f026
@@ -526,4 +530,4 @@ release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
 	@test "$$(git -C $(RELEASES_DIR)/$* rev-parse --short=7 HEAD)" = "$(RELEASE_$*)" \
 	  || { echo "release-$*: $(RELEASES_DIR)/$* is not at $(RELEASE_$*)"; exit 1; }
 	$(MAKE) -C $(RELEASES_DIR)/$* celllist
-	$(MAKE) -C $(RELEASES_DIR)/$* signoff
+	$(MAKE) -C $(RELEASES_DIR)/$* signoff SIGNOFF_FLAGS='-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)'
