@@ -245,3 +245,35 @@ the configuration in that release's commit (``78d144c``), whose own copy of the 
 CI on a clean clone of ``3ec3193`` with an empty environment, beside that sign-off run: passed in 34 minutes
 (release 1.4's ECO stage 1,108 s, the patch stage 32 s). On a clean clone of ``c47e134`` (documents changed
 since) alone on the machine: passed in 28 minutes.
+
+Memory of make signoff
+----------------------
+
+With 8 jobs (``-j 8``, the count ``make signoff`` gave the sign-off command up to ``00bf561``) the command and
+the tools it starts outgrew a machine of 8 cores and 23 GiB without swap: the kernel's out-of-memory killer ended
+the command after its ``rtl`` check. From ``40ddddb`` on, ``SIGNOFF_JOBS`` sets the count, 4 by default, in
+``make signoff``, ``make signoff-early`` and the earlier releases' sign-off (``make release-1.0`` to
+``make release-1.4`` hand it to that commit's ``make signoff``, whose own ``-j 8`` comes first).
+
+Memory was measured with ``scripts/memory_run.sh``: the command runs in a cgroup (v1 memory controller) of its
+own, with a memory cap and a CPU set, and its anonymous memory (rss and shmem of every process in the group) is
+sampled every 5 s, so a peak shorter than that can be missed. Page cache is not counted; under the cap the kernel
+reclaims it first. On a bad input the script was seen to fail: a 3 GiB allocation under a 1 GiB cap was ended
+(exit 137, one out-of-memory kill reported).
+
+- 8 jobs, no cap, CPUs 8 to 14: ``signoff run signoff/maracas_wfr.toml -j 8`` on the signed-off build of
+  ``ef124a8`` (the inputs of ``40ddddb``'s build are the same): SIGNOFF PASS (32 checks, record 22 of 22) in
+  24 minutes, at most 23,527 MiB (23.0 GiB) of anonymous memory, 26.1 GiB with page cache.
+- 4 jobs, capped at 23 GiB, CPUs 0 to 7: a clean clone of ``40ddddb`` into an empty build folder, ``make
+  signoff`` with an empty environment (no ``PDK_ROOT`` or ``FLOW_HOME``, a new HOME), 67 minutes in all:
+  release 1.4's layout rebuilt in the worktree (its ECO stage 1,170 s), the cell list, the patch stage (35 s) and
+  synthesis in 29 minutes, at most 4.2 GiB; the sign-off command in 36 minutes, SIGNOFF PASS (32 checks passed:
+  goals 14 of 14, faults 2 of 2, record 22 of 22; rebuilt and levels not applicable), at most 18,008 MiB
+  (17.6 GiB); the own checks (clock reports on the flow's and sign-off's extraction, skew 0.551 and 0.548 ns;
+  hold-buffer share 1.40% and classes; cell usage; scan shift through 8 chains of 1694 or 1695 flops in 3518
+  shifts; reset simulation) all passed, at most 9.2 GiB. The group met its cap while page cache filled it
+  (168,440 times) and no process was killed. Every figure of ``runs/signoff.csv`` came out equal to its recorded
+  value.
+
+CI on a clean clone of ``40ddddb`` with an empty environment, on CPUs 8 to 14 beside that ``make signoff`` run:
+passed in 37 minutes (release 1.4's ECO stage 1,143 s, the patch stage 38 s).

@@ -399,3 +399,13 @@ out before the tree; DRC is the router's count. Area is standard-cell area after
      - 0
      - 1,936,714
      - Release 1.5 repair, Build from an empty folder
+   * - release 1.5, make signoff with 4 jobs under a 23 GiB cap (40ddddb)
+     - release 1.4's routed netlist and two gates
+     - release 1.4 rebuilt, patch, sign-off: every recorded figure equal; at most 17.6 GiB
+     - +0.017 (sign-off: +0.070)
+     - 
+     - +0.187 / +0.076 (sign-off: +0.172 / +0.074)
+     - 
+     - 0
+     - 1,936,714
+     - Release 1.5 repair, Memory of make signoff

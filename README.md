@@ -31,15 +31,13 @@ synthesis ran on the repaired RTL, fast-forwarded to `e70d8bf` (which adds
 the patch stage and changes no input of either) before `make signoff
 SIGNOFF_FLAGS=--record`; that and then `signoff run
 signoff/maracas_wfr.toml --release` on the same build both gave SIGNOFF PASS.
-Up to `7fb3b35`, `make signoff` and `make patch` stopped in an empty build
-folder: the patch stage read a don't-use list that no rule before it made,
-and synthesis, which sign-off reads, was not built. From `ef124a8` on they
-build there: on a clean clone of `ef124a8` with an empty environment, `make
-signoff` rebuilt release 1.4's layout, the patch stage and synthesis and gave
-SIGNOFF PASS (32 checks, the record check comparing 22 figures, every one
-equal to `runs/signoff.csv`) with the own checks passing, in 49 minutes (run
-record Release 1.5 repair, Build from an empty folder). Later commits change
-documents only.
+`make signoff` and `make patch` build from an empty build folder: on a clean
+clone of `40ddddb` with an empty environment, held to 23 GiB of memory and 8
+CPUs, `make signoff` rebuilt release 1.4's layout, the patch stage and
+synthesis and gave SIGNOFF PASS (32 checks, the record check comparing 22
+figures, every one equal to `runs/signoff.csv`) with the own checks passing,
+in 67 minutes, holding at most 17.6 GiB (run record Release 1.5 repair,
+Memory of make signoff). Later commits change documents only.
 
 Closed for release 1.5: the repair (`d1c4c12`), with the locked bench's new
 case passing on the RTL and on the synthesized and routed netlists, coverage
@@ -89,10 +87,10 @@ Open or weak:
 - Release 1.4's own build was a clean checkout of `be5095b` fast-forwarded to
   `c6eda0a` before its ECO stage; release 1.5's start was rebuilt from
   `c6eda0a` alone, and its DEF equals that build's.
-- CI took 28 minutes on `c47e134` alone on the machine and 34 beside a
-  sign-off run on `3ec3193` (56 on `39b9028` on an earlier machine), most of
-  it rebuilding release 1.4's layout (its ECO stage alone about 18 minutes);
-  only the lone run is within the 30-minute aim.
+- CI took 28 minutes on `c47e134` alone on the machine and 37 beside a
+  `make signoff` run on `40ddddb`, most of it rebuilding release 1.4's layout
+  (its ECO stage alone about 18 minutes); only the lone run is within the
+  30-minute aim.
 - Sign-off's mutant draw for releases 1.2 to 1.5 has one survivor in its
   control draw: bit 5 of the PERF event counters' increment inverted, which the locked
   bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
@@ -123,7 +121,7 @@ Open or weak:
 | 1.2 | `a07f026` | 1.1's function from synthesis with less power, 1.1's pins and outline | `make release-1.2` (a worktree under `build/releases/1.2`); `make release-1.2-views` builds its views |
 | 1.3 | `228871a` | 1.2's RTL, pins and outline at 7.40 ns (135 MHz), from synthesis | `make release-1.3` (a worktree under `build/releases/1.3`); `make release-1.3-views` builds its views |
 | 1.4 | `c6eda0a` | 1.3 with two RTL repairs, 1.3's pins and outline at 7.40 ns, from synthesis | `make release-1.4` (a worktree under `build/releases/1.4`); `make release-1.4-views` builds its views |
-| 1.5 | `e70d8bf` | 1.4 with one RTL repair, as a patch of two gates on 1.4's routed database | `make signoff` from `ef124a8` on (at `e70d8bf` itself, `make celllist synth` first), then `signoff run signoff/maracas_wfr.toml --release` on the same build |
+| 1.5 | `e70d8bf` | 1.4 with one RTL repair, as a patch of two gates on 1.4's routed database | `make signoff` from `ef124a8` on (at `e70d8bf` itself, `make celllist synth` first), then `signoff run signoff/maracas_wfr.toml --release -j 4` on the same build |
 
 The run records of 1.0 (Sixth whole sign-off and release 1.0), 1.1
 (Release 1.1 ECO), 1.2 (Release 1.2 power recovery), 1.3 (Release 1.3 speed
@@ -484,8 +482,14 @@ design and its GDS, and `make signoff` builds them and synthesis (`make
 signoff-inputs`), also from an empty build folder, and runs the sign-off
 command and the own clock, hold-buffer, cell-usage, scan and reset checks, with
 the hold buffers by endpoint class and the clock report on sign-off's own
-extractor (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `signoff run
-signoff/maracas_wfr.toml --only power,ir -D feed=ends` gives the IR-drop bound.
+extractor (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The sign-off
+command runs with 4 jobs (`SIGNOFF_JOBS=4`); so `make signoff` held at most
+17.6 GiB of memory and fits a machine of 8 cores and 23 GiB. With 8 jobs
+(`SIGNOFF_JOBS=8`) the command alone held 23.0 GiB, more than such a machine
+has (run record Release 1.5 repair, Memory of make signoff). Run by hand, the
+command takes every core unless given `-j`. `signoff run
+signoff/maracas_wfr.toml --only power,ir -D feed=ends -j 4` gives the IR-drop
+bound.
 The flow from synthesis (`make place`, `make eco`) stays for a layout built
 anew; release 1.5 does not use it.
 
