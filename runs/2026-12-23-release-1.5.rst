@@ -277,3 +277,5 @@ reclaims it first. On a bad input the script was seen to fail: a 3 GiB allocatio
 
 CI on a clean clone of ``40ddddb`` with an empty environment, on CPUs 8 to 14 beside that ``make signoff`` run:
 passed in 37 minutes (release 1.4's ECO stage 1,143 s, the patch stage 38 s).
+On a clean clone of ``850942d`` (documents changed since ``40ddddb``) alone on the machine: passed in 38
+minutes (release 1.4's ECO stage 1,246 s; 943 s in the 28-minute run on ``c47e134``).

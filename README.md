@@ -87,10 +87,10 @@ Open or weak:
 - Release 1.4's own build was a clean checkout of `be5095b` fast-forwarded to
   `c6eda0a` before its ECO stage; release 1.5's start was rebuilt from
   `c6eda0a` alone, and its DEF equals that build's.
-- CI took 28 minutes on `c47e134` alone on the machine and 37 beside a
-  `make signoff` run on `40ddddb`, most of it rebuilding release 1.4's layout
-  (its ECO stage alone about 18 minutes); only the lone run is within the
-  30-minute aim.
+- CI took 28 minutes on `c47e134` and 38 on `850942d` alone on the machine,
+  and 37 beside a `make signoff` run on `40ddddb`, most of it rebuilding
+  release 1.4's layout (its ECO stage alone 16 to 21 minutes in these runs);
+  only the first is within the 30-minute aim.
 - Sign-off's mutant draw for releases 1.2 to 1.5 has one survivor in its
   control draw: bit 5 of the PERF event counters' increment inverted, which the locked
   bench misses because `PERF_BEATS` and `PERF_SPAN_CYCLES` still agree. The
